@@ -1,0 +1,26 @@
+// Tag SRAM, simulation model
+
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [31:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // Write whole words, and give garbage after any edge without a read
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 32'hxxxxxxxx;
+    end
+  end
+
+endmodule
