@@ -1,7 +1,7 @@
 // Cube-map gather unit
 
 module cube_gather #(
-  parameter int PARKED_DEPTH = 8
+  parameter int PARKED_DEPTH = 4
 ) (
   input  logic         tex_clk,
   input  logic         tex_rst_n,

@@ -17,7 +17,7 @@ module cube_gather_tb;
   localparam int PLAIN = 8;
 
   // unit figures the checks rest on
-  localparam int PARKED_DEPTH = 8;
+  localparam int PARKED_DEPTH = 4;
   localparam int PLAIN_LATENCY = 21;
   localparam int CLEAR_CYCLES = 256;
   localparam real TEX_RESET_MIN_NS = 20.0;
