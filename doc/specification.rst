@@ -1,0 +1,1271 @@
+Cube-map gather unit
+====================
+
+The cube-map gather unit (``cube_gather``) serves one texture processor of the GPU. It takes a
+gather request that carries an FP32 direction vector, projects the direction onto a cube face,
+forms the 2x2 texel quad at the face size of the request's descriptor and moves texels that fall
+off the face onto the adjacent face. It fetches the texels from its own 16 KB texel cache and
+returns four FP32 results in gather order, each the selected component of a texel or the outcome
+of a depth compare. At a cube corner three texels are fetched from three faces, and the fourth
+texel is their average.
+
+The unit runs on ``tex_clk`` at 1.067 GHz (937 ps) at the SS corner (0.63 V, 100 C) and takes one
+request a cycle. A corner quad takes one extra issue slot, and a bank conflict one more. A request
+that hits in the cache returns its result 21 cycles after the request transfer, or 22 with a bank
+conflict, against the specification's bound of 22. A request that misses waits in the parked-request
+queue (``PARKED_DEPTH`` entries, 4 in this build, 4 to 16 accepted) while hits behind it go on.
+Results can therefore leave out of request order, and each carries the request's tag. A register
+port on its own clock (``cfg_clk``, 200 MHz, asynchronous to ``tex_clk``) loads 16 texture
+descriptors and invalidates the cache.
+
+The unit is one flat level in ASAP7 with 12 SRAM macros, four banks of one 256x32 tag SRAM and two
+256x64 data SRAMs. The first full-size synthesis gave 55,148 instances, 12,629 of them registers,
+with 8,357 um2 of standard cells and 7,022 um2 of macros. What you see at the ports and registers is
+given in the interface specification, and the integration notes give the hand-off views, budgets,
+pins and reset sequence for chip integration.
+
+Pipeline
+--------
+
+Edges are counted from the request transfer. Edge e0 is the rising ``tex_clk`` edge at which
+``req_valid`` and ``req_ready`` are both high, and the register of pipeline cycle n is loaded at
+edge e(n-1). The cycle-1 register therefore takes the request at e0 itself when the input skid
+buffer is empty, and the result register of cycle 21 is loaded at e20. With ``res_ready`` high, the
+result of a plain or corner quad that hits transfers at e21, and that of a quad with a bank conflict
+at e22. The hit latency is the number of edges from e0 to the result transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 20 61
+
+   * - Cycle
+     - Loaded at
+     - Unit
+     - Register holds
+   * - 1
+     - e0
+     - Request register
+     - The request and its descriptor, read through the skid buffer or its bypass
+   * - 2
+     - e1
+     - Face select
+     - Face, major axis, sc and tc fields
+   * - 3 to 6
+     - e2 to e5
+     - Reciprocal
+     - Seed, first Newton step, error term, second Newton step
+   * - 7 to 8
+     - e6 to e7
+     - Projection
+     - Half products, then the ratios sc/ma and tc/ma
+   * - 9
+     - e8
+     - Grid
+     - Grid positions at the face size
+   * - 10
+     - e9
+     - Quad former and seam remapper
+     - Quad, edge flags, remapped texels, corner flag
+   * - 11
+     - e10
+     - Block address
+     - The ``fe_*`` record with block, bank and word of each texel
+   * - 12
+     - e11
+     - Issue
+     - Bank interface registers beside the macros (the cache takes the record at e11)
+   * - 13
+     - e12
+     - SRAM
+     - Read of the tag and data SRAMs of the banks that the slot needs
+   * - 14
+     - e13
+     - Cache read
+     - Tag word and 128 data bits of each bank read, registered beside the macros
+   * - 15
+     - e14
+     - Miss decision
+     - Hit or miss of the request, parked-queue write, fill-list push, selected words
+   * - 16
+     - e15
+     - Texel select
+     - The ``tx_*`` record with four texel words in gather order
+   * - 17 to 18
+     - e16 to e17
+     - Corner average
+     - Sums of the three fetched corner texels, then their average in place of the fourth
+   * - 19 to 20
+     - e18 to e19
+     - Output stage
+     - Unpacked and converted texels, then the ``out_*`` record with four FP32 results
+   * - 21
+     - e20
+     - Result buffer
+     - The result register that drives ``res_valid`` and ``res_data``
+
+The front end (cycles 1 to 11) holds as a whole on the registered ``fe_stall`` from the cache. The
+cache pipeline from issue to the result buffer never stops, and ``res_ready`` reaches only the
+result buffer and its credit counter. A request that waits in the input skid buffer reaches cycle
+11 one edge later for each stalled edge and for each request ahead of it. A quad that takes a second
+slot (a conflict read or a corner gap) holds the front end for one edge, and once a stall has put a
+request into the skid buffer, back-to-back traffic keeps one request there until the first cycle
+without a transfer. Until then every request takes one edge more, 22 for a plain hit and 23 for a
+conflict quad. The figures of 21 and 22 therefore hold for a request that finds the skid buffer
+empty, and the corners and split runs of the testbench time each corner quad and seam quad that way
+against its bound. The workload run measured a hit latency of 21 cycles and 1,000 results
+in 1,000 cycles of back-to-back hits.
+
+Front end
+---------
+
+The front end reads the descriptor of each request, selects the cube face, projects the direction
+and forms the quad. For each of the four texels, in gather order, it gives the block address, the
+bank and the word in the block. Each step is fixed-width integer arithmetic, given below bit for
+bit. The reference model gives the same bits, and you can compare the ``fe_*`` record with it field
+by field.
+
+Request acceptance
+~~~~~~~~~~~~~~~~~~
+
+The input skid buffer holds two requests. A request is written into the cycle-1 register at its
+transfer edge when the skid buffer is empty and ``fe_stall`` is 0, and into the skid buffer
+otherwise. At each edge with ``fe_stall`` at 0 the oldest buffered request moves into cycle 1.
+``req_ready`` is a register, loaded at each edge with ``accept_enable`` and fewer than two
+requests left in the skid buffer after that edge. The port therefore takes one request a cycle
+through any stall that starts while the buffer is empty, without overrunning it.
+
+The descriptor is read combinationally in the cycle in which the request is loaded into cycle 1, by
+the descriptor index of the skid buffer's head, or of ``req_data`` when the buffer is empty. It is
+stored with the request. While ``fe_stall`` is 1 all front end registers hold, valid bits
+included, and the clock gates of all eleven stages are closed. Each stage has its own clock gate,
+enabled by the valid bit of the stage before it, and a bubble does not clock the datapath. Only the
+valid bits and the skid buffer control are reset.
+
+Reading the direction
+~~~~~~~~~~~~~~~~~~~~~
+
+Each FP32 component is read as its sign, its exponent field e and its fraction f. A component with
+e = 0 is zero. A subnormal is thus flushed to zero and keeps its sign. Any other component is
+(2^23 + f) * 2^(e - 150), and e = 255 is an ordinary binade, so +Inf reads as 2^128 and a NaN as a
+value between 2^128 and 2^129. Each input pattern therefore has one result.
+
+The magnitude key of a component is 0 when e = 0 and bits 30:0 of the word otherwise. Keys compare
+as unsigned integers, which orders the magnitudes exactly.
+
+Face select
+~~~~~~~~~~~
+
+The major axis is Z when key_z >= key_y and key_z >= key_x, else Y when key_y >= key_x, else X.
+The face number is 2 * axis + the sign of the major component (axis X 0, Y 1, Z 2). A major
+component of -0 selects the negative face. The sc and tc components and their signs follow the
+orientation table.
+
+====  ===  ===  ==
+Face  sc   tc   ma
+====  ===  ===  ==
++X    -z   -y   x
+-X    +z   -y   x
++Y    +x   +z   y
+-Y    +x   -z   y
++Z    +x   -y   z
+-Z    -x   -y   z
+====  ===  ===  ==
+
+An all-zero direction (all keys 0) selects +Z or -Z by the sign of z, and its sc and tc are 0, so
+the quad is centred on the face.
+
+Cycle 2 holds the face, the major exponent e_ma and fraction, and for sc and tc a negative flag
+(the sign bit XOR the table's negation), the exponent field and the significand M (0 when e = 0,
+else 2^23 + f).
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal takes X = 2^23 + f_ma, so x = X / 2^23 lies in [1, 2). The implicit bit is set even
+when the major axis is zero, because sc and tc are then zero too.
+
+1. Seed (cycle 3). The index is X[22:16]. The table holds 128 entries of 10 bits,
+   T0[i] = floor((2^19 + 257 + 2i) / (514 + 4i)), which is 2^18 / (256 + 2i + 1) rounded to
+   nearest, the reciprocal of the interval's midpoint. The table also gives S0 = T0^2 (20 bits).
+2. First Newton step (cycle 4). T1 = ((T0 * 2^34) - X * S0) >> 23, 20 bits. This is
+   floor(2^20 * y0 * (2 - x * y0)) with y0 = T0 / 2^10.
+3. Error term (cycle 5). A = ((X * T1) >> 13) mod 2^15 and E = 2^15 - 1 - A, 15 bits unsigned.
+   Only bits 27:0 of X * T1 are needed.
+4. Second Newton step (cycle 6). T2 = ((T1 * 2^30 + T1 * E) >> 22) mod 2^28, and y2 = T2 / 2^28.
+
+Over all 2^23 significands T1 stays below 2^20 and T2 below 2^28, and the full error term
+2^30 - 1 - ((X * T1) >> 13) lies in 0 to 20143, so E equals it. Then 0 <= 1 - x * y2 < 2^-26.83.
+The first step is exact before its floor. The second uses 1 + E / 2^30, which is at most
+2 - x * y1, so y2 is at most 1/x.
+
+The seed table also holds T0 * 2^18 - (128 + i) * S0, the part of the first step fixed by the index
+bits of X. Cycle 4 then multiplies only X[15:0] by S0, which gives the same T1.
+
+Projection and texel coordinates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For sc, and in the same way for tc, with its significand M and exponent field e:
+
+1. Half products (cycle 7). P_high = M * T2[27:14] and P_low = M * T2[13:0], 38 bits each.
+2. Ratio (cycle 8). Q = (P_high * 2^14 + P_low) >> 21, which equals (M * T2) >> 21 and is below
+   2^31. With d = e_ma - e (8 bits, never negative), R = Q >> d when d < 32 and R = 0 otherwise.
+   R is the magnitude of sc/ma in units of 2^-30 and is at most 2^30.
+3. Grid position (cycle 9). V = 2^30 + R, or 2^30 - R when the negative flag is set, so V lies in
+   [0, 2^31] and V / 2^30 = 1 + sc/ma. G = floor(V / 2^(30 - L)), computed as V[31:16] >> (14 - L),
+   where L is the descriptor's log2 face size. G lies in [0, 2^(L+1)].
+
+The texel coordinate is u = s * N - 1/2 with s = V / 2^31 and N = 2^L, so i0 = floor(u) =
+floor((G - 1) / 2) and i1 = i0 + 1 = floor((G + 1) / 2). The same gives j0 and j1 from tc. In
+cycle 10, i0 lies in [-1, N - 1] and i1 in [0, N].
+
+Edge flags and quad
+~~~~~~~~~~~~~~~~~~~
+
+============  =============  ===================
+Flag          Condition      Texels off the face
+============  =============  ===================
+off left      G_s = 0        i0 = -1
+off right     i1 = N         i1 = N
+off bottom    G_t = 0        j0 = -1
+off top       j1 = N         j1 = N
+============  =============  ===================
+
+Texel k of the quad, in gather order, is (i0, j1), (i1, j1), (i1, j0) and (i0, j0) for k = 0 to 3.
+A texel is off in x when its column is off, and off in y when its row is off. A texel in range in
+both is fetched from the request's face at (x, y) = (column, row).
+
+Seam table
+~~~~~~~~~~
+
+A texel that is off in only one coordinate is fetched from the adjacent face. The coordinate
+that is still in range is c. The table gives the adjacent face and the new x and y as one of 0,
+N-1, c or N-1-c. Projecting the centre of the off-edge texel through the cube centre lands in
+this texel at every face size.
+
+====  ===================  ===================  ===================  ===================
+Face  x = -1               x = N                y = -1               y = N
+====  ===================  ===================  ===================  ===================
++X    +Z (N-1, c)          -Z (0, c)            +Y (N-1, N-1-c)      -Y (N-1, c)
+-X    -Z (N-1, c)          +Z (0, c)            +Y (0, c)            -Y (0, N-1-c)
++Y    -X (c, 0)            +X (N-1-c, 0)        -Z (N-1-c, 0)        +Z (c, 0)
+-Y    -X (N-1-c, N-1)      +X (c, N-1)          +Z (c, N-1)          -Z (N-1-c, N-1)
++Z    -X (N-1, c)          +X (0, c)            +Y (c, N-1)          -Y (c, 0)
+-Z    +X (N-1, c)          -X (0, c)            +Y (N-1-c, 0)        -Y (N-1-c, N-1)
+====  ===================  ===================  ===================  ===================
+
+A quad is a corner quad when it is off in x and off in y. Its texel that is off in both coordinates
+is not fetched (``fe_fetch`` 0, with bank, block and word 0). The other two off texels are each off
+in one coordinate and go through the seam table. The three fetched texels thus come from three
+faces, one on each axis. The output datapath forms the fourth texel.
+
+Block, bank and word
+~~~~~~~~~~~~~~~~~~~~
+
+For a fetched texel at (x, y) on face f, with W = 2^(L-1) blocks per row, bx = x >> 1 and
+by = y >> 1:
+
+* block = (base + f * W^2 + by * W + bx) mod 2^36, with base the descriptor's base in blocks
+* word = (y & 1) * 2 + (x & 1)
+* bank = ((by & 1) XOR cy) * 2 + ((bx & 1) XOR cx), with (cx, cy) = (0, 0) on X faces, (1, 0) on
+  Y faces and (0, 1) on Z faces
+
+The three blocks of a corner quad lie in three different banks at every face size from 2 to 16384.
+A quad that is off one edge reads up to four blocks, with at most two in one bank. The bank is not
+derived from the block address, and the tag holds all block-address bits that the set does not
+(design review, rows DR-03 and DR-09).
+
+Precision
+~~~~~~~~~
+
+The computed ratio R / 2^30 is at most the exact magnitude rho of sc/ma, and falls short of it by
+less than rho * 2^-26.83 from the reciprocal plus 2^-30 for each of the two floors, in all less than
+2^-26.54. The quad is formed from the computed ratio without further error, so the computed u
+differs from the exact u by less than (N / 2) * 2^-26.54, which is 2^-13.54 texel at N = 16384. The
+texel chosen can therefore differ from exact arithmetic only where the exact coordinate lies within
+2^-13.54 texel of a boundary. The error is one-sided, so the computed coordinate does not lie farther
+from the face centre than the exact one. The front-end model check runs the reciprocal over all
+2^23 significands against these bounds and compares the texel choice with exact rational
+arithmetic at N = 16384 for 21,787 directions.
+
+Texel cache
+-----------
+
+Organisation
+~~~~~~~~~~~~
+
+The cache has four banks. Each bank holds one tag SRAM (256 x 32) and two data SRAMs (256 x 64, words
+0 and 1 in the low one, words 2 and 3 in the high one). The cache holds 4 x 256 blocks of 16 bytes,
+16 KB, direct-mapped in each bank. The bank of a texel comes from the front end. The set is
+block[8:1], the tag is {block[35:9], block[0]}, and the tag word is {3'b000, valid, tag[27:0]}.
+
+The bank interface registers (address, enables and write enables) sit beside the macros and drive
+the SRAM pins directly. The write data come from the fill write register, which the four banks share.
+The enables drop in each cycle without an access, and the registered words of a bank are loaded
+only at the edge after a read of that bank. The design does not look at a bank's words in a slot that
+did not read the bank, and an SRAM output after an idle or write cycle is not used. The project's
+own simulation models of both macros write plainly, where the kit's models OR a write into the old
+word (design review, row DR-02).
+
+Edges in this section are counted from the issue edge i of a slot, the edge that loads the bank
+interface registers. For a request that meets no stall, i is e11.
+
+=========  =====================================================================
+Edge       Work
+=========  =====================================================================
+i          Issue: bank interface registers loaded (read, fill write or tag clear)
+i+1        SRAM read or write
+i+2        Tag word and 128 data bits of each read bank registered beside the macro
+i+3        Miss decision: parked-queue write, fill-list push, selected words registered
+i+4        ``tx_*`` loaded
+i+9        Result buffer loaded from ``out_*``
+=========  =====================================================================
+
+Issue
+~~~~~
+
+At each edge, issue loads one slot into the bank interface registers.
+
+==============  ================================================================================
+Slot            Use
+==============  ================================================================================
+Read            Reads the tag and both data SRAMs of the banks that the slot needs
+Corner gap      The empty slot behind the read slot of a corner quad
+Bubble          No read, carries a fill write, a completed parked entry, or both
+Clear           Writes tag word 0 at the clear set in all four banks
+Idle            Nothing to do
+==============  ================================================================================
+
+A gap or a bubble can carry one fill write and one completed parked entry together. The slot is
+chosen in this order:
+
+1. Tag clear, while it runs.
+2. The second slot of a request that needs two (the conflict read slot, or the corner gap). The two
+   slots of a request are always consecutive.
+3. A bubble for a fill that waits in the fill data register.
+4. A bubble for a completed parked entry that no slot carries yet.
+5. The first slot of the next request, when a parked-queue credit and a result credit are free.
+
+A quad inside one face reads each bank at most once, in one read slot. A quad whose fetched texels
+lie in two different blocks of one bank needs a second read slot. The first fetched texel of each
+bank, and every texel in its block, is read in the first slot, and the others in the second. No bank
+ever holds three different blocks of one quad, and an assertion checks this. A corner quad has its
+three blocks in three banks. It takes one read slot and then the corner gap. The corner average
+is fully pipelined and needs nothing in the gap, which can therefore carry a fill or a parked entry
+(design review, row DR-12).
+
+A record that cannot start at the edge that takes it, or that needs a second slot, is held in a
+one-entry skid buffer in issue, and ``fe_stall`` is that buffer's full flag. The record in the skid
+buffer always goes first. A second slot or a waiting record holds the front end for one
+edge for each slot that it waits.
+
+Credits and the rate bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ======================  ===============================  ===============================================
+Credit         Count at reset          Taken                            Returned
+=============  ======================  ===============================  ===============================================
+Parked queue   ``PARKED_DEPTH``        at the first slot of a request   at the miss decision of a hit, or when the
+                                                                        request's parked entry enters ``tx_*``
+Result         ``PARKED_DEPTH + 11``   at the first slot of a request   at the result transfer
+=============  ======================  ===============================  ===============================================
+
+Issue never starts a request unless both credits are free, so the miss decision always finds a free
+parked entry and ``out_valid`` always finds room in the result buffer. Issue starts a request if the
+parked-queue credit count is at least 1, or if the miss decision at the same edge returns one. A hit
+therefore holds its parked-queue reservation for three edges (i, i+1 and i+2), and hits keep one
+request a cycle while no more than ``PARKED_DEPTH - 3`` entries are parked. With k free credits
+below three, the rate falls to k requests in three cycles. At the default depth 6 parked entries
+give two thirds of the rate, 7 give one third, and 8 stop new requests until a parked entry leaves.
+A request read over two slots holds its reservation one edge longer. The parked run of the testbench
+(design review, row DR-04) measured 300 results in 300 cycles with 1 to 5 misses parked, and 200,
+100 and 0 with 6, 7 and 8.
+
+The result credit loop is 11 edges long. A credit taken at the first slot (e11) comes back at the
+result transfer (e21) and can start a request at the next edge. A hit stream with ``res_ready`` held
+high therefore runs at one request a cycle. Because a parked request keeps its result credit, the
+result buffer holds ``PARKED_DEPTH + 11`` entries, its output register included.
+
+Miss decision
+~~~~~~~~~~~~~
+
+The decision is taken once for each request, at edge i+3 of its last read slot. For each fetched
+texel it uses the hit flag of the slot that read its block. That is the current slot, or the first
+slot, whose hit flags and selected words wait in the merge register (design review, row DR-01). A
+texel hits when the tag word of its bank has the valid bit set and equal tag bits.
+
+* When all fetched texels hit, the four selected words enter ``tx_*`` at i+4, and the parked-queue
+  credit goes back to issue at the same edge.
+* When any fetched texel misses, the request is written into a free parked entry, with the words
+  that hit and a present flag for each texel. Each missing texel is matched against the
+  outstanding-fill list as it stands after edge i+2, by block address alone (set and tag). On a
+  match the texel waits for that fill. Otherwise the first texel of the request in that block pushes
+  a new entry onto the list, and every texel of the request in the same block waits for it. A block
+  is sent out once while it is outstanding.
+
+The decision runs from the registered tag words of all four banks to the write enable of the parked
+queue in one cycle. The list compare runs one cycle early, in cycle 14, and the decision adds the at
+most four entries pushed at the previous edge.
+
+Parked-request queue
+~~~~~~~~~~~~~~~~~~~~
+
+The queue holds ``PARKED_DEPTH`` entries. An entry holds the request's context for the output
+datapath and, for each texel, the word, a present flag, the fill that it waits for and its word
+index in the block. The corner quad's synthesized texel is present from the start. An entry is
+complete when all four texels are present. Issue carries the lowest complete entry that no slot
+carries yet in the next bubble or gap. The entry enters ``tx_*`` at edge c+4 of that slot c, where it
+is freed and its credit returned. Because a parked request never reads the cache again, two blocks
+of one request that share a set cannot evict each other into a livelock.
+
+Outstanding-fill list
+~~~~~~~~~~~~~~~~~~~~~
+
+The outstanding-fill list holds ``FILL_DEPTH`` entries in fill order, 4 x ``PARKED_DEPTH`` rounded
+up to a power of two (32 at the default depth). Each entry holds the bank, set and tag of a block,
+and its index is the fill identifier that parked texels wait for. A request pushes at most four
+entries, and every entry has at least one incomplete parked entry that waits for it, so the list
+never overflows.
+
+==========  ======================================================
+Pointer     Meaning
+==========  ======================================================
+tail        next entry written by the miss decision
+send        next entry loaded into the fill address register
+return      entry that the next fill on the data port belongs to
+head        oldest entry, released when its fill is captured
+==========  ======================================================
+
+Fills and bubbles
+~~~~~~~~~~~~~~~~~
+
+An entry pushed at edge d is loaded into the fill address register at d+1 at the earliest, and the
+register reloads at each edge at which it is empty or transfers, with ``fill_addr`` =
+{block, 4'b0000}. ``fill_data_ready`` is a register. It is 1 only while the fill data register is
+empty and at least one address has transferred whose data has not returned, and it falls for at
+least one cycle behind each fill transfer, so the fill data port takes at most one fill every two
+cycles. Fill data that arrives while no address awaits data is not accepted.
+
+A fill taken at edge t0 waits in the fill data register for a bubble. With the bubble at issue edge
+b (b = t0 + 1 unless a second slot or the tag clear is in the way):
+
+======  ==========================================================================================
+Edge    Work
+======  ==========================================================================================
+b       Bank interface registers of the fill's bank loaded for a write, fill write register loaded
+b+1     Tag word {3'b000, 1, tag} and both data words written
+b+2     Each parked texel that waits for this fill takes its word, and the list entry is released
+======  ==========================================================================================
+
+The fill is written into the bank recorded in its list entry. Two fill bubbles are always at least
+two edges apart, and the fill write register holds its block until the capture. When more parked
+entries are complete than bubbles arrive, issue inserts bubbles for them, ahead of new requests.
+
+Hazards
+~~~~~~~
+
+Section Protocol models lists the cases that the cache pipeline model reached. Where a testbench run
+aims at a case, it is named.
+
+Fill between tag read and miss decision
+    The fill is written at b+1 and its entry stays in the list until b+2. A read slot issued at b-1
+    or earlier read the old tag, and its decision at b+2 or earlier still finds the entry. A
+    decision at exactly b+2 takes the fill word straight into the new parked entry. The bubble
+    reads nothing, and a slot issued at b+1 or later reads the new tag and hits. No block is
+    requested twice for this reason, and no request misses the fill.
+
+Request read over two slots
+    The slots are consecutive and no fill write falls between them. The first slot's hit flags and
+    words wait in the merge register, and the only decision is taken at the second slot, so a
+    request that hits in one slot and misses in the other is parked whole with its hit words
+    (run split, design review, row DR-01).
+
+Two requests on one missing block
+    The first decision pushes the list entry, and a later one, at least one edge later, finds it
+    and waits for the same fill. Both capture the word at b+2. Within one request the texels of one
+    block share one entry.
+
+Two blocks of one request in one set
+    In different banks they do not interact. In one bank they form a conflict and take two read
+    slots. When both miss, two fills are sent, the later one overwrites the set, and the parked
+    entry keeps the words of both from the fill data.
+
+One block in two banks
+    Descriptors whose faces overlap in memory with different face sizes can give one block address
+    two banks, in different requests. The block is still sent out once while it is outstanding. The
+    second request waits for the first request's fill and takes its words from the fill data, and
+    the fill is written only into the bank of the request that sent it. A later request in the
+    other bank misses and sends the block again once the first fill is complete. Within one request
+    one block always has one bank, and an assertion checks this (run replace).
+
+Hit on a set that a fill replaces
+    Tag and data of a set are read at the same edge. A hit therefore keeps the words of the block
+    that its tag named even if a fill replaces the set before its decision.
+
+Full parked queue or full result buffer
+    Issue starts no request without both credits, and the record waits in the issue skid buffer
+    with ``fe_stall`` at 1. Fills and completed entries still get bubbles, and the queue drains as
+    long as the fill data port returns data. A parked request already holds its result credit
+    (runs parked and backpressure).
+
+Invalidation
+    The control side waits until the cache is empty before it starts the tag clear. Issue starts
+    nothing while the clear runs, and every later request misses until its block is filled again
+    (run replace).
+
+Reset
+    The reset clears the issue skid buffer, the slot flags, the parked queue, the list pointers, the
+    credits and the result buffer, and starts the tag clear. The fill source is reset with the same
+    reset, so no fill can return for an address sent before it (run reset_traffic).
+
+Tag clear
+~~~~~~~~~
+
+The clear writes tag word 0 at sets 0 to 255 at 256 consecutive issue edges, in all four tag SRAMs
+at once. ``clear_busy`` is 1 from reset, and from the edge after ``clear_start``. It falls at the edge
+that loads the write of set 255, and that write takes place at the next edge, before any read that
+issue can start. After reset the last clear write is loaded at the 256th edge after the internal
+reset falls. ``clear_start`` is accepted only while the cache is empty, and an assertion checks this.
+
+Checks in the RTL
+~~~~~~~~~~~~~~~~~
+
+The RTL asserts that no quad needs a third read slot, that a corner quad has no conflict, that one
+block of a quad never comes with two banks, that a parked write always finds a free entry, that the
+fill list never pushes onto a valid entry and matches each block at most once, that a capture always
+releases the head, that the result buffer never overflows and no credit is taken without one free,
+that ``tx_*`` never takes a hit and a parked entry at the same edge, that ``out_valid`` never comes
+without a request in flight, and that ``clear_start`` comes only with an empty cache.
+
+Output datapath
+---------------
+
+The output datapath takes the texel record that the cache registers in cycle 16, replaces the
+synthesized corner texel by the average of the three fetched ones, converts the selected component
+of each texel to FP32 or compares its R component with the depth reference, and hands the result
+record back to the cache from its fourth register, loaded at the fourth edge after ``tx_*``. It has
+exactly four register stages, never stalls and takes a record every cycle, and a corner record may
+follow another directly. The texel formats, the UNORM conversion and the compare functions are
+given in the interface specification, section Results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 17
+     - Operand selection, UNORM channel sums, first FP32 addition with its rounding
+   * - 18
+     - UNORM division by three and insertion at the synthesized position, second FP32 addition up
+       to the normalized sum and its rounding decision
+   * - 19
+     - Unpack and UNORM conversion of each texel, multiplication of the second sum by 0x3EAAAAAB up
+       to the normalized product and its rounding decision
+   * - 20
+     - Rounding of the product, depth compare or component select
+
+The rounding increment of the second sum is not applied by an adder of its own. The multiplier adds
+one more multiple of the constant instead, and the product is rounded at the start of cycle 20. This
+gives the results that the rules below define, bit for bit.
+
+Corner average
+~~~~~~~~~~~~~~
+
+For a corner quad the word at the synthesized position is ignored and replaced by the average of the
+other three words. These are named a, b and c in ascending gather order. With the synthesized
+texel at position 1 they are words 0, 2 and 3.
+
+For RGBA8 and RGB10A2, each channel of the average is floor((a + b + c + 1) / 3), taken on the raw
+channel codes, and the result is packed in the same layout before conversion.
+
+For R32F the average is mul(add(add(a, b), c), 0x3EAAAAAB), and each of the three operations follows
+these rules:
+
+* A subnormal operand is read as zero of the same sign.
+* The exact result is rounded to 24 significant bits, to nearest with ties to even, as if the
+  exponent range were unbounded. A rounded magnitude below 2^-126 becomes zero with the sign of the
+  exact result, and one of 2^128 or more becomes infinity.
+* A NaN operand, infinity minus infinity and infinity times zero give 0x7FC00000.
+* Infinities otherwise follow IEEE 754.
+* An exact zero sum of non-zero operands is +0. A sum of two zeros is -0 only when both are -0.
+
+A sum below 2^-126 is always exact, so the flush of an addition does not depend on its rounding. For
+the product it can. A fetched R32F texel is passed on unchanged, with its subnormal value or NaN
+payload, and only the averaged texel follows these rules. The cases below serve as directed tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - a
+     - b
+     - c
+     - add(a, b)
+     - Second sum
+     - Average
+   * - 0x3F800000
+     - 0x3F800000
+     - 0x3F800000
+     - 0x40000000
+     - 0x40400000
+     - 0x3F800000
+   * - 0x00C00000
+     - 0x80800000
+     - 0x3F800000
+     - 0x00000000
+     - 0x3F800000
+     - 0x3EAAAAAB
+   * - 0x3F800000
+     - 0xBF800000
+     - 0x00000000
+     - 0x00000000
+     - 0x00000000
+     - 0x00000000
+   * - 0x80000000
+     - 0x80000000
+     - 0x80000000
+     - 0x80000000
+     - 0x80000000
+     - 0x80000000
+   * - 0x7F7FFFFF
+     - 0x7F7FFFFF
+     - 0xFF7FFFFF
+     - 0x7F800000
+     - 0x7F800000
+     - 0x7F800000
+   * - 0x7F800000
+     - 0xFF800000
+     - 0x3F800000
+     - 0x7FC00000
+     - 0x7FC00000
+     - 0x7FC00000
+   * - 0x01400000
+     - 0x00000000
+     - 0x00000000
+     - 0x01400000
+     - 0x01400000
+     - 0x00800000
+   * - 0x013FFFFF
+     - 0x00000000
+     - 0x00000000
+     - 0x013FFFFF
+     - 0x013FFFFF
+     - 0x00000000
+
+Conversion, select and compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A UNORM code converts to the FP32 value nearest to its quotient, and no ties occur. For example,
+RGBA8 code 1 gives 0x3B808081, RGB10A2 code 1 gives 0x3A802008, and the 2-bit alpha codes 1 and 2
+give 0x3EAAAAAB and 0x3F2AAAAB. All texels of a quad use the same component. The depth compare is
+not flushed. The operands are compared by their IEEE values, with subnormals on either side taken at
+their own value. A subnormal depth reference therefore differs from zero. For a UNORM texel, R is the
+converted FP32 value, and for a corner quad it is the R component of the averaged texel. The results
+of a compare are exactly 0x3F800000 or 0x00000000.
+
+Only the four valid bits of the unit are reset. A record inside it while the reset is asserted
+does not reach ``out_valid``. Each stage's data registers sit behind a clock gate that opens for the
+record entering the stage, and the corner-average registers have gates of their own that open only
+for corner records.
+
+Registers, descriptors and invalidation
+---------------------------------------
+
+The register map, the handshake and the fields are given in the interface specification, section
+Registers. This section describes how the unit carries out an access.
+
+The descriptors live in ``tex_clk`` registers, 16 entries of a 36-bit block base and 10 bits of
+settings. The front end reads them once per request, in cycle 1, through a 16-to-1 multiplexer
+indexed by the request's descriptor field. The face size is clamped and format 3 is folded into R32F
+ahead of that multiplexer, per entry, and the read path is the multiplexer alone. One staging register
+holds the low base word between a DESC_BASE write and the DESC_FORMAT write that commits it.
+
+Register port
+~~~~~~~~~~~~~
+
+The ``cfg_clk`` side forwards an access to the ``tex_clk`` side as a request level, with the
+write flag, address and write data held in registers. It forwards only while it is idle and both the
+synchronized acknowledge and the synchronized busy level of the ``tex_clk`` side are low. The
+``tex_clk`` side captures the held words once its synchronized request is high, carries out the
+access, and raises its acknowledge only if the request has stayed high since the capture. Its busy
+level is high from the capture until the handshake is over, and while its domain is in reset. The
+``cfg_clk`` side lowers the request and raises ``reg_ack`` at the edge where it sees the synchronized
+acknowledge, and loads ``reg_rdata`` at that edge for a read. The two guards keep a late
+acknowledge of an interrupted access from completing the next one (design review, row DR-06).
+
+The acknowledge times seen at the port are given in the interface specification, section Registers.
+The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises. The control unit
+testbench measured six ``cfg_clk`` edges from the start of an access to ``reg_ack`` for a read and
+for a DESC_FORMAT write, and 59 to 73 for an invalidation under traffic.
+
+Descriptor commit
+~~~~~~~~~~~~~~~~~
+
+A DESC_FORMAT(n) write does the following on ``tex_clk``:
+
+1. The front end's accept enable is cleared, and ``req_ready`` falls at the next edge.
+2. The unit waits until ``req_ready`` is low and the input skid buffer and the cycle-1 register are
+   empty.
+3. The staged base, the base bits 39:32 and the settings are written to descriptor n in one
+   ``tex_clk`` cycle.
+4. The access is acknowledged. The accept enable stays clear until the ``tex_clk`` side has seen the
+   request fall, which the ``cfg_clk`` side lowers at the edge that raises ``reg_ack``.
+
+No request transfers between the start of the commit and the rise of ``reg_ack``. Every request that
+transfers before that uses the old descriptor, every one after it the new one, and no request ever
+sees half of a descriptor (design review, rows DR-05 and DR-13, run rewrite).
+
+Invalidation
+~~~~~~~~~~~~
+
+A CONTROL write with bit 0 set does the following on ``tex_clk``:
+
+1. The accept enable is cleared.
+2. The unit waits until ``req_ready`` is low, no request is in the front end or the cache, no fill is
+   outstanding and no tag clear runs. Results may still wait in the result buffer. A request still
+   in the front end needs a result credit to start, though, so with ``res_ready`` held low the
+   invalidation can wait for results to leave.
+3. The cache clears the valid bit of all sets in the four banks (256 cycles).
+4. The access is acknowledged, and the accept enable returns once the ``tex_clk`` side has seen the
+   request fall.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. A domain is in reset from the first rising edge of its clock after its pin falls until the
+second rising edge after its pin rises. All other flops reset synchronously, because the kit's scan
+flops have no asynchronous reset, and the clock gate of each register group with a reset is held
+open while its domain is in reset (design review, row DR-08). Every such register is cleared by the
+second edge in reset at the latest, and an ungated one at the first. Datapath registers, the
+crossing's held, captured and read-data words, and the staging register have no reset. Both clocks
+must run while a reset is asserted. The port behaviour in and after each reset is given in the
+interface specification, section Resets.
+
+``tex_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~
+
+The reset clears the request pipeline, the cache control, the parked queue, the fill list, the
+result buffer, all descriptors and the ``tex_clk`` side of the register port, which raises its busy
+level. After the release the cache clears all tags. Counting from the edge that first samples
+``tex_rst_n`` high, the synchronizer releases the reset after the second edge, ``clear_busy`` falls
+at the 258th, the accept enable rises at the 259th and ``req_ready`` at the 260th, so the first
+request can transfer at the 261st (one edge later when the synchronizer resolves late). The request
+source, the result sink and the fill port belong to the ``tex_rst_n`` domain and are reset with it,
+so no fill returns for an address sent before the reset.
+
+The ``tex_clk`` side leaves reset in a recovery state. A register request that it finds high there is
+captured and served like a new one. An access in progress at the reset, or started during it, is
+served after the release, a second time if it had been served before. This is harmless, because
+every register access can be repeated. Because the staging register keeps its value, a DESC_FORMAT
+write served again after the reset commits the whole descriptor that was written.
+
+``cfg_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~
+
+The reset clears the ``cfg_clk`` side's request level and ``reg_ack`` at the first ``cfg_clk`` edge.
+An access already captured by the ``tex_clk`` side is still carried out there (a write takes effect,
+an invalidation runs to its end) but is not acknowledged, because its request fell. The held words
+stay frozen while the ``tex_clk`` side is busy, through the reset as well, so they do not change
+while it may capture them. The first access after the reset starts once the ``tex_clk`` side has
+finished the interrupted one. The reset does not touch the descriptors, the cache or the request
+pipeline, and the ``tex_clk`` traffic loses nothing (run reset_traffic).
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum low times are 20 ns for ``tex_rst_n`` and 5 ns for ``cfg_rst_n``, with
+T\ :sub:`tex` = 0.937 ns and T\ :sub:`cfg` = 5.0 ns. They follow from the handshake between the
+clocks, because every register of a domain is cleared by its second edge in reset and no pipeline
+needs longer.
+
+The ``tex_clk`` side raises busy at its first or second edge in reset (2 T\ :sub:`tex`) and leaves
+reset two edges after the pin rises. Within those bounds two things must happen. The busy level must
+reach the ``cfg_clk`` side, which then freezes its held words and forwards nothing, before the
+``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a late
+synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still take
+up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
+reloaded. Both need 3 T\ :sub:`cfg` = 15 ns, and four ``cfg_clk`` periods (20 ns, 22 ``tex_clk``
+periods) are specified for margin. The register-port model passes from 12 ``tex_clk`` cycles of reset
+and fails at 10, and the control unit testbench fails at 8 ns and passes at 12 ns.
+
+For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
+until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that
+the ``tex_clk`` side needs to see it fall. One ``cfg_clk`` period makes sure that an edge samples the
+pin low. The register-port model passes with any ``cfg_rst_n`` of two edges.
+
+At power-on, both pins are held low together for 20 ns with both clocks running, which also covers
+the time for the handshake levels to reach each other's synchronizers. The reset_min run holds both
+resets at these lengths, alone and together, in traffic.
+
+Clocks, crossings, clock gates and scan
+---------------------------------------
+
+``tex_clk`` (937 ps) clocks everything except the ``cfg_clk`` half of the register port, which has 77
+flops on ``cfg_clk`` (5.0 ns, asynchronous). The ``tex_clk`` tree has its root at the middle of the
+south edge and its trunk on M5 and M6 only, to the middle of the die, and its insertion delay must
+not exceed 350 ps at SS. The SRAM clock pins hang on the register tree, with no separate macro tree.
+The clock tree has not been built yet, so the insertion delay and the skew at the port registers are
+open.
+
+The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
+level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
+specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported.
+
+Five groups of signals cross between the clocks, and no other signal does. Each level crosses
+through its own two-flop synchronizer, and each multi-bit word is held stable by the handshake and
+captured by a register whose clock gate is enabled by a synchronized level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Launch
+     - Capture
+     - Kind
+   * - request (``cfg_clk``)
+     - request synchronizer, first stage
+     - level
+   * - held write flag, address and write data (``cfg_clk``)
+     - captured write flag, address and write data
+     - word, captured when the synchronized request is high and the ``tex_clk`` side is idle
+   * - acknowledge (``tex_clk``)
+     - acknowledge synchronizer, first stage
+     - level
+   * - busy (``tex_clk``)
+     - busy synchronizer, first stage
+     - level
+   * - read data (``tex_clk``)
+     - ``reg_rdata``
+     - word, captured when the synchronized acknowledge is first high for a read
+
+The held words leave at the same ``cfg_clk`` edge as the request and are captured at least two
+``tex_clk`` edges after the first stage samples the request, so they have about 1.9 ns. The read word
+is loaded no later than the acknowledge and is captured at least two ``cfg_clk`` edges after the first
+stage samples it. Each crossing is bounded to one ``tex_clk`` period (937 ps, data path only) to keep
+the wires short and both margins large, and has no hold check. The held, captured and read-data words
+have no reset and their clock gates are not opened by a reset, so a reset in either domain never
+changes a word that the other side may be capturing (design review, row DR-07). The reset pins reach
+only the asynchronous clear of their own synchronizers, whose paths are bounded to one ``tex_clk``
+period as well.
+
+Each clock gate is an ICG cell behind the project's clock-gate wrapper, whose enable is ORed with
+the domain's reset and whose test enable is ``scan_en``. The front end has one gate per stage, the
+cache gates for each bank, register group and queue entry, and the output datapath one per stage
+and three for the corner average. The first full-size synthesis has 123 of them.
+
+In scan shift (mode ``shift``) both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens
+every clock gate. There are nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7
+hold the ``tex_clk`` flops and chain 8 the 77 ``cfg_clk`` flops, so no chain mixes clocks and no
+lockup latch is needed. The four flops of the two reset synchronizers have an asynchronous clear and
+no scan twin, and are left out of the chains. The flow swaps each flop for its scan twin after the
+floorplan and stitches the chains by location after the first global placement. The RTL therefore
+ties ``scan_out`` to 0. The ``tex_clk`` flops are sorted west to east and cut into eight chains of
+equal count, chain 0 in the west, each laid as a U so that both ends lie near the south edge. A
+synchronizer's first stage is followed directly by its second stage in the chain, and no chain ends
+on a flop that captures from the other clock.
+
+The scan flop has only an inverted output. Every flop inverts, and a chain's output is inverted
+when its length is odd. A bit applied at ``scan_in[i]`` before edge n appears at ``scan_out[i]``
+after edge n + length - 1. In the first flow run with the scan hooks, chains 0 to 7 held 1,579 or
+1,580 flops (12,637 on ``tex_clk``), and the scan shift simulation through every chain passed on its
+placed netlists, checking each output and each flop's state against the chain description. That
+simulation has no delays, so hold on the shift paths rests on the flow's hold repair and on the
+shift mode in sign-off, and neither has run.
+
+Power
+-----
+
+The power estimate for the IR-drop analysis takes 2.0 mW for each of the eight data SRAMs and 1.2 mW
+for each of the four tag SRAMs at full rate, 20.8 mW for the macros, plus the logic's power from the
+activity of the testbench's workload run. The macro figures are estimates, because the SRAM views are
+typical only. The logic's figure is open until the workload activity is read into a routed database.
+
+The block's grid has the rails and straps below. The M7 straps are the block's supply pins, and M8
+and M9 are left to the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - Layer
+     - Width
+     - Pitch
+     - Position
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - Rails along the standard-cell rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - Offset 0.300 um, over logic and macros
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - Offset 0.513 um, over logic and macros
+   * - M7
+     - 0.16 um
+     - 10.24 um per net
+     - 23 VSS straps from x = 3.216 um and 22 VDD straps, each 5.12 um east of a VSS strap, over the
+       die height
+   * - SRAM
+     -
+     -
+     - Macro M4 supply pins joined to the M5 straps
+
+Each M7 strap is centred on the middle track of a group of three free tracks. A 0.16 um strap
+covers those three tracks and keeps its spacing to the reserved tracks on both sides. M6 is
+joined to M7 with a cut pitch of 0.34 by 0.08 um, because the default via array breaks the V6
+spacing rule.
+
+The cluster's M8 straps cross the block with one VDD and one VSS strap every 12.8 um. The IR-drop
+analysis feeds each rail only at the crossings of those straps with the block's M7 straps, and the
+static drop must stay within 3% per rail. This 3% is the block's share of the drop from the M8
+straps down to the cells, so the cluster's own drop above M8 adds to it and must be budgeted by the
+cluster. The M8 straps are taken to lie with the first VDD strap 3.2 um and the first VSS strap
+9.6 um above the die's lower edge, which the cluster's grid must confirm. The IR-drop figure is open
+until a routed database exists.
+
+Manufacturability rules
+-----------------------
+
+Three rules of the product are applied by script to a run-time copy of the kit at build time, and
+they only remove resources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Rule
+     - As applied
+   * - 25% of M7 tracks reserved for the cluster
+     - Every fourth vertical M7 track from the die's lower-left is removed from the routing tracks
+       and blocked for signal wires over the die height. With the M7 pitch of 64 nm from
+       x = 0.016 um, the reserved tracks are at x = 0.016 + 0.256k um. The grid's M7 straps are
+       placed off them.
+   * - One site of padding on each side of every scan flop and every cell with five or more pins
+     - Each scan flop and each cell with five or more signal pins (supply pins not counted) gets
+       one placement site of padding on each side, before global placement, resizing and
+       legalization. The cells are found by counting the non-supply pins in the cell LEFs and by
+       the flip-flops with scan pins in the Liberty files.
+   * - Clock nets above the leaf level on M5 and M6 only
+     - The clock routing layers are M5 and M6, and clock wires are estimated on M5.
+
+The rules report, read from the routed database, lists every clock trunk wire below M5 beyond pin
+access, every signal wire on a reserved M7 track and every padded cell without its free sites. It is
+a deliverable and does not exist yet, because no routed database exists. The floorplan check holds
+the placed database to the first two rules today. On placement run R4 it found 918 of the 3,672 M7
+tracks reserved and blocked, no strap on or beside a reserved track, and a free site beside every
+padded cell. With the scan flops in place (run R6) the padding rule covers 37,122 cells.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall, and its core follows from 52% utilization,
+counting standard cells (each flop at the size of its scan twin), taps and macros against the core
+area. The core was recomputed from the first synthesis and is fixed at RTL freeze.
+
+The first full-size synthesis gave 8,357 um2 of standard cells, and the scan swap adds 0.0729 um2
+per flop, about 920 um2. The probe synthesis without the corner-average paths gave 8,680 um2, so
+the standard cells with scan flops come to about 9,600 um2 and the macros to 7,022 um2 (LEF). At 52%
+that is a core of about 31,970 um2, 30% more than the 24,500 um2 of the first plan (design review,
+row DR-11). The floorplan script sizes the core from the netlist each time it changes. On the
+netlist of placement runs R4 and R6 it counted 9,636 um2 of standard cells with scan flops, an estimated
+194 um2 of taps and 7,022 um2 of macros. It rounds the core height to whole steps of 2.16 um (eight
+rows) so that the rows and the SRAMs' M4 pin tracks stay in step.
+
+=============================  ===================================================
+Figure (placement run R6)      Value
+=============================  ===================================================
+Die                            235.008 x 146.880 um, ratio 1.6000
+Core                           230.688 x 142.560 um (32,887 um2), at (2.160, 2.160)
+Utilization after placement    52.7% (17,331 um2 of cells, taps and macros)
+=============================  ===================================================
+
+Data flows from west to east. The 12 macros form a north row and a south row of six, flush with the
+core's north and south edges and centred to within 0.07 um. Each row holds three facing pairs. The
+left macro of a pair is mirrored (FN) so that its pins on the left edge face the channel, and the
+right one is not (N). Macro origins sit on a 0.432 um grid, which keeps the sites and the M5 tracks
+aligned. The channels between the macros of a pair are 9.632 and 9.784 um. They hold the SRAM
+interface registers and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Row
+     - Position (um)
+     - Macros, west to east
+   * - North
+     - x 60.912 to 173.968, y 102.720 to 144.720
+     - bank 0 data low (FN), bank 0 data high (N), bank 0 tag (FN), bank 1 tag (N), bank 1 data
+       low (FN), bank 1 data high (N)
+   * - South
+     - x 60.912 to 173.968, y 2.160 to 44.160
+     - the same for banks 2 and 3
+
+The tag pair sits in the middle of each row, next to the miss decision. The regions are defined from
+the rows (design review, row DR-10). The band between the rows (x 60.912 to 173.968, y 44.160 to
+102.720, 113.1 by 58.6 um) holds the miss decision, the parked-request queue, the outstanding-fill
+list and the crossbar, and its density is held to 60% including padding by a partial placement
+blockage during global placement. The front end fills the west strip (58.8 um wide at full height)
+and may reach into the west end of the band. The output datapath and the result buffer fill the east
+strip (58.9 um wide). A halo of 1 um around each macro keeps cells off it.
+
+The pins follow the data flow. Requests enter on the west edge and results leave on the east edge,
+each at the height of the band. The fill ports sit on the north edge over the middle of the band, and
+the clocks, resets, scan ports and register port on the south edge. The pin ranges are given in the
+integration notes, section Pins.
+
+On placement run R4, without scan, the floorplan check passed all 37 of its checks and skipped the
+scan chains, with 95% of the front end's registers west of the band's middle and 99% of the output
+registers east of it. Run R6 adds the scan flops and chains. In it the band was at 29.5% density
+with padding, the west strip at 50.8% and the east strip at 50.2%. Its global routing used 24.4% of
+the resources and left two overflowing edges on M6, the tightest spot at the channel mouth of bank
+1's low data SRAM (94% full). The front end's side-band registers (tag, depth reference
+and format, 1,089 registers) travel from the west strip to the output stage across the band.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol of the register port and of the cache pipeline, at the
+smallest sizes at which requests collide. Both step their clocks edge by edge, and each register of
+the protocol is a variable of the model. Each checks ownership, data, order and deadlock (from every
+reachable state, all transfers or requests can still complete). ``make model`` builds and runs both,
+outside CI, with a limit of five minutes each.
+
+=================  ===========  ==========  ========  ======
+Model              States       Rules       Time      Result
+=================  ===========  ==========  ========  ======
+Register port      4,090,472    18,347,673  116 s     pass
+Cache pipeline     1,333,892    14,771,724  136 s     pass
+=================  ===========  ==========  ========  ======
+
+Register-port model
+~~~~~~~~~~~~~~~~~~~
+
+The model holds the ``cfg_clk`` side, the ``tex_clk`` side and a master that runs the four-phase
+handshake, with 5 or 6 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
+flops without reset whose first stage can take the old value at the first edge after its input
+changed. The master issues three transfers, each a DESC_BASE write, a DESC_FORMAT write, an
+invalidation or a read. A commit waits for the front end and an invalidation for the cache, both for
+any number of edges, and each reset is asserted twice, between any two edges of its clock. The model
+fails on a wrong handshake at the port, a transfer acknowledged twice or without effect, a staged
+base, descriptor or read word that does not match the transfer, a transfer executed twice or out of
+order, held words captured while they may change, read data changing while it is captured, and
+deadlock. It leaves out the register decode beyond the four kinds of access, the descriptor fields,
+scan, and the cache, whose drain and tag clear take a free number of edges.
+
+The model found three faults and one condition, each now in the design:
+
+* A transfer that met a ``tex_rst_n`` was acknowledged without effect. The recovery state now serves
+  a request that it finds high.
+* With that fix alone, the held words could change while the recovering ``tex_clk`` side captured
+  them. The held-word gate now waits for the synchronized busy and acknowledge to be low.
+* Short ``tex_rst_n`` pulses broke both rules. The model fails at 10 ``tex_clk`` cycles of reset and
+  passes from 12, and the rule drawn from it asks for 16 cycles (15 ns), which the 20 ns of section
+  Resets covers.
+* The crossing is correct only while a ``cfg_clk`` period spans at least five ``tex_clk`` periods.
+
+It also confirmed the design review's row DR-06. The busy guard on forwarding alone closes it, and
+the model passes without the stayed-high guard, which is kept as a second guard.
+
+The model resets the staging register with ``tex_rst_n``, while the RTL keeps it through the reset
+so that a DESC_FORMAT write served again after the reset commits the whole descriptor. The model's
+content checks are skipped for a transfer that a reset overlaps, so this difference is not decided
+by the model, and it is open.
+
+Cache pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+The model holds issue with its skid buffer, both credit counts, the bank interface registers, the
+SRAM output and the registered words, the merge register, the miss decision, the parked-request
+queue, the outstanding-fill list with its pointers, the fill address and fill data registers, the tag
+clear and the texel select register. Its stalls and bypasses are those of section Texel cache and no
+others: the slot priority, the same-cycle return of a hit's parked-queue credit, and the fill word
+taken straight into a parked entry written at the capture edge.
+
+========================  =========================================================
+Item                      Model
+========================  =========================================================
+Banks, sets               2 banks of 1 set
+Blocks                    A and B in bank 0 (same set, tags 0 and 1), C in bank 1
+Requests                  3 per run, each single A, single B, pair A+C, conflict A+B
+                          (two read slots) or corner A+C (read slot and corner gap)
+Parked-request queue      2 entries
+Outstanding-fill list     4 entries
+Result buffer             3 entries and 3 result credits
+Reset, invalidation       1 each, at any edge
+========================  =========================================================
+
+A fill returns the block it was asked for with the memory version in force, and an invalidation
+raises the memory version when it is requested. The model fails on a block sent out while a fill of
+it is outstanding, a hit or result with another block's data or with data older than the last
+invalidation before its request, a fill matched to the wrong list entry or captured out of order, a
+result for a request that is not outstanding, a miss decision without a free parked entry, an
+overflow, a lost merge register, and deadlock. It leaves out the front end (requests appear as
+cycle-11 records), the texel words inside a block, the corner average and the output path, the SRAM
+enable rule, the set and tag arithmetic beyond one set, and one block in two banks. It also matches
+the whole list at the decision edge, where the RTL compares with the list one edge early and adds
+the entries pushed at the last edge. Both give the same answer, because no entry can be released and
+matched in the edge between (a release at i+2 would need a bubble at i, the request's own slot), but
+the model does not check the split form. The testbench's check that no fill address repeats while
+its block is outstanding would show a missed match, but no run aims at the edge where one could
+occur, so this point is open.
+
+The run reached each hazard in the table below, with no error.
+
+================================================================  ===========
+Hazard reached                                                    States
+================================================================  ===========
+Fill written between a request's tag read and its miss decision   271,956
+Miss decision at the capture edge takes the fill word directly    147,864
+Two-slot request that hits in one slot and misses in the other    112,530
+Two parked requests on one block                                  876,582
+Two blocks of one request in one set, both missing                30,792
+Request waiting for a parked-queue entry (queue full)             941,400
+Corner gap carrying a parked corner entry                         1,746
+Invalidation waiting for an outstanding fill                      3,001,254
+Reset with a fill outstanding and a request parked                251,118
+================================================================  ===========
+
+It found no fault in the cache rules, and it showed four rules that the cache must keep: the list
+entry stays until the capture edge b+2 and a decision at b+2 takes the fill word, the tag clear
+after reset ends before the first read, the two read slots of a request are consecutive, and the
+fill source is reset with ``tex_rst_n``. Five mutants, each with one rule removed (recovery serving
+the request, the 16-cycle reset, the busy guard, the tag clear after reset and the fill word at the
+capture edge), were each seen to make their model fail with ``make model-mutants``.
+
+Counterexamples as tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below comes from a counterexample, found against the RTL as first written or against a
+model with one rule removed. The run column names the testbench run whose stimulus contains it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Expected at the ports
+     - Run
+   * - Read or write started in the first ``cfg_clk`` cycles of a ``tex_rst_n``
+     - The access is served after the release with its own data
+     - reset_transfer
+   * - Write started in a ``tex_rst_n`` and cut by a ``cfg_rst_n``, port values changing
+     - Every descriptor holds its reset value or a value written with ``reg_req`` high
+     - reset_transfer
+   * - Read acknowledged one ``tex_clk`` cycle before a ``tex_rst_n``
+     - ``reg_rdata`` stable while ``reg_ack`` is high, with the word read before the reset
+     - reset_transfer
+   * - ``cfg_rst_n`` during a commit held by traffic, then a read
+     - The read is acknowledged after the commit and returns the committed word
+     - reset_transfer
+   * - Request for a block that was valid before ``tex_rst_n``, in the first cycle of ``req_ready``
+     - The request misses and sends its block
+     - none named
+   * - Read slot issued one cycle before the bubble of a fill for the same block
+     - One fill address, both results with the returned data
+     - none named
+   * - Conflict quad with one block resident and one missing
+     - One result with all four texels, one fill address
+     - split
+   * - Two requests missing on one block, fill held back
+     - One fill address, two results with the same data
+     - none named
+   * - ``PARKED_DEPTH`` misses with fills held back, then hits
+     - The hits wait, none is lost, all results follow the fills
+     - parked
+   * - Invalidation with fills outstanding and a new memory image
+     - ``reg_ack`` after the last fill, later requests return new data
+     - replace
+   * - ``tex_rst_n`` with a fill outstanding and a request parked
+     - No result for a request accepted before the reset
+     - reset_traffic
+   * - Corner entry completing while a second corner quad issues
+     - The gap carries the entry, both results right
+     - corner_park
+
+Three cases have no run aimed at them yet. Random traffic may reach them, but nothing shows that it
+does, so they are open.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Hit latency
+     - 21 and 22 cycles
+     - 11 front end stages (cycles 1 to 11), issue, SRAM read, registered words, miss decision and
+       texel select (12 to 16), four output stages (17 to 20) and the result register (21). A
+       conflict adds its second read slot. The bound of 22 leaves one cycle for a plain or corner
+       quad and none for a conflict, so neither the reciprocal nor the corner average can take
+       another stage.
+   * - Parked-queue credits
+     - ``PARKED_DEPTH`` (8)
+     - One per parked entry, so the miss decision always finds a free one
+   * - Rate bound
+     - full rate with up to ``PARKED_DEPTH - 3`` (5) parked
+     - A hit holds its credit for three edges, from issue to the miss decision, which returns it
+       at the same edge
+   * - Result credits and buffer
+     - ``PARKED_DEPTH + 11`` (19)
+     - The credit loop from issue (e11) to the result transfer (e21) and reuse at the next edge is
+       11 edges, and each parked request keeps its credit
+   * - Fill list
+     - 32 entries
+     - A request pushes at most four blocks and each entry has a waiting parked request, so
+       4 x ``PARKED_DEPTH``, rounded up to a power of two
+   * - Tag clear
+     - 256 cycles
+     - One set a cycle in all four banks at once
+   * - Reciprocal margin
+     - 46 times
+     - Coordinate error below 2^-13.54 texel at N = 16384 against the required 2^-8, a ratio of
+       2^5.54. The largest error seen in the front-end model check was 2^-13.79.
+
+``PARKED_DEPTH`` sets the point at which misses slow the hits, and the size. In the probe synthesis
+runs (corner average left out of timing) each entry of depth cost about 3,000 cells and 450 um2, in
+the result buffer, the parked queue and the fill list.
+
+==============  ======  ===========  ====================  ===================
+PARKED_DEPTH    Cells   Registers    Standard cells (um2)  Full rate with
+==============  ======  ===========  ====================  ===================
+4               45,371  10,487       6,846                 1 parked
+8               57,791  12,688       8,680                 5 parked
+16              81,366  17,107       12,274                13 parked
+==============  ======  ===========  ====================  ===================
+
+Each port budget counts from the mean clock arrival at the port registers, so the logic between a pin
+and its register gets the period less the uncertainty (28 ps) and the budget. The skew of the port
+registers against the mean arrival comes out of what is left.
+
+=============  ==========  =========  ===============================================================
+Interface      Budget      Left       Logic in the unit
+=============  ==========  =========  ===============================================================
+Request        375 ps      534 ps     Input to the skid buffer's bypass, descriptor index,
+                                      16-to-1 descriptor read (about 310 ps) and the cycle-1
+                                      register, and the ready register to pin
+Result         470 ps      439 ps     Result register to pin, and ``res_ready`` to the output
+                                      register's load and the credit counter
+Fill address   470 ps      439 ps     Fill address register to pin, and ``fill_addr_ready`` to the
+                                      address register's load
+Fill data      515 ps      394 ps     Pin to the fill data register, and its ready register to pin
+Register port  2.0 ns      2,972 ps   Pin to the held words and the forward logic on ``cfg_clk``
+=============  ==========  =========  ===============================================================
+
+The timing of the whole unit is open. The first full-size synthesis missed 937 ps by 250 ps by its
+estimate of the layout, on the first addition of the corner average. After the corner average was
+reworked, the synthesis of the whole unit still missed by 222 ps on the same path, and the next
+paths (from the stored descriptor base into the block address of cycle 11, arriving near 1.1 ns)
+missed as well. Alone, the output datapath reaches about 787 ps and the front end about 876 ps.
+After detailed placement in run R6, with ideal clocks, 404 endpoints missed setup, the worst by
+96.5 ps in the corner average, followed by the projection (80.2 ps), the reciprocal (78.7 ps), the
+rest of the output datapath (69.0 ps) and the block address (38.2 ps). The SLVT share was 10.5% of the cells in the first synthesis, against the
+specification's limit of 25%.
