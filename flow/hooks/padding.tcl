@@ -1,0 +1,2 @@
+# Padding of listed cells
+source $::env(PLATFORM_DIR)/padding.tcl
