@@ -1,7 +1,7 @@
 // Block, bank and word address
 
 module cg_block_address (
-  input  logic                  stage_clk,
+  input  logic [1:0]            stage_clk,
   input  logic [35:0]           base,
   input  logic [3:0]            log2_size,
   input  logic [3:0]            fetch,
@@ -14,14 +14,26 @@ module cg_block_address (
   output logic [3:0][1:0]       fe_word
 );
 
-  logic [3:0]       half;
+  logic [13:0]      half_next;
+  logic [3:0][13:0] half_q;
+  logic [35:0]      base_q;
   logic [3:0][28:0] offset;
   logic [3:0][35:0] block_next;
   logic [3:0][1:0]  bank_next;
   logic [3:0][1:0]  word_next;
 
-  // Blocks per row are 2^(L-1)
-  assign half = log2_size - 4'd1;
+  // Decode blocks per row, 2^(L-1), as a one-hot of L-1
+  always_comb begin
+    for (int h = 0; h < 14; h++) begin
+      half_next[h] = (log2_size == 4'(h + 1));
+    end
+  end
+
+  // Stage 10: one copy of the decode per texel, to keep each select's load small
+  always_ff @(posedge stage_clk[0]) begin
+    half_q <= {4{half_next}};
+    base_q <= base;
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -34,14 +46,17 @@ module cg_block_address (
       by = texel_y[k][13:1];
 
       // Place face, block row and block column by the face size
-      offset[k] = (29'(texel_face[k]) << {half, 1'b0}) | (29'(by) << half) | 29'(bx);
+      offset[k] = 29'(bx);
+      for (int h = 0; h < 14; h++) begin
+        offset[k] = offset[k] | ({29{half_q[k][h]}} & ((29'(texel_face[k]) << (2 * h)) | (29'(by) << h)));
+      end
 
       // Swizzle the bank by face axis: X (0,0), Y (1,0), Z (0,1)
       swizzle_x = (texel_face[k][2:1] == 2'd1);
       swizzle_y = (texel_face[k][2:1] == 2'd2);
 
       if (fetch[k]) begin
-        block_next[k] = base + 36'(offset[k]);
+        block_next[k] = base_q + 36'(offset[k]);
         bank_next[k]  = {by[0] ^ swizzle_y, bx[0] ^ swizzle_x};
         word_next[k]  = {texel_y[k][0], texel_x[k][0]};
       end else begin
@@ -53,7 +68,7 @@ module cg_block_address (
   end
 
   // Stage 11 register
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     fe_fetch <= fetch;
     fe_bank  <= bank_next;
     fe_block <= block_next;

@@ -8,6 +8,7 @@ module cg_face_select (
   output logic [2:0]  face,
   output logic [7:0]  major_exp,
   output logic [22:0] major_fraction,
+  output logic [6:0]  seed_index,
   output logic        s_negative,
   output logic [7:0]  s_exp,
   output logic [23:0] s_significand,
@@ -64,6 +65,7 @@ module cg_face_select (
     face           <= face_next;
     major_exp      <= major[30:23];
     major_fraction <= major[22:0];
+    seed_index     <= major[22:16];
     s_negative     <= s_source[31] ^ s_flip;
     s_exp          <= s_source[30:23];
     s_significand  <= (s_source[30:23] == 8'd0) ? 24'd0 : {1'b1, s_source[22:0]};

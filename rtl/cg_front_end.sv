@@ -49,11 +49,12 @@ module cg_front_end (
 
   logic [95:0]      direction_q;
   logic [SIDE-1:0]  side_q [11:1];
-  logic [DESC-1:0]  desc_q [10:1];
+  logic [DESC-1:0]  desc_q [9:1];
   logic [2:0]       face_q [9:2];
 
   logic [7:0]       major_exp;
   logic [22:0]      major_fraction;
+  logic [6:0]       seed_index;
   logic             s_negative;
   logic [7:0]       s_exp;
   logic [23:0]      s_significand;
@@ -151,7 +152,7 @@ module cg_front_end (
     );
   end
 
-  for (genvar k = 2; k <= 10; k++) begin : g_desc
+  for (genvar k = 2; k <= 9; k++) begin : g_desc
     cg_stage_register #(
       .WIDTH (DESC)
     ) u_desc (
@@ -180,6 +181,7 @@ module cg_front_end (
     .face           (face_q[2]),
     .major_exp      (major_exp),
     .major_fraction (major_fraction),
+    .seed_index     (seed_index),
     .s_negative     (s_negative),
     .s_exp          (s_exp),
     .s_significand  (s_significand),
@@ -193,13 +195,14 @@ module cg_front_end (
     .stage_clk      (stage_clk[9:3]),
     .major_exp      (major_exp),
     .major_fraction (major_fraction),
+    .seed_index     (seed_index),
     .s_negative     (s_negative),
     .s_exp          (s_exp),
     .s_significand  (s_significand),
     .t_negative     (t_negative),
     .t_exp          (t_exp),
     .t_significand  (t_significand),
-    .log2_size      (desc_q[8][3:0]),
+    .log2_size      (desc_q[6][3:0]),
     .s_grid         (s_grid),
     .t_grid         (t_grid)
   );
@@ -237,11 +240,11 @@ module cg_front_end (
     .texel_y     (texel_y)
   );
 
-  // Cycle 11
+  // Cycles 10 and 11
   cg_block_address u_block_address (
-    .stage_clk  (stage_clk[11]),
-    .base       (desc_q[10][39:4]),
-    .log2_size  (desc_q[10][3:0]),
+    .stage_clk  (stage_clk[11:10]),
+    .base       (desc_q[9][39:4]),
+    .log2_size  (desc_q[9][3:0]),
     .fetch      (texel_fetch),
     .texel_face (texel_face),
     .texel_x    (texel_x),

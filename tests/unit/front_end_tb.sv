@@ -85,6 +85,7 @@ module front_end_tb;
   cg_reciprocal sweep_dut (
     .stage_clk  ({4{clk}}),
     .fraction   (sweep_fraction),
+    .seed_index (sweep_fraction[22:16]),
     .reciprocal (sweep_reciprocal)
   );
 
