@@ -22,6 +22,7 @@ module cg_cache #(
 
   output logic              tx_valid,
   output logic [3:0][31:0]  tx_texel,
+  output logic [2:0][31:0]  tx_operand,
   output logic              tx_corner,
   output logic [1:0]        tx_synth,
   output logic [1:0]        tx_format,
@@ -407,6 +408,7 @@ module cg_cache #(
     .carry_context     (carry_context),
     .tx_valid          (tx_valid),
     .tx_texel          (tx_texel),
+    .tx_operand        (tx_operand),
     .tx_corner         (tx_corner),
     .tx_synth          (tx_synth),
     .tx_format         (tx_format),

@@ -6,6 +6,7 @@ module cg_output_path (
   input  logic             scan_en,
   input  logic             tx_valid,
   input  logic [3:0][31:0] tx_texel,
+  input  logic [2:0][31:0] tx_operand,
   input  logic             tx_corner,
   input  logic [1:0]       tx_synth,
   input  logic [1:0]       tx_format,
@@ -99,12 +100,12 @@ module cg_output_path (
     first_tag <= tx_tag;
   end
 
-  // insert the UNORM average
+  // carry the record into cycle 18
   logic [31:0]      average_unorm;
   logic [31:0]      average_float;
   logic [3:0][31:0] second_texel;
+  logic [3:0]       second_synthesized;
   logic             second_corner;
-  logic [1:0]       second_synth;
   logic [1:0]       second_format;
   logic [1:0]       second_channel;
   logic             second_compare_enable;
@@ -114,10 +115,10 @@ module cg_output_path (
 
   always_ff @(posedge clk_second) begin
     for (int k = 0; k < 4; k++) begin
-      second_texel[k] <= first_corner && first_synth == 2'(k) ? average_unorm : first_texel[k];
+      second_synthesized[k] <= first_corner && first_synth == 2'(k);
     end
+    second_texel <= first_texel;
     second_corner <= first_corner;
-    second_synth <= first_synth;
     second_format <= first_format;
     second_channel <= first_channel;
     second_compare_enable <= first_compare_enable;
@@ -160,8 +161,7 @@ module cg_output_path (
     .clk_first     (clk_average_first),
     .clk_second    (clk_average_second),
     .clk_third     (clk_average_third),
-    .texel         (tx_texel),
-    .synth         (tx_synth),
+    .operand       (tx_operand),
     .format        (tx_format),
     .average_unorm (average_unorm),
     .average_float (average_float)
@@ -185,17 +185,20 @@ module cg_output_path (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_texel
-    logic synthesized;
+    logic [31:0] texel;
 
-    assign synthesized = second_corner && second_synth == 2'(k);
+    // insert the UNORM average
+    // The average has a register of its own in cycle 18 and is picked here, so that the
+    // division by three ends at a register and not at the four texel selects.
+    assign texel = second_synthesized[k] ? average_unorm : second_texel[k];
 
     cg_output_stage u_output_stage (
       .clk_convert    (clk_third),
       .clk_result     (clk_fourth),
-      .texel          (second_texel[k]),
+      .texel          (texel),
       .format         (second_format),
       .channel        (second_channel),
-      .use_average    (synthesized && second_format[1] && second_channel == 2'd0),
+      .use_average    (second_synthesized[k] && second_format[1] && second_channel == 2'd0),
       .average_float  (average_float),
       .compare_enable (third_compare_enable),
       .compare_func   (third_compare_func),

@@ -39,12 +39,14 @@ module cg_output_stage (
   end
 
   logic [31:0] unorm_value;
+  logic        unorm_round_up;
 
   cg_unorm_to_float u_unorm_to_float (
     .code      (code),
     .width_ten (wide && channel != 2'd3),
     .width_two (wide && channel == 2'd3),
-    .value     (unorm_value)
+    .value     (unorm_value),
+    .round_up  (unorm_round_up)
   );
 
   // pick the R32F component
@@ -59,18 +61,26 @@ module cg_output_stage (
   end
 
   logic [31:0] value_q;
+  logic        round_up_q;
   logic        use_average_q;
 
   always_ff @(posedge clk_convert) begin
     value_q <= format[1] ? float_value : unorm_value;
+    round_up_q <= !format[1] && unorm_round_up;
     use_average_q <= use_average;
   end
+
+  // round the UNORM value beside the rounding of the product
+  // A UNORM fraction never carries into the exponent, so only the fraction is incremented.
+  logic [31:0] rounded_value;
+
+  assign rounded_value = {value_q[31:23], value_q[22:0] + {22'd0, round_up_q}};
 
   // compare or pass the value
   logic [31:0] sample;
   logic        pass;
 
-  assign sample = use_average_q ? average_float : value_q;
+  assign sample = use_average_q ? average_float : rounded_value;
 
   cg_depth_compare u_depth_compare (
     .depth_ref       (depth_ref),

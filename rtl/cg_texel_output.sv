@@ -14,6 +14,7 @@ module cg_texel_output (
 
   output logic             tx_valid,
   output logic [3:0][31:0] tx_texel,
+  output logic [2:0][31:0] tx_operand,
   output logic             tx_corner,
   output logic [1:0]       tx_synth,
   output logic [1:0]       tx_format,
@@ -53,6 +54,32 @@ module cg_texel_output (
       {tx_corner, tx_synth, tx_format, tx_select, tx_compare_enable, tx_compare_func,
        tx_depth_ref, tx_tag} <= hit_context;
     end
+  end
+
+  // place the corner operands
+  // The three fetched texels of a corner quad leave in ascending gather order on a register
+  // of their own, so that the average in cycle 17 starts without a select.
+  logic [3:0][31:0] next_word;
+  logic             next_corner;
+  logic [1:0]       next_synth;
+  logic             operand_clk;
+
+  assign next_word = carry ? carry_word : hit_word;
+  assign next_corner = carry ? carry_context[52] : hit_context[52];
+  assign next_synth = carry ? carry_context[51:50] : hit_context[51:50];
+
+  cg_clock_gate u_operand_gate (
+    .clk          (clk),
+    .enable       ((hit_done | carry) & next_corner),
+    .scan_en      (scan_en),
+    .reset_active (rst),
+    .gated_clk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    tx_operand[0] <= next_synth == 2'd0 ? next_word[1] : next_word[0];
+    tx_operand[1] <= next_synth <= 2'd1 ? next_word[2] : next_word[1];
+    tx_operand[2] <= next_synth == 2'd3 ? next_word[2] : next_word[3];
   end
 
   always_ff @(posedge clk) begin

@@ -67,6 +67,7 @@ module cube_gather #(
 
   logic             tx_valid;
   logic [3:0][31:0] tx_texel;
+  logic [2:0][31:0] tx_operand;
   logic             tx_corner;
   logic [1:0]       tx_synth;
   logic [1:0]       tx_format;
@@ -173,6 +174,7 @@ module cube_gather #(
     .fe_stall          (fe_stall),
     .tx_valid          (tx_valid),
     .tx_texel          (tx_texel),
+    .tx_operand        (tx_operand),
     .tx_corner         (tx_corner),
     .tx_synth          (tx_synth),
     .tx_format         (tx_format),
@@ -205,6 +207,7 @@ module cube_gather #(
     .scan_en           (scan_en),
     .tx_valid          (tx_valid),
     .tx_texel          (tx_texel),
+    .tx_operand        (tx_operand),
     .tx_corner         (tx_corner),
     .tx_synth          (tx_synth),
     .tx_format         (tx_format),

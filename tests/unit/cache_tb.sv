@@ -15,6 +15,7 @@ module cache_tb #(
   logic              fe_stall;
   logic              tx_valid;
   logic [3:0][31:0]  tx_texel;
+  logic [2:0][31:0]  tx_operand;
   logic              tx_corner;
   logic [1:0]        tx_synth;
   logic [1:0]        tx_format;
@@ -47,7 +48,7 @@ module cache_tb #(
     .fe_valid (fe_valid), .fe_fetch (fe_fetch), .fe_bank (fe_bank), .fe_block (fe_block),
     .fe_word (fe_word), .fe_format (2'd2), .fe_select (2'd0), .fe_compare_enable (1'b0),
     .fe_compare_func (3'd0), .fe_depth_ref (32'd0), .fe_tag (fe_tag), .fe_stall (fe_stall),
-    .tx_valid (tx_valid), .tx_texel (tx_texel), .tx_corner (tx_corner), .tx_synth (tx_synth),
+    .tx_valid (tx_valid), .tx_texel (tx_texel), .tx_operand (tx_operand), .tx_corner (tx_corner), .tx_synth (tx_synth),
     .tx_format (tx_format), .tx_select (tx_select), .tx_compare_enable (tx_compare_enable),
     .tx_compare_func (tx_compare_func), .tx_depth_ref (tx_depth_ref), .tx_tag (tx_tag),
     .out_valid (out_valid_q[3]), .out_data (out_record_q[3][127:0]),
@@ -185,6 +186,24 @@ module cache_tb #(
   always @(posedge clk) begin
     out_valid_q <= rst ? 4'b0000 : {out_valid_q[2:0], tx_valid};
     out_record_q <= {out_record_q[2:0], {tx_tag, tx_texel}};
+  end
+
+  // Check the corner operands against the texel record
+  int corner_records = 0;
+
+  always @(posedge clk) begin
+    if (!rst && tx_valid && tx_corner) begin
+      logic [2:0][31:0] expected;
+      expected[0] = tx_synth == 2'd0 ? tx_texel[1] : tx_texel[0];
+      expected[1] = tx_synth <= 2'd1 ? tx_texel[2] : tx_texel[1];
+      expected[2] = tx_synth == 2'd3 ? tx_texel[2] : tx_texel[3];
+      corner_records++;
+      if (tx_operand !== expected) begin
+        $display("ERROR cycle %0d: tag %0d corner operands %h, expected %h", cycle, tx_tag,
+                 tx_operand, expected);
+        errors++;
+      end
+    end
   end
 
   // Check every result against memory
@@ -496,7 +515,9 @@ module cache_tb #(
              forwarded, shared_waits, late_matches);
     $display("         %0d split requests parked with a hit slot, %0d fills and %0d entries in corner gaps",
              split_partial, gap_fills, gap_carries);
-    if (forwarded == 0 || late_matches == 0 || split_partial == 0 || gap_fills == 0 || gap_carries == 0) begin
+    $display("         %0d corner records with their operands checked", corner_records);
+    if (forwarded == 0 || late_matches == 0 || split_partial == 0 || gap_fills == 0 || gap_carries == 0
+        || corner_records == 0) begin
       $display("ERROR: a protocol corner was not reached");
       errors++;
     end

@@ -14,6 +14,7 @@ module output_path_tb;
   logic             scan_en;
   logic             tx_valid;
   logic [3:0][31:0] tx_texel;
+  logic [2:0][31:0] tx_operand;
   logic             tx_corner;
   logic [1:0]       tx_synth;
   logic [1:0]       tx_format;
@@ -32,6 +33,7 @@ module output_path_tb;
     .scan_en           (scan_en),
     .tx_valid          (tx_valid),
     .tx_texel          (tx_texel),
+    .tx_operand        (tx_operand),
     .tx_corner         (tx_corner),
     .tx_synth          (tx_synth),
     .tx_format         (tx_format),
@@ -61,16 +63,31 @@ module output_path_tb;
   logic [22:0] sum_fraction;
   logic        sum_round_up;
 
+  logic [9:0]  sum_exponent_base;
+  logic [4:0]  sum_exponent_drop;
+
   cg_fp32_add u_add (
-    .a            (operand_a),
-    .b            (operand_b),
-    .special      (sum_special),
-    .special_word (sum_special_word),
-    .sign         (sum_sign),
-    .exponent     (sum_exponent),
-    .fraction     (sum_fraction),
-    .round_up     (sum_round_up)
+    .a_special        (operand_a[30:23] == 8'h00 || operand_a[30:23] == 8'hFF),
+    .a_special_sign   (operand_a[31]),
+    .a_special_inf    (operand_a[30:23] == 8'hFF && operand_a[22:0] == 23'd0),
+    .a_special_nan    (operand_a[30:23] == 8'hFF && operand_a[22:0] != 23'd0),
+    .a_sign           (operand_a[31]),
+    .a_exponent       ({2'b00, operand_a[30:23]}),
+    .a_fraction       (operand_a[22:0]),
+    .a_round_up       (1'b0),
+    .b                (operand_b),
+    .b_exponent_above (operand_b[30:23] + 8'd1),
+    .b_exponent_below (operand_b[30:23] - 8'd1),
+    .special          (sum_special),
+    .special_word     (sum_special_word),
+    .sign             (sum_sign),
+    .exponent_base    (sum_exponent_base),
+    .exponent_drop    (sum_exponent_drop),
+    .fraction         (sum_fraction),
+    .round_up         (sum_round_up)
   );
+
+  assign sum_exponent = sum_exponent_base - {5'd0, sum_exponent_drop};
 
   cg_fp32_round u_round_sum (
     .special      (sum_special),
@@ -135,6 +152,98 @@ module output_path_tb;
   assign product = product_word[0];
   assign product_of_sum = product_word[1];
 
+  // add a third operand to the sum, rounded first and with its rounding pending
+  // Both ways must give the same word. The third operand is b again, and -a, which cancels.
+  logic [1:0][31:0] third;
+  logic [1:0][31:0] chained;
+  logic [1:0][31:0] chained_pending;
+
+  assign third[0] = operand_b;
+  assign third[1] = {~operand_a[31], operand_a[30:0]};
+
+  for (genvar p = 0; p < 2; p++) begin : g_chain
+    logic        word_special;
+    logic [31:0] word_special_word;
+    logic        word_sign;
+    logic [9:0]  word_exponent;
+    logic [22:0] word_fraction;
+    logic        word_round_up;
+    logic        pending_special;
+    logic [31:0] pending_special_word;
+    logic        pending_sign;
+    logic [9:0]  pending_exponent_base;
+    logic [4:0]  pending_exponent_drop;
+    logic [22:0] pending_fraction;
+    logic        pending_round_up;
+
+    logic [9:0]  word_exponent_base;
+    logic [4:0]  word_exponent_drop;
+
+    cg_fp32_add u_add_word (
+      .a_special        (sum[30:23] == 8'h00 || sum[30:23] == 8'hFF),
+      .a_special_sign   (sum[31]),
+      .a_special_inf    (sum[30:23] == 8'hFF && sum[22:0] == 23'd0),
+      .a_special_nan    (sum[30:23] == 8'hFF && sum[22:0] != 23'd0),
+      .a_sign           (sum[31]),
+      .a_exponent       ({2'b00, sum[30:23]}),
+      .a_fraction       (sum[22:0]),
+      .a_round_up       (1'b0),
+      .b                (third[p]),
+      .b_exponent_above (third[p][30:23] + 8'd1),
+      .b_exponent_below (third[p][30:23] - 8'd1),
+      .special          (word_special),
+      .special_word     (word_special_word),
+      .sign             (word_sign),
+      .exponent_base    (word_exponent_base),
+      .exponent_drop    (word_exponent_drop),
+      .fraction         (word_fraction),
+      .round_up         (word_round_up)
+    );
+
+    assign word_exponent = word_exponent_base - {5'd0, word_exponent_drop};
+
+    cg_fp32_round u_round_word (
+      .special      (word_special),
+      .special_word (word_special_word),
+      .sign         (word_sign),
+      .exponent     (word_exponent),
+      .fraction     (word_fraction),
+      .round_up     (word_round_up),
+      .word         (chained[p])
+    );
+
+    cg_fp32_add u_add_pending (
+      .a_special        (sum_special),
+      .a_special_sign   (sum_special_word[31]),
+      .a_special_inf    (sum_special_word[30] & !sum_special_word[22]),
+      .a_special_nan    (sum_special_word[30] & sum_special_word[22]),
+      .a_sign           (sum_sign),
+      .a_exponent       (sum_exponent),
+      .a_fraction       (sum_fraction),
+      .a_round_up       (sum_round_up),
+      .b                (third[p]),
+      .b_exponent_above (third[p][30:23] + 8'd1),
+      .b_exponent_below (third[p][30:23] - 8'd1),
+      .special          (pending_special),
+      .special_word     (pending_special_word),
+      .sign             (pending_sign),
+      .exponent_base    (pending_exponent_base),
+      .exponent_drop    (pending_exponent_drop),
+      .fraction         (pending_fraction),
+      .round_up         (pending_round_up)
+    );
+
+    cg_fp32_round u_round_pending (
+      .special      (pending_special),
+      .special_word (pending_special_word),
+      .sign         (pending_sign),
+      .exponent     (pending_exponent_base - {5'd0, pending_exponent_drop}),
+      .fraction     (pending_fraction),
+      .round_up     (pending_round_up),
+      .word         (chained_pending[p])
+    );
+  end
+
   // Vector line: control[23:0], depth_ref, texels 3..0, expected results 3..0.
   logic [311:0] vectors[$];
   logic [311:0] line;
@@ -158,12 +267,22 @@ module output_path_tb;
     tx_tag = value[297:288];
     tx_depth_ref = value[287:256];
     tx_texel = value[255:128];
+
+    // place the corner operands as the cache does, and give other records a stale word
+    if (tx_corner) begin
+      tx_operand[0] = tx_synth == 2'd0 ? tx_texel[1] : tx_texel[0];
+      tx_operand[1] = tx_synth <= 2'd1 ? tx_texel[2] : tx_texel[1];
+      tx_operand[2] = tx_synth == 2'd3 ? tx_texel[2] : tx_texel[3];
+    end else begin
+      tx_operand = ~tx_texel[2:0];
+    end
   endtask
 
   task automatic check_arithmetic(input string path);
     int file;
     int cases;
     int failures;
+    int chain_failures;
     logic [159:0] entry;
 
     file = $fopen(path, "r");
@@ -172,11 +291,21 @@ module output_path_tb;
     end
     cases = 0;
     failures = 0;
+    chain_failures = 0;
     while ($fscanf(file, "%h\n", entry) == 1) begin
       operand_a = entry[159:128];
       operand_b = entry[127:96];
       #1;
       cases++;
+      for (int p = 0; p < 2; p++) begin
+        if (chained_pending[p] !== chained[p]) begin
+          chain_failures++;
+          if (chain_failures <= 10) begin
+            $display("%h %h + %h: pending rounding gives %h, rounded first %h", operand_a,
+                     operand_b, third[p], chained_pending[p], chained[p]);
+          end
+        end
+      end
       if (sum !== entry[95:64] || product !== entry[63:32] || product_of_sum !== entry[31:0]) begin
         failures++;
         if (failures <= 10) begin
@@ -188,10 +317,11 @@ module output_path_tb;
     end
     $fclose(file);
     $display("adder and multiplier: %0d cases, %0d errors", cases, failures);
+    $display("pending rounding: %0d sums, %0d errors", 2 * cases, chain_failures);
     if (cases == 0) begin
       $fatal(1, "no cases in %s", path);
     end
-    errors += failures;
+    errors += failures + chain_failures;
   endtask
 
   initial begin

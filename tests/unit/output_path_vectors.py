@@ -127,6 +127,22 @@ def directed(rng):
         records.append(record(rng, fmt=2, corner=1, synth=synth, texels=texels,
                               select=rng.choice([0, 0, 0, 1, 2, 3])))
 
+    # R32F corners whose first sum is flushed, with c at or beside the exponent that the
+    # unrounded sum carries in its low eight bits, which must not count
+    for _ in range(400):
+        synth = rng.randrange(4)
+        a = 0x00800000 | rng.getrandbits(23)
+        b = 0x80800000 | rng.getrandbits(23)
+        if rng.random() < 0.5:
+            a, b = b, a
+        difference = abs((a & 0x7FFFFF) - (b & 0x7FFFFF))
+        exponent = (difference.bit_length() - 23 + rng.choice([-1, 0, 1])) & 0xFF
+        c = (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
+        texels = [random_float(rng) for _ in range(4)]
+        for k, word in zip(model.corner_sources(synth), [a, b, c]):
+            texels[k] = word
+        records.append(record(rng, fmt=2, corner=1, synth=synth, texels=texels, select=0))
+
     # every compare function on ordered, equal, signed-zero and NaN pairs
     for function in range(8):
         for reference in SPECIALS:
