@@ -18,7 +18,7 @@ import output_path as op  # noqa: E402
 # projection's fixed-point rounding cannot change the quad.
 MARGIN = Fraction(1, 32)
 
-RECORD_DIGITS = 108
+RECORD_DIGITS = 180
 DESC_DIGITS = 16
 
 # record flags
@@ -67,6 +67,13 @@ def check_direction(bits, log2_size, face=None):
     return exact_face, i0, j0
 
 
+def needed_blocks(record):
+    """Four block addresses of a quad, the synthesized texel taking a fetched texel's block."""
+    fetched = [record["block"][k] for k in range(4) if record["fetch"][k]]
+    blocks = [record["block"][k] if record["fetch"][k] else fetched[0] for k in range(4)]
+    return sum(block << (36 * k) for k, block in enumerate(blocks))
+
+
 class Tables:
     """Descriptor tables, 16 descriptors each."""
 
@@ -78,6 +85,174 @@ class Tables:
         self.tables.append([model.Descriptor(d.base, d.log2_size, d.fmt, d.compare_enable,
                                              d.compare_func) for d in descriptors])
         return len(self.tables) - 1
+
+
+# Directions on a texel boundary
+#
+# The cases below sit closer to a texel boundary than the margin allows, so their quad is the
+# bit-exact projection's and may differ from exact arithmetic. Each one is placed so that the
+# quad changes when the reciprocal moves by one unit, which is how an error in a seed table
+# entry or in the Newton steps shows.
+
+def first_step_residue(significand):
+    """Bits that the first Newton step truncates."""
+    t0 = fe.SEED_TABLE[(significand >> 16) & 0x7F]
+    return ((t0 << 34) - significand * t0 * t0) & ((1 << 23) - 1)
+
+
+def reciprocal_from_first(significand, t1):
+    """Second Newton step from a given first estimate, as front_end.reciprocal takes it."""
+    low = ((significand * t1) >> 13) & 0x7FFF
+    return (((t1 << 30) + t1 * (0x7FFF - low)) >> 22) & ((1 << 28) - 1)
+
+
+def moved_quad(bits, log2_size, offset):
+    """Face and quad of the bit-exact projection with the reciprocal moved by offset units."""
+    face, major_exp, major_fraction, sc, tc = fe.face_select(*bits)
+    t2 = fe.reciprocal((1 << 23) | major_fraction)[2] + offset
+    g_s = fe.texel_coordinate(sc[0], sc[1], sc[2], major_exp, t2, log2_size)
+    g_t = fe.texel_coordinate(tc[0], tc[1], tc[2], major_exp, t2, log2_size)
+    return face, (g_s - 1) >> 1, (g_t - 1) >> 1
+
+
+def sensitive_fraction(rng, index, step):
+    """Major fraction in one seed entry whose reciprocal changes when the first step is off by step."""
+    while True:
+        fraction = (index << 16) | rng.getrandbits(16)
+        significand = (1 << 23) | fraction
+        t1, t2 = fe.reciprocal(significand)[1:]
+        if abs(step) == 1:
+            # A table error of 16 units or more must carry into the first estimate.
+            residue = first_step_residue(significand)
+            reach = (fraction & 0xFFFF) * 16
+            if (step > 0 and residue < (1 << 23) - reach) or (step < 0 and residue >= reach):
+                continue
+        if reciprocal_from_first(significand, t1 + step) != t2:
+            return fraction
+
+
+def boundary_significand(rng, negative, exponent, t2, log2_size, step, shift):
+    """Significand of a minor component whose quad changes when t2 moves by step."""
+    for _ in range(4000):
+        k = rng.randrange(1 << (log2_size - 1 + shift))
+        threshold = (2 * k + 1) << (30 - log2_size)
+        if not (4 << (30 - log2_size)) <= threshold < (1 << 30) - (4 << (30 - log2_size)):
+            continue
+        base = -(-(threshold << (shift + 21)) // t2)
+        for significand in (base - 1, base, base + 1):
+            if not (1 << 23) <= significand < (1 << 24):
+                continue
+            grid = [fe.texel_coordinate(negative, exponent - shift, significand, exponent, t, log2_size)
+                    for t in (t2, t2 + step)]
+            if (grid[0] - 1) >> 1 != (grid[1] - 1) >> 1:
+                return significand
+    return None
+
+
+def boundary_direction(rng, fraction, log2_size, face):
+    """Direction with s on a boundary for one sign of a reciprocal error and t for the other."""
+    t2 = fe.reciprocal((1 << 23) | fraction)[2]
+    exponent = 127 + rng.randint(-12, 12)
+    axis, sc_axis, sc_negate, tc_axis, tc_negate = fe.ORIENTATION[face]
+    steps = (1, -1) if rng.random() < 0.5 else (-1, 1)
+    bits = [0, 0, 0]
+    bits[axis] = ((face & 1) << 31) | (exponent << 23) | fraction
+    for minor_axis, negate, step in ((sc_axis, sc_negate, steps[0]), (tc_axis, tc_negate, steps[1])):
+        sign = rng.getrandbits(1)
+        shift = rng.randint(0, 3)
+        significand = boundary_significand(rng, sign ^ negate, exponent, t2, log2_size, step, shift)
+        if significand is None:
+            return None
+        bits[minor_axis] = (sign << 31) | ((exponent - shift) << 23) | (significand & 0x7FFFFF)
+    quad = moved_quad(bits, log2_size, 0)
+    if quad[0] != face or moved_quad(bits, log2_size, 1) == quad \
+            or moved_quad(bits, log2_size, -1) == quad:
+        return None
+    return bits
+
+
+def reciprocal_directions(rng, log2_size):
+    """Directions that expose a one-unit reciprocal error, for every seed entry.
+
+    Each entry gets majors whose second step passes on a first estimate that is 1, 2, 4, 8, 16
+    or 32 units off, in each direction.
+    """
+    directions = []
+    for index in range(128):
+        for move in (1, 2, 4, 8, 16, 32):
+            for step in (move, -move):
+                while True:
+                    fraction = sensitive_fraction(rng, index, step)
+                    bits = boundary_direction(rng, fraction, log2_size, rng.randrange(6))
+                    if bits is not None:
+                        break
+                directions.append(bits)
+    return directions
+
+
+def grid_line_direction(rng, log2_size, face, coordinate, negative, shift, pattern):
+    """Direction whose ratio R on one coordinate has exactly the given bits below the grid step."""
+    step = 30 - log2_size
+    axis, sc_axis, sc_negate, tc_axis, tc_negate = fe.ORIENTATION[face]
+    minor_axis, negate = (sc_axis, sc_negate) if coordinate == 0 else (tc_axis, tc_negate)
+    other_axis = tc_axis if coordinate == 0 else sc_axis
+    # A minor exponent `shift` below the major's gives a ratio in [2^(29-shift), 2^(30-shift)).
+    # Take it from the top quarter, where most major significands leave a normal minor one.
+    lines = 1 << (30 - shift - step) if shift + step <= 28 else 0
+    if lines < 4:
+        return None
+    while True:
+        exponent = 127 + rng.randint(-12, 12)
+        fraction = rng.getrandbits(23)
+        t2 = fe.reciprocal((1 << 23) | fraction)[2]
+        ratio = (rng.randrange(lines * 3 // 4, lines) << step) | pattern
+        significand = -(-((ratio << shift) << 21) // t2)
+        if not (1 << 23) <= significand < (1 << 24) \
+                or ((significand * t2) >> 21) >> shift != ratio:
+            continue
+        bits = [0, 0, 0]
+        bits[axis] = ((face & 1) << 31) | (exponent << 23) | fraction
+        bits[minor_axis] = ((negative ^ negate) << 31) | ((exponent - shift) << 23) \
+            | (significand & 0x7FFFFF)
+        bits[other_axis] = (rng.getrandbits(1) << 31) | ((exponent - rng.randint(1, 30)) << 23) \
+            | rng.getrandbits(23)
+        if fe.face_select(*bits)[0] == face:
+            return bits
+
+
+def grid_line_directions(rng, log2_size):
+    """Directions on or one bit off a grid line of the projection, on each side of the face.
+
+    The ratio's bits below the grid step are zero or hold one set bit, at every position and
+    for alignment shifts 7 to 14, so the lost-bit test of the negative side meets each bit.
+    """
+    directions = []
+    step = 30 - log2_size
+    for coordinate in (0, 1):
+        for negative in (0, 1):
+            for shift in range(7, 15):
+                for pattern in [0] + [1 << j for j in range(step)]:
+                    bits = grid_line_direction(rng, log2_size, rng.randrange(6), coordinate,
+                                               negative, shift, pattern)
+                    if bits is not None:
+                        directions.append(bits)
+    return directions
+
+
+def zero_directions(rng):
+    """Directions whose components are zeros or subnormals, signed both ways."""
+    directions = []
+    for signs in range(8):
+        directions.append([(signs >> a & 1) << 31 for a in range(3)])
+    for axis in range(3):
+        for sign in (0, 1):
+            for fraction in (1, 0x400000, 0x7FFFFF, rng.randrange(1, 1 << 23)):
+                bits = [rng.getrandbits(1) << 31 for _ in range(3)]
+                bits[axis] = (sign << 31) | fraction
+                directions.append(bits)
+    for _ in range(16):
+        directions.append([(rng.getrandbits(1) << 31) | rng.randrange(1 << 23) for _ in range(3)])
+    return directions
 
 
 class CacheTracker:
@@ -116,9 +291,9 @@ class Run:
         descriptors = self.tables.tables[table]
         expected, record = model.gather(request, descriptors, generation)
         if alt_table is None:
-            alternate = expected
+            alternate, alt_record = expected, record
         else:
-            alternate, _ = model.gather(request, self.tables.tables[alt_table], generation)
+            alternate, alt_record = model.gather(request, self.tables.tables[alt_table], generation)
         if model.is_corner(record):
             flags |= CORNER
         elif model.read_slots(record) > 1:
@@ -126,7 +301,8 @@ class Run:
         else:
             flags |= PLAIN
         word = request | (expected << 144) | (alternate << 272) | (latency << 400) \
-            | (flags << 408) | (phase << 416) | (generation << 424)
+            | (flags << 408) | (phase << 416) | (generation << 424) \
+            | (needed_blocks(record) << 432) | (needed_blocks(alt_record) << 576)
         self.records.append(word)
         return record
 
@@ -135,7 +311,8 @@ class Run:
         path = os.path.join(folder, self.name + ".hex")
         with open(path, "w") as handle:
             handle.write(header)
-            handle.write("// record: generation, phase, flags, latency, alternate, expected, request\n")
+            handle.write("// record: blocks with the next table, blocks, generation, phase, flags, "
+                         "latency, alternate, expected, request\n")
             handle.write("%0*x\n" % (RECORD_DIGITS, len(self.records)))
             for word in self.records:
                 handle.write("%0*x\n" % (RECORD_DIGITS, word))
@@ -329,6 +506,28 @@ def run_corners(gen, runs):
                 print("corners: no latency check at size 2^%d face %d (%g, %g)"
                       % (log2_size, face, u, v))
             run.add(request, 0, 0, log2_size, ISOLATE, latency)
+
+    # zero and subnormal components
+    for bits in zero_directions(rng):
+        for index in (1, 7, 13):
+            fmt = descriptors[index].fmt
+            check_direction(bits, descriptors[index].log2_size)
+            run.add(model.request_word(bits[0], bits[1], bits[2], gen.depth_ref(fmt),
+                                       rng.randrange(4), index), 0, 0, 15)
+
+    # one reciprocal unit from a texel boundary at the two largest face sizes
+    for index in (13, 12):
+        for bits in reciprocal_directions(rng, descriptors[index].log2_size)[::1 if index == 13 else 4]:
+            fmt = descriptors[index].fmt
+            run.add(model.request_word(bits[0], bits[1], bits[2], gen.depth_ref(fmt),
+                                       rng.randrange(4), index), 0, 0, 16)
+
+    # ratios exactly on a grid line or one bit off it
+    for index in (13, 9):
+        for bits in grid_line_directions(rng, descriptors[index].log2_size):
+            fmt = descriptors[index].fmt
+            run.add(model.request_word(bits[0], bits[1], bits[2], gen.depth_ref(fmt),
+                                       rng.randrange(4), index), 0, 0, 17)
     runs.append(run)
 
 
@@ -536,9 +735,12 @@ def run_reset_traffic(gen, runs):
     descriptors[15] = model.Descriptor(0, 0, 0, 0, 0)
     tables.add(descriptors)
     run = Run("reset_traffic", tables)
+    # The first request after a tex reset names descriptor 15, which reset clears. It reads
+    # the block that the first request before the reset filled, which must miss after the
+    # tag clear.
+    first = gen.random_request(descriptors, [15])
     for generation in range(10):
-        # first request after a tex reset names descriptor 15, which reset clears
-        run.add(gen.random_request(descriptors, [15]), 0, generation, generation)
+        run.add(first, 0, generation, generation)
         for _ in range(120):
             run.add(gen.random_request(descriptors, [0, 1, 2, 3]), 0, generation, generation)
     runs.append(run)
@@ -577,13 +779,18 @@ def run_corner_park(gen, runs):
     rng = gen.rng
     slots = {}
 
-    def corner(index):
+    def corner(index, synth=None):
         desc = descriptors[index]
         size = 1 << desc.log2_size
         while True:
             face = rng.randrange(6)
-            u = rng.choice([-0.5, size - 1.0]) + 0.1 + rng.random() * 0.3
-            v = rng.choice([-0.5, size - 1.0]) + 0.1 + rng.random() * 0.3
+            if synth is None:
+                u = rng.choice([-0.5, size - 1.0]) + 0.1 + rng.random() * 0.3
+                v = rng.choice([-0.5, size - 1.0]) + 0.1 + rng.random() * 0.3
+            else:
+                # the synthesized texel is (i0, j1), (i1, j1), (i1, j0) or (i0, j0)
+                u = (-0.5 if synth in (0, 3) else size - 1.0) + 0.1 + rng.random() * 0.3
+                v = (-0.5 if synth in (2, 3) else size - 1.0) + 0.1 + rng.random() * 0.3
             request = gen.request(face, u, v, desc.log2_size, index, desc.fmt)
             if request is None:
                 continue
@@ -600,7 +807,8 @@ def run_corner_park(gen, runs):
     for n in range(8):
         run.add(corner(n % 2), 0, 0, 0)
     for n in range(32):
-        run.add(corner(2 + n % 2), 0, 0, 1)
+        record = run.add(corner(2 + n % 2, n % 4), 0, 0, 1)
+        assert record["fetch"][n % 4] == 0
 
     # R32F corner averages with infinite, NaN and overflowing sums
     def is_inf(word):
@@ -608,6 +816,18 @@ def run_corner_park(gen, runs):
 
     def is_finite(word):
         return (word >> 23) & 0xFF != 0xFF
+
+    def carry_below(a, b, c):
+        # The first sum rounds up to a power of two, and the third texel is larger still.
+        total = op.fp32_add(a, b)
+        if not (is_finite(a) and is_finite(b) and is_finite(c)) or total & 0x7FFFFF \
+                or (total >> 23) & 0xFF in (0, 0xFF) or (a ^ b) >> 31:
+            return False
+        exact = op.operand(a), op.operand(b)
+        low = min(e for _, _, e in exact)
+        magnitude = sum(m << (e - low) for _, m, e in exact)
+        _, result, result_exponent = op.operand(total)
+        return magnitude < result << (result_exponent - low) and (c >> 23) & 0xFF > (total >> 23) & 0xFF
 
     def overflow(a, b, c):
         total = op.fp32_add(op.fp32_add(a, b), c)
@@ -622,11 +842,12 @@ def run_corner_park(gen, runs):
         ("infinities cancel", lambda a, b, c: is_inf(a) and is_inf(b) and a != b),
         ("product overflows", lambda a, b, c: is_finite(a) and is_finite(b) and is_inf(c)
          and is_inf(op.fp32_add(op.fp32_add(a, b), c))),
+        ("first sum rounds into a binade below the third", carry_below),
     ]
     for n, (name, shape) in enumerate(shapes):
         index = 4 + n
         face, u, v = rng.randrange(6), -0.25, -0.25
-        request = gen.request(face, u, v, 3, index, 2)
+        request = gen.request(face, u, v, 3, index, 2, select=0)
         for attempt in range(200000):
             descriptors[index] = model.Descriptor(gen.base(), 3, 2)
             tables.tables[0][index] = descriptors[index]
@@ -639,7 +860,87 @@ def run_corner_park(gen, runs):
             raise SystemExit("corner_park: no base gives a corner with " + name)
         run.add(request, 0, 0, 2)
         run.add(request, 0, 0, 2)
+
+    # two requests on one cold block, the second sent 0 to 23 hits later
+    descriptors[11] = gen.descriptor(9, 0, False)
+    tables.tables[0][11] = descriptors[11]
+    for n in range(48):
+        request = gen.plain_request(descriptors, 11, slots, single_block=True)
+        run.add(request, 0, 0, 3)
+        run.add(request, 0, 0, 3)
+
+    # R32F corners with close first operands, one descriptor table each
+    for table in range(1, 4):
+        descriptors = list(tables.tables[0])
+        requests = []
+        for index in range(4, 16):
+            descriptors[index], found = close_corners(gen, rng.randint(1, 6), index, index % 3)
+            requests += found
+        tables.add(descriptors)
+        for request in requests:
+            run.add(request, table, 0, 3 + table)
+            run.add(request, table, 0, 3 + table)
     runs.append(run)
+
+
+def close_corners(gen, log2_size, index, kind, generation=0):
+    """R32F descriptor and corner quads whose first two texels lie within two binades.
+
+    Kind 0 takes first sums whose last bits reach the average, kind 1 first sums that cancel
+    (opposite signs, exponents at most one apart) and kind 2 all three texels within three
+    binades.
+    """
+    rng = gen.rng
+    size = 1 << log2_size
+    probe = [model.Descriptor(0, log2_size, 2)] * 16
+    places = []
+    for face in range(6):
+        for u in (-0.25, size - 0.75):
+            for v in (-0.25, size - 0.75):
+                request = gen.request(face, u, v, log2_size, index, 2, select=0)
+                record = model.front_end_record(request, probe)
+                fetched = [(record["block"][k], record["word"][k]) for k in range(4)
+                           if record["fetch"][k]]
+                places.append((request, fetched))
+
+    def exponent(word):
+        return (word >> 23) & 0xFF
+
+    while True:
+        base = gen.base()
+        found = []
+        for request, fetched in places:
+            words = [model.texel_word(((base >> 4) + block) & model.MASK36, word, generation)
+                     for block, word in fetched]
+            exponents = [exponent(word) for word in words]
+            if min(exponents) == 0 or max(exponents) == 0xFF or abs(exponents[0] - exponents[1]) > 2:
+                continue
+            if kind == 0 and first_sum_sensitive(*words):
+                found.append(request)
+            if kind == 1 and (words[0] ^ words[1]) >> 31 and abs(exponents[0] - exponents[1]) <= 1:
+                found.append(request)
+            if kind == 2 and max(exponents) - min(exponents) <= 3:
+                found.append(request)
+        if found:
+            return model.Descriptor(base, log2_size, 2), found[:4]
+
+
+def first_sum_sensitive(a, b, c):
+    """True when the first sum of an R32F average is aligned without loss and a bit below its
+    guard would change the average. Subtractions at a distance of 0 or 1 are left out, because
+    they are exact."""
+    a_sign, a_significand, a_exponent = op.operand(a)
+    b_sign, b_significand, b_exponent = op.operand(b)
+    if a_sign != b_sign and abs(a_exponent - b_exponent) <= 1:
+        return False
+    small_sign = b_sign if (a_exponent, a_significand) >= (b_exponent, b_significand) else a_sign
+    low = min(a_exponent, b_exponent) - 8
+    a_value = a_significand << (a_exponent - low)
+    b_value = b_significand << (b_exponent - low)
+    total = (-a_value if a_sign else a_value) + (-b_value if b_sign else b_value)
+    nudged = total + (-1 if small_sign else 1)
+    first = op.round_pack(1 if nudged < 0 else 0, abs(nudged), low)
+    return op.fp32_mul(op.fp32_add(first, c), op.THIRD) != op.corner_average(a, b, c, 2)
 
 
 def run_random(gen, runs):

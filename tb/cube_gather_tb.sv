@@ -4,8 +4,8 @@
 
 module cube_gather_tb;
 
-  localparam int RECORD_BITS = 432;
-  localparam int MAX_RECORDS = 4096;
+  localparam int RECORD_BITS = 720;
+  localparam int MAX_RECORDS = 8192;
   localparam int MAX_DESCRIPTORS = 1 + 16 * 8;
   localparam int MAX_PHASES = 32;
   localparam int TAGS = 1024;
@@ -127,7 +127,7 @@ module cube_gather_tb;
       4'd9: return 32'hBF80_0000;
       4'd10: return 32'h7F7F_FFFF;
       4'd11: return 32'h7F00_0000;
-      4'd12: return 32'h7F40_0000;
+      4'd12: return 32'h3F7F_FFFF;
       4'd13: return 32'h0080_0000;
       4'd14: return 32'hFFFF_FFFF;
       default: return 32'h3EAA_AAAB;
@@ -206,6 +206,11 @@ module cube_gather_tb;
 
   function automatic int record_generation(int index);
     return int'(records[index][431:424]);
+  endfunction
+
+  // blocks of the quad, with the current table and with the next
+  function automatic logic [35:0] record_block(int index, int k, bit next_table);
+    return records[index][432 + 144 * next_table + 36 * k +: 36];
   endfunction
 
   task automatic fail(string message);
@@ -388,6 +393,20 @@ module cube_gather_tb;
     cfg_reset_seen = 1'b1;
   end
 
+  // Every fill address must be a block that an accepted, unanswered request reads.
+  function automatic bit fill_needed(logic [35:0] block);
+    for (int t = 0; t < TAGS; t++) begin
+      if (inflight[t]) begin
+        for (int k = 0; k < 8; k++) begin
+          if (record_block(tag_record[t], k % 4, k / 4) == block) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit fill_outstanding(logic [39:0] address);
     foreach (fill_queue_addr[n]) begin
       if (fill_queue_addr[n] == address) begin
@@ -563,6 +582,9 @@ module cube_gather_tb;
         if (fill_outstanding(fill_addr)) begin
           fail($sformatf("fill address %h repeated while outstanding", fill_addr));
         end
+        if (!fill_needed(fill_addr[39:4])) begin
+          fail($sformatf("fill address %h is a block that no request in flight reads", fill_addr));
+        end
         fill_queue_addr.push_back(fill_addr);
         fill_queue_due.push_back(cycle + random_range(fill_delay_min, fill_delay_max));
         fill_addr_count++;
@@ -731,6 +753,14 @@ module cube_gather_tb;
   end
 
   always @(negedge cfg_clk) begin
+    // Change the held words at every edge while reg_req is low, which the protocol allows,
+    // so a unit that captures them outside a transfer reads a wrong word.
+    if (!reg_req_q) begin
+      reg_write_q = random_word() % 2 == 0;
+      reg_addr_q = 6'(random_word());
+      reg_wdata_q = random_word();
+    end
+
     if (!cfg_rst_n || cfg_reset_seen) begin
       cfg_reset_seen = 1'b0;
       reg_req_q = 1'b0;
@@ -1149,7 +1179,7 @@ module cube_gather_tb;
 
   task automatic run_corners();
     start_run();
-    run_sequence(1, 14);
+    run_sequence(1, 17);
   endtask
 
   task automatic run_split();
@@ -1300,8 +1330,10 @@ module cube_gather_tb;
   // The transfer kinds that a reset can cut: a descriptor commit, a read and
   // an invalidation.
   int desc5_table;
+  realtime release_time;
 
   task automatic reset_in_transfer(int kind, bit tex_side, int offset);
+    string acknowledged;
     logic [31:0] rdata;
     logic [31:0] format;
     logic [31:0] new_format;
@@ -1342,6 +1374,7 @@ module cube_gather_tb;
       repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
       #0.05;
       tex_rst_n = 1'b1;
+      release_time = $realtime;
       res_stall = 1'b0;
     end else begin
       @(negedge cfg_clk);
@@ -1355,6 +1388,17 @@ module cube_gather_tb;
     reg_end(rdata, ok);
     if (tex_side && !ok) begin
       fail($sformatf("transfer kind %0d lost by a tex reset at cycle %0d of it", kind, offset));
+    end
+
+    // An acknowledge before the release returns the old word, one after it the cleared word.
+    acknowledged = (reg_ack_rise < release_time) ? "before" : "after";
+    if (tex_side && kind == 1) begin
+      logic [31:0] expected;
+      expected = (reg_ack_rise < release_time) ? desc_format_word(desc5_table, 5) : 32'd0;
+      if (rdata !== expected) begin
+        fail($sformatf("read of descriptor 5 cut by a tex reset at cycle %0d returns %h, expected %h (acknowledged %s the release)",
+                       offset, rdata, expected, acknowledged));
+      end
     end
 
     // A read right after a cfg reset that cut a commit still waiting for the
@@ -1374,11 +1418,13 @@ module cube_gather_tb;
       write_descriptor(0, 7);
     end
 
-    // a commit cut by tex_rst_n leaves the cleared descriptor or the whole new one
+    // A commit cut by tex_rst_n leaves the cleared descriptor or the whole new one, and the
+    // new one if it was acknowledged after the release.
     if (tex_side && kind == 0) begin
       reg_read_word(6'd15, format);
-      if (format !== 32'd0 && format !== new_format) begin
-        fail($sformatf("descriptor 7 format reads %h after a tex reset in its write", format));
+      if (format !== new_format && (format !== 32'd0 || reg_ack_rise > release_time)) begin
+        fail($sformatf("descriptor 7 format reads %h after a tex reset at cycle %0d of its write (acknowledged %s the release)",
+                       format, offset, acknowledged));
       end
     end
 
@@ -1397,12 +1443,14 @@ module cube_gather_tb;
   endtask
 
   // An access started while tex_rst_n is low must wait for the release and
-  // then take effect.
-  task automatic access_in_tex_reset(int offset);
+  // then take effect. A read returns the cleared word.
+  task automatic access_in_tex_reset(int offset, bit read);
+    logic [31:0] base;
     logic [31:0] value;
     logic [31:0] rdata;
     bit ok;
 
+    base = desc_base_word(0, 9) ^ (32'h0001_0000 * (offset + 1));
     value = desc_format_word(0, 9) ^ (32'h0000_0100 * (offset + 1));
     @(negedge tex_clk);
     #0.05;
@@ -1415,17 +1463,30 @@ module cube_gather_tb;
       end
       begin
         repeat (offset + 1) @(negedge cfg_clk);
-        reg_begin(1'b1, 6'd19, value);
+        if (read) begin
+          reg_begin(1'b0, 6'd19, 32'd0);
+        end else begin
+          reg_write_word(6'd18, base);
+          reg_begin(1'b1, 6'd19, value);
+        end
       end
     join
     reg_end(rdata, ok);
     if (!ok) begin
-      fail("register write started in tex reset was aborted");
+      fail($sformatf("register %s started in tex reset was aborted", read ? "read" : "write"));
     end
-    reg_read_word(6'd19, rdata);
-    if (rdata !== value) begin
-      fail($sformatf("descriptor 9 format reads %h after a write started %0d cfg cycles into tex reset, expected %h",
-                     rdata, offset, value));
+    if (read && rdata !== 32'd0) begin
+      fail($sformatf("descriptor 9 format read started %0d cfg cycles into tex reset returns %h, expected 0",
+                     offset, rdata));
+    end
+    if (!read) begin
+      logic [31:0] base_read;
+      reg_read_word(6'd18, base_read);
+      reg_read_word(6'd19, rdata);
+      if (rdata !== value || base_read !== {base[31:4], 4'd0}) begin
+        fail($sformatf("descriptor 9 reads %h %h after writes started %0d cfg cycles into tex reset, expected %h %h",
+                       rdata, base_read, offset, value, {base[31:4], 4'd0}));
+      end
     end
     wait_ready();
     write_descriptor(desc5_table, 5);
@@ -1534,7 +1595,8 @@ module cube_gather_tb;
       progress($sformatf("tex reset in every cycle of transfer kind %0d", kind));
     end
     for (int offset = 0; offset <= 5; offset++) begin
-      access_in_tex_reset(offset);
+      access_in_tex_reset(offset, 1'b0);
+      access_in_tex_reset(offset, 1'b1);
     end
     progress("accesses started in tex reset done");
     for (int start_offset = 0; start_offset <= 2; start_offset++) begin
@@ -1698,6 +1760,32 @@ module cube_gather_tb;
     send_phase(2);
     drain();
     progress("R32F corner specials done");
+
+    // Send a second request on a cold block 0 to 23 hits after the first. A short fill delay
+    // walks the second read slot past the fill's bubble, and a long one parks both.
+    first_miss = first_of_phase(3);
+    for (int n = 0; n < phase_size(3) / 2; n++) begin
+      fill_delay_min = (n < 24) ? 2 : 40;
+      fill_delay_max = fill_delay_min;
+      send(first_miss + 2 * n);
+      for (int k = 0; k < n % 24; k++) begin
+        send(first + k % hits);
+      end
+      send(first_miss + 2 * n + 1);
+      wait_sent(2000);
+    end
+    drain();
+    progress("second requests on a missing block done");
+
+    // R32F corners with close exponents, one descriptor table each
+    fill_delay_min = 4;
+    fill_delay_max = 8;
+    for (int table_index = 1; table_index < table_count; table_index++) begin
+      load_table(table_index);
+      send_phase(3 + table_index);
+      drain();
+      progress($sformatf("R32F corners of table %0d done", table_index));
+    end
   endtask
 
   task automatic run_random();
