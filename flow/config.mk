@@ -42,3 +42,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place_checks.tcl
+
+# Clock tree, routing and final stages
+include $(FLOW_DIR)/config_route.mk

@@ -15,6 +15,7 @@ parser.add_argument("--utilization", type=float, default=0.52)
 parser.add_argument("--aspect", type=float, default=1.6)
 parser.add_argument("--channel", type=float, default=10.0)
 parser.add_argument("--band-density", type=float, default=60.0)
+parser.add_argument("--channel-density", type=float, default=0.0)
 parser.add_argument("--tap-distance", type=float, default=25.0)
 args = parser.parse_args()
 
@@ -189,6 +190,12 @@ with open(os.path.join(args.out, "macros.tcl"), "w") as out:
     out.write(f"create_blockage -region {{{band[0]:.3f} {band[1]:.3f} {band[2]:.3f} {band[3]:.3f}}} "
               f"-max_density {args.band_density:.0f}\n")
     out.write(f"puts \"floorplan: [llength {{{' '.join(p[0] for p in placements)}}}] macros placed, band at {args.band_density:.0f}%\"\n")
+    if args.channel_density > 0:
+        out.write("\n# Limit the density of the channels between facing macros\n")
+        for (left, left_x, y, _, left_size), (right, right_x, _, _, _) in zip(placements[0::2], placements[1::2]):
+            out.write(f"create_blockage -region {{{left_x + left_size[0]:.3f} {y:.3f} {right_x:.3f} {y + left_size[1]:.3f}}} "
+                      f"-max_density {args.channel_density:.0f}\n")
+        out.write(f"puts \"floorplan: 6 channels at {args.channel_density:.0f}%\"\n")
 
 # Write pin constraints
 groups = {

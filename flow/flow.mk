@@ -8,6 +8,7 @@ SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/cube_gather.v
 SDC_FUNC ?= $(PROJECT_DIR)/constraints/cube_gather_func.sdc
 FLOW_SDC ?= $(SDC_FUNC)
 PLACE_AND_ROUTE ?= openroad
+ROUTER_CLOCK_LAYERS ?=
 OPENROAD_EXE ?= $(shell command -v $(PLACE_AND_ROUTE))
 IMAGE_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
@@ -18,6 +19,7 @@ FLOW_PLATFORM := $(FLOW_BUILD)/platform/asap7
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/cube_gather/base
 FLOW_FLOORPLAN := $(FLOW_BUILD)/floorplan
 FLOW_VT := R L SL
+CHANNEL_DENSITY ?= 50
 LATEST_DEF = $(lastword $(wildcard $(foreach s,$(PLACE_STAGES),$(FLOW_RESULTS)/$(s).def)))
 PLACED_DEF = $(LATEST_DEF)
 PLACED_NETLIST = $(LATEST_DEF:.def=.v)
@@ -38,6 +40,7 @@ GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 PLACE_STAGES := $(GLOBAL_STAGES) 3_4_place_resized 3_5_place_dp
 
 .PHONY: floorplan place place-global place-image place-congestion floorplan-check flow-rules clean-flow
+.PHONY: cts route final gds rules-check clock-insertion final-timing layout-image
 
 # Apply the manufacturability rules to a copy of the platform
 $(FLOW_PLATFORM)/padding.tcl: $(wildcard $(FLOW_DIR)/rules/*.py)
@@ -50,7 +53,7 @@ flow-rules: $(FLOW_PLATFORM)/padding.tcl
 
 # Size the outline and place the macros and pins from the netlist
 $(FLOW_FLOORPLAN)/floorplan.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/floorplan.py $(FLOW_PLATFORM)/padding.tcl
-	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $< --out $(FLOW_FLOORPLAN) \
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $< --out $(FLOW_FLOORPLAN) --channel-density $(CHANNEL_DENSITY) \
 	  --lef $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 
@@ -96,6 +99,73 @@ place-global: $(FLOW_INPUTS)
 place: $(FLOW_INPUTS)
 	$(ORFS) place
 	$(call write-stages,$(FLOORPLAN_STAGES) $(PLACE_STAGES))
+
+# Clock tree, routing and final stages. These run at the slow and fast corners. The fillers are
+# given here, because the platform appends its decap cells to any list of the design's own, and
+# decap cells put in after routing can break the spacing to wires.
+ROUTE_CORNERS ?= slow fast
+ROUTE_FILL := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+ORFS_ROUTE = $(ORFS) CORNERS="$(ROUTE_CORNERS)" FILL_CELLS="$(ROUTE_FILL)" CLOCK_TRUNK_TCL=$(ROUTER_CLOCK_LAYERS)
+ROUTE_SCRIPTS := $(FLOW_DIR)/config_route.mk $(wildcard $(FLOW_DIR)/cts/*.tcl $(FLOW_DIR)/route/*.tcl)
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+
+# Start again from the placement when a setting or hook of the later stages changes
+$(FLOW_RESULTS)/route_settings.stamp: $(ROUTE_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_BUILD)/reports/asap7/cube_gather/base/congestion*.rpt
+	touch $@
+
+cts: place $(FLOW_RESULTS)/route_settings.stamp
+	$(ORFS_ROUTE) cts
+	$(call write-stages,4_1_cts)
+
+route: cts
+	$(ORFS_ROUTE) route
+	$(call write-stages,5_1_grt 5_route)
+
+final: route
+	$(ORFS_ROUTE) finish
+	@ls -l $(FINAL_DEF) $(FINAL_GDS)
+
+gds: final
+
+# Hold the routed layout to the three manufacturability rules
+RULES_REPORT = $(FLOW_BUILD)/reports/rules.txt
+rules-check:
+	$(PYTHON) $(FLOW_DIR)/check_rules.py --def $(FINAL_DEF) --report $(RULES_REPORT) \
+	  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	  --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# Measure the tex_clk insertion delay at the slow corner on the final layout
+INSERTION_LIMIT ?= 350
+clock-insertion:
+	mkdir -p $(FLOW_BUILD)/logs
+	status=0; FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK=tex_clk LIMIT_PS=$(INSERTION_LIMIT) \
+	  STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_DEF:.def=.spef) CONSTRAINTS_SDC=$(abspath $(SDC_FUNC)) \
+	  $(OPENROAD_EXE) -exit -no_splash $(PROJECT_DIR)/scripts/clock_insertion.tcl > $(FLOW_BUILD)/logs/clock_insertion.log 2>&1 \
+	  || status=$$?; grep clock_insertion: $(FLOW_BUILD)/logs/clock_insertion.log || true; exit $$status
+
+# Time the final layout in each mode and at each corner, in a session of its own as at sign-off
+SDC_SHIFT ?= $(PROJECT_DIR)/constraints/cube_gather_shift.sdc
+final-timing:
+	mkdir -p $(FLOW_BUILD)/reports
+	for run in func:$(abspath $(SDC_FUNC)) shift:$(abspath $(SDC_SHIFT)); do \
+	  for corner in slow fast; do \
+	    report=$(FLOW_BUILD)/reports/final_timing_$${run%%:*}_$$corner.rpt; \
+	    FLOW_PLATFORM=$(FLOW_PLATFORM) MODE=$${run%%:*} MODE_SDC=$${run#*:} CORNER=$$corner STAGE_DEF=$(FINAL_DEF) \
+	      STAGE_SPEF=$(FINAL_DEF:.def=.spef) $(OPENROAD_EXE) -exit -no_splash $(FLOW_DIR)/final_timing.tcl \
+	      > $$report 2>&1 || { tail -5 $$report; exit 1; }; \
+	    grep final_timing: $$report; \
+	  done; \
+	done
+
+# Small picture of the final layout
+layout-image:
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) STAGE_DEF=$(FINAL_DEF) \
+	  IMAGE_WIDTH=800 IMAGE=$(FLOW_BUILD)/cube_gather_layout.png $(IMAGE_EXE) -no_splash -exit $(FLOW_DIR)/layout_image.tcl
 
 # Picture of the latest placement
 place-image:

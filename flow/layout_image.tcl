@@ -1,0 +1,26 @@
+# Layout picture
+
+# Read the views and the final DEF
+set platform $::env(FLOW_PLATFORM)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(STAGE_DEF)
+
+# Show the macros, cells and the wires of M4 to M6, not the supply grid, the fillers or the densest layers
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M7 false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Tracks/Pref false} \
+  -display_option {{Tracks/Non Pref} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {Instances/Physical/Welltap false} \
+  -display_option {Instances/Physical/Endcap false} \
+  $::env(IMAGE)
+puts "layout_image: $::env(IMAGE)"
