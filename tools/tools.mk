@@ -1,0 +1,18 @@
+# Tool commands
+
+# Synthesis, and the lines of its log that give size, timing and the self-check
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -E 'FLOW-04[012]|PROOF-001'
+
+# Place and route (takes OpenROAD's commands and Tcl), and the router's own hold on the clock trunk layers
+PLACE_AND_ROUTE = laypnr
+ROUTER_CLOCK_LAYERS = $(abspath tools/router_clock_layers.tcl)
+
+# Equivalence of a netlist with the RTL
+PROVE_EQUAL = tools/eqcheck/run.sh
+
+# Four-state simulation
+SIMULATE = poppy sim
+
+# Sign-off
+SIGNOFF = signoff
