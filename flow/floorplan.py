@@ -12,6 +12,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--utilization", type=float, default=0.52)
+parser.add_argument("--rows", type=int, default=0)
 parser.add_argument("--aspect", type=float, default=1.6)
 parser.add_argument("--channel", type=float, default=10.0)
 parser.add_argument("--band-density", type=float, default=60.0)
@@ -120,6 +121,11 @@ while outline(rows + step)[4] > args.utilization:
     rows += step
 if abs(outline(rows + step)[4] - args.utilization) < abs(outline(rows)[4] - args.utilization):
     rows += step
+
+# Keep the outline fixed at RTL freeze: the row count then comes from the flow's settings
+if args.rows:
+    print(f"floorplan: outline frozen at {args.rows} rows, the netlist alone would give {rows}")
+    rows = args.rows
 core_width, core_height, die_width, die_height, utilization = outline(rows)
 core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 3), round(CORE_MARGIN + core_height, 3))
 taps = tap_area(core_width, core_height)

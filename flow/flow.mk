@@ -52,8 +52,12 @@ $(FLOW_PLATFORM)/padding.tcl: $(wildcard $(FLOW_DIR)/rules/*.py)
 flow-rules: $(FLOW_PLATFORM)/padding.tcl
 
 # Size the outline and place the macros and pins from the netlist
+# The outline was fixed at RTL freeze: 504 rows give a core of 220.320 x 136.080 um in a die of
+# 224.640 x 140.400 um. CORE_ROWS=0 sizes it from the netlist at 52% again.
+CORE_ROWS ?= 504
 $(FLOW_FLOORPLAN)/floorplan.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/floorplan.py $(FLOW_PLATFORM)/padding.tcl
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $< --out $(FLOW_FLOORPLAN) --channel-density $(CHANNEL_DENSITY) \
+	  --rows $(CORE_ROWS) \
 	  --lef $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 
@@ -182,7 +186,7 @@ place-congestion:
 
 # Hold the placement to the floorplan
 floorplan-check:
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(FLOW_BUILD) --def $(LATEST_DEF) --config $(FLOW_DIR)/config.mk
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(FLOW_BUILD) --def $(LATEST_DEF) --config $(FLOW_DIR)/config.mk --require-scan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

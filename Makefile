@@ -1,0 +1,201 @@
+# Cube-map gather unit
+
+TOP := cube_gather
+THREADS ?= 4
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+DESIGN := design.json
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+include tools/tools.mk tools/xcheck.mk tools/scan_sim.mk
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF_DIR := $(PLATFORM_DIR)/lef
+VT_FLAVOURS := RVT LVT SLVT
+VT_TAGS := R L SL
+MACROS := fakeram7_256x32 fakeram_256x64
+
+# Slow-corner Liberty, a library in ps first and the macros last
+LIBERTY_SS := \
+  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach vt,$(VT_FLAVOURS),$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+LEF_FILES := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+
+# Constraints
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+# Sources
+RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN) files)
+
+# Synthesis results
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
+.DELETE_ON_ERROR:
+
+all: synth place equiv final
+
+include flow/flow.mk
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/rtl.f: $(DESIGN)
+	mkdir -p $(SYNTH_DIR)
+	python3 scripts/design_files.py $(DESIGN) files > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	rm -rf $(SYNTH_STAGES)
+	@echo "synth: $(TOP) from $(DESIGN), log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_LIBERTY="$(LIBERTY_SS)" SYNTH_LEF="$(LEF_FILES)" \
+	  $(SYNTHESIZE) $(TOP) $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+	@python3 scripts/cell_count.py $@ --liberty $(LIBERTY_SS) $(addprefix --macro ,$(MACROS)) \
+	  --max-slvt-percent 25 | tee $(SYNTH_DIR)/cell_count.txt
+
+# Testbench, every run, through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Testbench, every run, in four states
+bench-sim:
+	python3 scripts/run_bench.py $(DESIGN) --out $(BUILD)/testbench/four_state --four-state "$(SIMULATE)"
+
+# Protocol models, outside CI
+MODEL_DIR := $(BUILD)/model
+MODEL_NAMES := regport cache_pipeline
+MODEL_THREADS ?= 2
+
+model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass)
+
+$(MODEL_DIR)/%.c: model/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --deadlock-detection off --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# A model passes only when its verifier ends and finds no error within five minutes.
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
+	@echo "model: checking $*"
+	@rm -f $@
+	timeout 300 $< > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 60 $(MODEL_DIR)/$*.log; exit 1; }
+	grep -q "No error found" $(MODEL_DIR)/$*.log
+	@grep "states," $(MODEL_DIR)/$*.log
+	touch $@
+
+# Each mutant breaks one rule of the specification and must make its model fail.
+MODEL_MUTANTS := \
+  regport:recover_acknowledges:s/RECOVER_EXECUTES:\ true/RECOVER_EXECUTES:\ false/ \
+  regport:short_tex_reset:s/TEX_RESET_EDGES:\ 18/TEX_RESET_EDGES:\ 12/ \
+  regport:no_busy_guard:s/\ \&\ !ack_second\ \&\ !busy_second;/\ \&\ !ack_second;/ \
+  cache_pipeline:no_tag_clear:s/issue.kind\ :=\ slot_clear;/issue.kind\ :=\ slot_idle;/ \
+  cache_pipeline:no_fill_bypass:s/if\ s2.fill\ \&\ s2.fill_index\ =\ list_slot(n)\ then/if\ false\ then/
+
+model-mutants:
+	mkdir -p $(MODEL_DIR)/mutants
+	@set -e; for mutant in $(MODEL_MUTANTS); do \
+	  name=$${mutant%%:*}; rest=$${mutant#*:}; tag=$${rest%%:*}; edit=$${rest#*:}; \
+	  echo "model mutant: $$name $$tag"; \
+	  sed -e "$$edit" model/$$name.m > $(MODEL_DIR)/mutants/$$tag.m; \
+	  cmp -s model/$$name.m $(MODEL_DIR)/mutants/$$tag.m && { echo "mutant $$tag changed nothing"; exit 1; }; \
+	  rumur --deadlock-detection off --threads $(MODEL_THREADS) --output $(MODEL_DIR)/mutants/$$tag.c $(MODEL_DIR)/mutants/$$tag.m; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/mutants/$$tag $(MODEL_DIR)/mutants/$$tag.c -lpthread; \
+	  if timeout 300 $(MODEL_DIR)/mutants/$$tag > $(MODEL_DIR)/mutants/$$tag.log 2>&1; then \
+	    echo "mutant $$tag passed its model"; exit 1; fi; \
+	  grep -A2 "error trace for\|violated" $(MODEL_DIR)/mutants/$$tag.log | sed -n 3p; \
+	done
+
+# Equivalence with the RTL
+EQUIV_ENV := EQ_TOP=$(TOP) EQ_FILE_LIST=$(SYNTH_DIR)/rtl.f EQ_THREADS=$(THREADS) EQ_BUDGET=1800 \
+  EQ_LIBERTY="$(LIBERTY_SS)"
+
+equiv-synth: $(SYNTH_NETLIST)
+	@$(EQUIV_ENV) $(PROVE_EQUAL) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(SYNTH_DIR)/eq_synth
+
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@test -n "$(PLACED_NETLIST)" || { echo "equiv: the flow names no placed netlist"; exit 1; }
+	@$(EQUIV_ENV) $(PROVE_EQUAL) $(PLACED_NETLIST) $(SYNTH_STAGES) $(SYNTH_DIR)/eq_place
+
+# Sign-off runs
+quick:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/quick
+
+early: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Supply feed points where the cluster's M8 straps cross the block's M7 straps
+power-sources:
+	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(TOP).power.toml
+
+# Checks of the final layout that sign-off leaves to the project
+FINAL_NETLIST = $(FINAL_DEF:.def=.v)
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv sim/fakeram_256x64.sv
+PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final
+
+cell-count-final:
+	python3 scripts/cell_count.py $(FINAL_NETLIST) --liberty $(LIBERTY_SS) $(addprefix --macro ,$(MACROS)) \
+	  --max-slvt-percent 25
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(BUILD)/scan/sim --simulator "$(SCAN_SIMULATE)"
+
+xcheck-rtl:
+	python3 scripts/reset_xcheck.py --design $(DESIGN) --models $(SIM_MODELS) \
+	  --work $(BUILD)/xcheck/rtl --simulator "$(XCHECK_SIMULATE)"
+
+xcheck-synth: $(SYNTH_NETLIST)
+	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
+	  --work $(BUILD)/xcheck/synth --simulator "$(XCHECK_SIMULATE)"
+
+xcheck-final:
+	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
+	  --work $(BUILD)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
+
+# Whole sign-off: the layout to GDS, the command, then the project's own checks
+# Every check runs even after a failure, so that one run lists all the work that is left.
+signoff:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) final
+	$(MAKE) power-sources
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full | tee $(BUILD)/signoff/full.log || true; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log || failed="sign-off"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: not signed off, failed: $$failed"; exit 1; }; \
+	echo "signoff: signed off"
+
+# Continuous integration
+ci:
+	$(MAKE) quick
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+clean:
+	rm -rf $(SYNTH_DIR)/$(TOP).v $(SYNTH_STAGES) $(BUILD)/testbench $(BUILD)/model $(BUILD)/signoff
