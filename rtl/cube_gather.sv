@@ -38,6 +38,11 @@ module cube_gather #(
   logic             tex_rst;
   logic             cfg_rst;
 
+  logic             req_ready_q;
+  logic             res_valid_q;
+  logic             fill_addr_valid_q;
+  logic             fill_data_ready_q;
+
   logic             accept_enable;
   logic             input_empty;
   logic             front_end_empty;
@@ -107,7 +112,7 @@ module cube_gather #(
     .reg_addr            (reg_addr),
     .reg_wdata           (reg_wdata),
     .reg_rdata           (reg_rdata),
-    .req_ready           (req_ready),
+    .req_ready           (req_ready_q),
     .input_empty         (input_empty),
     .front_end_empty     (front_end_empty),
     .cache_empty         (cache_empty),
@@ -128,7 +133,7 @@ module cube_gather #(
     .rst                 (tex_rst),
     .scan_en             (scan_en),
     .req_valid           (req_valid),
-    .req_ready           (req_ready),
+    .req_ready           (req_ready_q),
     .req_data            (req_data),
     .accept_enable       (accept_enable),
     .input_empty         (input_empty),
@@ -186,14 +191,14 @@ module cube_gather #(
     .out_valid         (out_valid),
     .out_data          (out_data),
     .out_tag           (out_tag),
-    .res_valid         (res_valid),
+    .res_valid         (res_valid_q),
     .res_ready         (res_ready),
     .res_data          (res_data),
-    .fill_addr_valid   (fill_addr_valid),
+    .fill_addr_valid   (fill_addr_valid_q),
     .fill_addr_ready   (fill_addr_ready),
     .fill_addr         (fill_addr),
     .fill_data_valid   (fill_data_valid),
-    .fill_data_ready   (fill_data_ready),
+    .fill_data_ready   (fill_data_ready_q),
     .fill_data         (fill_data),
     .clear_start       (clear_start),
     .clear_busy        (clear_busy),
@@ -223,5 +228,14 @@ module cube_gather #(
 
   // Leave the scan chains to be stitched after placement
   assign scan_out = '0;
+
+  // Close the tex_clk ports while their domain is in reset
+  // The synchronized reset asserts asynchronously, so no port offers or takes a transfer from the
+  // moment tex_rst_n falls, not only from the first clock edge after it. reg_ack stays a plain
+  // register, because it must change only at a cfg_clk edge, and it clears at the first one.
+  assign req_ready = req_ready_q & !tex_rst;
+  assign res_valid = res_valid_q & !tex_rst;
+  assign fill_addr_valid = fill_addr_valid_q & !tex_rst;
+  assign fill_data_ready = fill_data_ready_q & !tex_rst;
 
 endmodule
