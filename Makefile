@@ -47,9 +47,10 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 .PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
 .DELETE_ON_ERROR:
 
-all: synth place equiv final
+all: synth place equiv final views
 
 include flow/flow.mk
+include flow/views.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)

@@ -1,0 +1,104 @@
+# Hand-off views of the final layout
+
+VIEWS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/views
+VIEWS_DIR := $(PROJECT_DIR)/build/views
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_CORNERS := ss ff tt
+VIEWS_FINAL := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+VIEWS_READER ?= openroad
+VIEWS_STA ?= sta
+VIEWS_YOSYS ?= yosys
+
+VIEW_GDS := $(VIEWS_DIR)/cube_gather.gds
+VIEW_LEF := $(VIEWS_DIR)/cube_gather.lef
+VIEW_NETLIST := $(VIEWS_DIR)/cube_gather.v
+VIEW_PHYSICAL_NETLIST := $(VIEWS_DIR)/cube_gather_physical.v
+VIEW_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.lib)
+VIEW_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.spef)
+VIEW_SDCS := $(VIEWS_DIR)/cube_gather_func.sdc $(VIEWS_DIR)/cube_gather_shift.sdc
+VIEWS := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+
+corner_name = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typical,$(1))))
+
+# A view that the tool did not write, or wrote empty, stops the build.
+define view-written
+	@test -s $(1) || { echo "views: FAIL $(notdir $(1)) is missing or empty"; exit 1; }
+endef
+
+define view-session
+	mkdir -p $(VIEWS_LOGS)
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_DEF=$(FLOW_RESULTS)/6_final.def $(2) \
+	  $(OPENROAD_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/$(1) > $(VIEWS_LOGS)/$(3).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/$(3).log; exit 1; }
+	@grep '^views:' $(VIEWS_LOGS)/$(3).log
+endef
+
+.PHONY: views views-check
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+$(VIEWS_FINAL):
+	@echo "views: $@ is missing, run make final first"; exit 1
+
+# GDS
+$(VIEW_GDS): $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+	$(call view-written,$@)
+
+# Abstract
+$(VIEW_LEF): $(FLOW_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/abstract.tcl
+	$(call view-session,abstract.tcl,VIEW_LEF=$@,abstract)
+	$(call view-written,$@)
+
+# Netlists
+$(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(FLOW_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/netlist.tcl
+	$(call view-session,netlist.tcl,VIEW_NETLIST=$(VIEW_NETLIST) VIEW_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST),netlist)
+	$(call view-written,$(VIEW_NETLIST))
+	$(call view-written,$(VIEW_PHYSICAL_NETLIST))
+
+# Parasitics, one corner a session
+$(VIEWS_DIR)/cube_gather_%.spef: $(FLOW_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/extract.tcl
+	$(call view-session,extract.tcl,CORNER=$(call corner_name,$*) VIEW_SPEF=$@,extract_$*)
+	$(call view-written,$@)
+
+# Functional constraints for the timing models, without the port drive
+$(VIEWS_LOGS)/cube_gather_model.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEWS_LOGS)
+	grep -v '^set_driving_cell' $< > $@
+	grep -q '^create_clock' $@
+
+# Timing models, one corner a session
+$(VIEWS_DIR)/cube_gather_%.lib: $(VIEWS_DIR)/cube_gather_%.spef $(VIEWS_LOGS)/cube_gather_model.sdc $(VIEWS_SCRIPTS)/timing_model.tcl
+	$(call view-session,timing_model.tcl,CORNER=$(call corner_name,$*) MODEL_SDC=$(VIEWS_LOGS)/cube_gather_model.sdc VIEW_SPEF=$< VIEW_LIB=$@,timing_model_$*)
+	$(call view-written,$@)
+
+# Constraints of both modes, as the block was timed
+$(VIEWS_DIR)/cube_gather_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+	$(call view-written,$@)
+
+# Read every view back in the open tools
+VIEWS_CHECK_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) VIEWS_DIR=$(VIEWS_DIR)
+
+views-check: $(VIEWS)
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_CHECK_ENV) $(VIEWS_READER) -exit -no_splash $(VIEWS_SCRIPTS)/check_lef.tcl > $(VIEWS_LOGS)/check_lef.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/check_lef.log; exit 1; }
+	@grep '^views_check:' $(VIEWS_LOGS)/check_lef.log
+	@for netlist in $(notdir $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST)); do \
+	  $(VIEWS_CHECK_ENV) NETLIST=$$netlist $(VIEWS_READER) -exit -no_splash $(VIEWS_SCRIPTS)/check_netlist.tcl \
+	    > $(VIEWS_LOGS)/check_$${netlist%.v}.log 2>&1 || { tail -20 $(VIEWS_LOGS)/check_$${netlist%.v}.log; exit 1; }; \
+	  grep '^views_check:' $(VIEWS_LOGS)/check_$${netlist%.v}.log; \
+	done
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_CHECK_ENV) CORNER=$$corner $(VIEWS_STA) -no_splash -exit $(VIEWS_SCRIPTS)/check_timing_views.tcl \
+	    > $(VIEWS_LOGS)/check_timing_views_$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/check_timing_views_$$corner.log; exit 1; }; \
+	  grep '^views_check:' $(VIEWS_LOGS)/check_timing_views_$$corner.log; \
+	  $(VIEWS_YOSYS) -q -l $(VIEWS_LOGS)/check_yosys_$$corner.log \
+	    -p "read_liberty -lib $(VIEWS_DIR)/cube_gather_$$corner.lib; select -assert-mod-count 1 =cube_gather" \
+	    || { echo "views_check: FAIL yosys did not read cube_gather_$$corner.lib"; exit 1; }; \
+	  echo "views_check: cube_gather_$$corner.lib read by yosys, cell cube_gather found"; \
+	done
