@@ -43,7 +43,7 @@ Ports
      - in, out
      - 1, 1
      - tex_clk
-     - request handshake, req_ready from a register
+     - request handshake, req_ready from a register gated by the reset
    * - req_data
      - in
      - 144
@@ -53,7 +53,7 @@ Ports
      - out, in
      - 1, 1
      - tex_clk
-     - result handshake, res_valid from a register
+     - result handshake, res_valid from a register gated by the reset
    * - res_data
      - out
      - 138
@@ -63,7 +63,7 @@ Ports
      - out, in
      - 1, 1
      - tex_clk
-     - fill request handshake, fill_addr_valid from a register
+     - fill request handshake, fill_addr_valid from a register gated by the reset
    * - fill_addr
      - out
      - 40
@@ -73,7 +73,7 @@ Ports
      - in, out
      - 1, 1
      - tex_clk
-     - fill return handshake, fill_data_ready from a register
+     - fill return handshake, fill_data_ready from a register gated by the reset
    * - fill_data
      - in
      - 128
@@ -378,8 +378,9 @@ Ordering and shared resources
 
 The peak rate is one gather per cycle. A corner quad costs one extra cycle, and each bank conflict
 (two blocks of one quad in one bank, possible only across a seam) one more. Hits keep the full rate
-while at most PARKED_DEPTH minus 3 misses are parked (5 in this build). With 6, 7 or 8 parked the
-rate falls to two thirds, one third and none of the peak until a parked request completes.
+while at most PARKED_DEPTH minus 3 misses are parked (1 in this build). With PARKED_DEPTH minus 2,
+PARKED_DEPTH minus 1 or PARKED_DEPTH parked (2, 3 or 4 in this build) the rate falls to two thirds,
+one third and none of the peak until a parked request completes.
 
 The hit latency is the count of tex_clk edges from the request transfer edge to the result transfer
 edge, with res_ready high. It is 21 for a plain or corner quad and 22 with a bank conflict, for a
@@ -404,24 +405,24 @@ the register master with cfg_rst_n.
    * - Port
      - Behaviour
    * - req_ready
-     - 0 from the first tex_clk edge in reset. After the release it stays 0 during the tag clear
-       and rises at the 260th tex_clk edge after the edge that first samples tex_rst_n high (one
-       edge later when the synchronizer resolves late), so the first request can transfer at the
-       261st.
+     - 0 from the fall of tex_rst_n. After the release it stays 0 during the tag clear and rises
+       at the 260th tex_clk edge after the edge that first samples tex_rst_n high (one edge later
+       when the synchronizer resolves late), so the first request can transfer at the 261st.
    * - res_valid, fill_addr_valid, fill_data_ready
-     - 0 by the second tex_clk edge in reset at the latest, and 0 after the release until new
-       requests produce results and misses
+     - 0 from the fall of tex_rst_n, and 0 after the release until new requests produce results
+       and misses
    * - reg_ack
      - 0 from the first cfg_clk edge in reset
    * - reg_rdata
      - not reset, holds the last word read
 
-Every ready and valid is a plain register, so it can still be high between the fall of a reset pin
-and the first edge in reset. A transfer at that edge is lost on both sides, which are reset
-together. From the second edge in reset no port offers or accepts a transfer. From then on req_ready,
-res_valid, fill_addr_valid, fill_data_ready and reg_ack are never unknown in a four-state simulation,
-even from a random start state or after a scan shift. reg_rdata, res_data and fill_addr can be
-unknown until they are first loaded.
+The four tex_clk outputs above are gated by the block's synchronized reset, which asserts as soon
+as tex_rst_n falls, so no tex_clk port offers or accepts a transfer from the fall of the pin, the
+first edge in reset included. reg_ack is a plain register that changes only at a cfg_clk edge, so
+it can still be high between the fall of cfg_rst_n and the first cfg_clk edge in reset. From the
+first edge in reset on, req_ready, res_valid, fill_addr_valid, fill_data_ready and reg_ack are never
+unknown in a four-state simulation, even from a random start state or after a scan shift.
+reg_rdata, res_data and fill_addr can be unknown until they are first loaded.
 
 tex_rst_n alone
 ~~~~~~~~~~~~~~~

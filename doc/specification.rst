@@ -19,10 +19,12 @@ port on its own clock (``cfg_clk``, 200 MHz, asynchronous to ``tex_clk``) loads 
 descriptors and invalidates the cache.
 
 The unit is one flat level in ASAP7 with 12 SRAM macros, four banks of one 256x32 tag SRAM and two
-256x64 data SRAMs. The first full-size synthesis gave 55,148 instances, 12,629 of them registers,
-with 8,357 um2 of standard cells and 7,022 um2 of macros. What you see at the ports and registers is
-given in the interface specification, and the integration notes give the hand-off views, budgets,
-pins and reset sequence for chip integration.
+256x64 data SRAMs. The RTL is frozen. Without the reset gating of four ports, which came last, it
+synthesizes to 49,029 cells, 11,261 of them registers, and the routed layout of run R12 holds
+60,068 standard cells on a die of 224.640 x 140.400 um (the run records, Synthesis 1 and Clock tree
+and routing). What you see at the ports and registers is given in the interface specification, and
+the integration notes give the hand-off views, budgets, pins and reset sequence for chip
+integration.
 
 Pipeline
 --------
@@ -50,14 +52,30 @@ at e22. The hit latency is the number of edges from e0 to the result transfer.
      - e1
      - Face select
      - Face, major axis, sc and tc fields
-   * - 3 to 6
-     - e2 to e5
+   * - 3
+     - e2
      - Reciprocal
-     - Seed, first Newton step, error term, second Newton step
-   * - 7 to 8
-     - e6 to e7
+     - Step constant and seed square from the seed tables, exponent differences
+   * - 4
+     - e3
+     - Reciprocal
+     - First Newton step y1, and 3, 5 and 7 times x
+   * - 5
+     - e4
+     - Reciprocal
+     - Error term as one-hot digits, and 3, 5 and 7 times y1
+   * - 6
+     - e5
+     - Reciprocal
+     - Second Newton step y2, and 3, 5 and 7 times each significand M
+   * - 7
+     - e6
      - Projection
-     - Half products, then the ratios sc/ma and tc/ma
+     - Three slice products of each significand and y2
+   * - 8
+     - e7
+     - Projection
+     - Quotients Q, one-hot total shift and sticky mask
    * - 9
      - e8
      - Grid
@@ -65,7 +83,7 @@ at e22. The hit latency is the number of edges from e0 to the result transfer.
    * - 10
      - e9
      - Quad former and seam remapper
-     - Quad, edge flags, remapped texels, corner flag
+     - Quad, edge flags, remapped texels, corner flag, base and decoded face size
    * - 11
      - e10
      - Block address
@@ -89,11 +107,12 @@ at e22. The hit latency is the number of edges from e0 to the result transfer.
    * - 16
      - e15
      - Texel select
-     - The ``tx_*`` record with four texel words in gather order
+     - The ``tx_*`` record with four texel words in gather order, and the three corner operands
+       of a corner record
    * - 17 to 18
      - e16 to e17
      - Corner average
-     - Sums of the three fetched corner texels, then their average in place of the fourth
+     - Unrounded first sum of the corner operands, then the second sum and the UNORM average
    * - 19 to 20
      - e18 to e19
      - Output stage
@@ -110,10 +129,10 @@ result buffer and its credit counter. A request that waits in the input skid buf
 slot (a conflict read or a corner gap) holds the front end for one edge, and once a stall has put a
 request into the skid buffer, back-to-back traffic keeps one request there until the first cycle
 without a transfer. Until then every request takes one edge more, 22 for a plain hit and 23 for a
-conflict quad. The figures of 21 and 22 therefore hold for a request that finds the skid buffer
-empty, and the corners and split runs of the testbench time each corner quad and seam quad that way
-against its bound. The workload run measured a hit latency of 21 cycles and 1,000 results
-in 1,000 cycles of back-to-back hits.
+conflict quad. This is contention, and the figures of 21 and 22 hold for a request that finds the
+skid buffer empty (design review, row DR-19). The corners and split runs of the testbench time each
+corner quad and seam quad that way against its bound. The workload run measured a hit latency of 21
+cycles and 1,000 results in 1,000 cycles of back-to-back hits.
 
 Front end
 ---------
@@ -130,9 +149,10 @@ Request acceptance
 The input skid buffer holds two requests. A request is written into the cycle-1 register at its
 transfer edge when the skid buffer is empty and ``fe_stall`` is 0, and into the skid buffer
 otherwise. At each edge with ``fe_stall`` at 0 the oldest buffered request moves into cycle 1.
-``req_ready`` is a register, loaded at each edge with ``accept_enable`` and fewer than two
-requests left in the skid buffer after that edge. The port therefore takes one request a cycle
-through any stall that starts while the buffer is empty, without overrunning it.
+``req_ready`` comes from a register (gated by the reset, section Resets), loaded at each edge with
+``accept_enable`` and fewer than two requests left in the skid buffer after that edge. The port
+therefore takes one request a cycle through any stall that starts while the buffer is empty, without
+overrunning it.
 
 The descriptor is read combinationally in the cycle in which the request is loaded into cycle 1, by
 the descriptor index of the skid buffer's head, or of ``req_data`` when the buffer is empty. It is
@@ -198,25 +218,46 @@ Over all 2^23 significands T1 stays below 2^20 and T2 below 2^28, and the full e
 The first step is exact before its floor. The second uses 1 + E / 2^30, which is at most
 2 - x * y1, so y2 is at most 1/x.
 
-The seed table also holds T0 * 2^18 - (128 + i) * S0, the part of the first step fixed by the index
-bits of X. Cycle 4 then multiplies only X[15:0] by S0, which gives the same T1.
-
 Projection and texel coordinates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For sc, and in the same way for tc, with its significand M and exponent field e:
 
-1. Half products (cycle 7). P_high = M * T2[27:14] and P_low = M * T2[13:0], 38 bits each.
-2. Ratio (cycle 8). Q = (P_high * 2^14 + P_low) >> 21, which equals (M * T2) >> 21 and is below
-   2^31. With d = e_ma - e (8 bits, never negative), R = Q >> d when d < 32 and R = 0 otherwise.
-   R is the magnitude of sc/ma in units of 2^-30 and is at most 2^30.
+1. Quotient (cycle 8). Q = (M * T2) >> 21, which is below 2^31.
+2. Ratio. With d = e_ma - e (8 bits, never negative), R = Q >> d when d < 32 and R = 0 otherwise.
+   R is the magnitude of sc/ma in units of 2^-30 and is below 2^30. For d = 0, M <= X and
+   T2 <= 2^51 / X, and equality in both would need T2 = 2^28.
 3. Grid position (cycle 9). V = 2^30 + R, or 2^30 - R when the negative flag is set, so V lies in
-   [0, 2^31] and V / 2^30 = 1 + sc/ma. G = floor(V / 2^(30 - L)), computed as V[31:16] >> (14 - L),
-   where L is the descriptor's log2 face size. G lies in [0, 2^(L+1)].
+   [0, 2^31) and V / 2^30 = 1 + sc/ma. G = floor(V / 2^(30 - L)), where L is the descriptor's log2
+   face size. G lies in [0, 2^(L+1)).
 
 The texel coordinate is u = s * N - 1/2 with s = V / 2^31 and N = 2^L, so i0 = floor(u) =
 floor((G - 1) / 2) and i1 = i0 + 1 = floor((G + 1) / 2). The same gives j0 and j1 from tc. In
 cycle 10, i0 lies in [-1, N - 1] and i1 in [0, N].
+
+Arithmetic as built
+~~~~~~~~~~~~~~~~~~~
+
+The RTL computes every value above in the same bits, in forms that keep each cycle short. Each form
+is an exact identity, so the reference model follows the steps as written above.
+
+* Cycle 3 reads two tables with separate copies of the index X[22:16]. One holds S0 = T0^2, and the
+  other the step constant C = T0 * 2^18 - (128 + i) * S0, which lies in [2^26, 2^27). Cycle 4 forms
+  T1 from C * 2^16 - X[15:0] * S0, which equals T0 * 2^34 - X * S0.
+* The multiplies of cycles 5, 6 and 7 use radix-8 digits of one operand. Each digit selects a
+  multiple (0 to 7 times) of the other operand. The 3, 5 and 7 times multiples are registered one
+  cycle earlier, while the operand is already known: x in cycle 4, y1 in cycle 5 and each
+  significand M in cycle 6. The error term E is registered as one-hot digits, and because E never
+  exceeds 20143 its top digit (bits 14:12) is at most 4.
+* Cycle 7 splits y2 into bits 27:19, 18:9 and 8:0 and forms the products P_top, P_middle and
+  P_bottom with M. The low 9 bits of P_bottom never change Q, so only P_bottom >> 9 is kept, and
+  cycle 8 forms Q = (P_top * 2^10 + P_middle + (P_bottom >> 9)) >> 12.
+* With k = 30 - L, cycle 9 forms G from Q with one shift. Because R stays below 2^30, Q >> (d + k)
+  stays below 2^L. G is 2^L + (Q >> (d + k)) for a positive sc, and 2^L - (Q >> (d + k)) - s for a
+  negative one, where the sticky bit s is set when any bit d to d + k - 1 of Q is set. A total shift
+  of 31 or more gives 0. Cycle 8 decodes the total shift one-hot, and the sticky mask with it.
+* Cycle 10 registers the base and a one-hot of L - 1 for each texel, so cycle 11 places the face,
+  block row and block column by AND-OR selects and starts the 36-bit add from registers.
 
 Edge flags and quad
 ~~~~~~~~~~~~~~~~~~~
@@ -285,7 +326,10 @@ texel chosen can therefore differ from exact arithmetic only where the exact coo
 2^-13.54 texel of a boundary. The error is one-sided, so the computed coordinate does not lie farther
 from the face centre than the exact one. The front-end model check runs the reciprocal over all
 2^23 significands against these bounds and compares the texel choice with exact rational
-arithmetic at N = 16384 for 21,787 directions.
+arithmetic at N = 16384 for 21,787 directions. The front end's unit testbench runs the RTL
+reciprocal over all 2^23 significands, which covers the forms of cycles 3 to 6. The forms of cycles
+7 to 9 are covered by its record comparisons with the reference model and by the corners run of the
+testbench, in which the model and the RTL agree on all 5,232 directions.
 
 Texel cache
 -----------
@@ -373,12 +417,13 @@ Issue never starts a request unless both credits are free, so the miss decision 
 parked entry and ``out_valid`` always finds room in the result buffer. Issue starts a request if the
 parked-queue credit count is at least 1, or if the miss decision at the same edge returns one. A hit
 therefore holds its parked-queue reservation for three edges (i, i+1 and i+2), and hits keep one
-request a cycle while no more than ``PARKED_DEPTH - 3`` entries are parked. With k free credits
-below three, the rate falls to k requests in three cycles. At the default depth 6 parked entries
-give two thirds of the rate, 7 give one third, and 8 stop new requests until a parked entry leaves.
-A request read over two slots holds its reservation one edge longer. The parked run of the testbench
-(design review, row DR-04) measured 300 results in 300 cycles with 1 to 5 misses parked, and 200,
-100 and 0 with 6, 7 and 8.
+request a cycle while no more than ``PARKED_DEPTH - 3`` entries are parked (1 in this build). With
+k free credits below three, the rate falls to k requests in three cycles. ``PARKED_DEPTH - 2``
+parked entries give two thirds of the rate, ``PARKED_DEPTH - 1`` one third, and a full queue stops
+new requests until a parked entry leaves. A request read over two slots holds its reservation one
+edge longer. The parked run of the testbench (design review, row DR-04) requires 300 results in 300
+cycles with ``PARKED_DEPTH - 3`` misses parked and their fills held back, and prints the rate with
+more parked.
 
 The result credit loop is 11 edges long. A credit taken at the first slot (e11) comes back at the
 result transfer (e21) and can start a request at the next edge. A hit stream with ``res_ready`` held
@@ -421,7 +466,7 @@ Outstanding-fill list
 ~~~~~~~~~~~~~~~~~~~~~
 
 The outstanding-fill list holds ``FILL_DEPTH`` entries in fill order, 4 x ``PARKED_DEPTH`` rounded
-up to a power of two (32 at the default depth). Each entry holds the bank, set and tag of a block,
+up to a power of two (16 in this build). Each entry holds the bank, set and tag of a block,
 and its index is the fill identifier that parked texels wait for. A request pushes at most four
 entries, and every entry has at least one incomplete parked entry that waits for it, so the list
 never overflows.
@@ -495,7 +540,8 @@ One block in two banks
     second request waits for the first request's fill and takes its words from the fill data, and
     the fill is written only into the bank of the request that sent it. A later request in the
     other bank misses and sends the block again once the first fill is complete. Within one request
-    one block always has one bank, and an assertion checks this (run replace).
+    one block always has one bank, and an assertion checks this (design review, row DR-17, run
+    replace).
 
 Hit on a set that a fill replaces
     Tag and data of a set are read at the same edge. A hit therefore keeps the words of the block
@@ -554,19 +600,27 @@ given in the interface specification, section Results.
    * - Cycle
      - Work
    * - 17
-     - Operand selection, UNORM channel sums, first FP32 addition with its rounding
+     - UNORM channel sums, first FP32 addition up to the normalized sum and its rounding decision
    * - 18
-     - UNORM division by three and insertion at the synthesized position, second FP32 addition up
-       to the normalized sum and its rounding decision
+     - UNORM division by three, rounding of the first sum beside the exponent compare, second FP32
+       addition up to the normalized sum and its rounding decision, with the exponent left as a
+       base and a drop
    * - 19
-     - Unpack and UNORM conversion of each texel, multiplication of the second sum by 0x3EAAAAAB up
-       to the normalized product and its rounding decision
+     - UNORM average inserted at the synthesized position, unpack and UNORM conversion of each
+       texel up to its rounding decision, exponent of the second sum, multiplication of the second
+       sum by 0x3EAAAAAB up to the normalized product and its rounding decision
    * - 20
-     - Rounding of the product, depth compare or component select
+     - Rounding of the product and of the UNORM values, depth compare or component select
 
-The rounding increment of the second sum is not applied by an adder of its own. The multiplier adds
-one more multiple of the constant instead, and the product is rounded at the start of cycle 20. This
-gives the results that the rules below define, bit for bit.
+The cache's cycle-16 register holds, beside the four texel words in gather order, the three corner
+operands a, b and c (``tx_operand[2:0][31:0]``, see below). It is loaded only for corner records, so
+cycle 17 starts from registers and needs no select on the synthesized position. No rounding has an
+adder or a cycle of its own. The first sum leaves cycle 17 unrounded with a pending round-up bit,
+and cycle 18 increments its fraction while it compares the exponents, for both values of the carry.
+The rounding increment of the second sum is added by the multiplier as one more multiple of the
+constant, and the product is rounded at the start of cycle 20. The UNORM division by three takes the
+ten low bits of the sum times 683 (the inverse of 3 modulo 1024) plus a constant chosen by the
+remainder. These forms give the results that the rules below define, bit for bit.
 
 Corner average
 ~~~~~~~~~~~~~~
@@ -665,8 +719,8 @@ of a compare are exactly 0x3F800000 or 0x00000000.
 
 Only the four valid bits of the unit are reset. A record inside it while the reset is asserted
 does not reach ``out_valid``. Each stage's data registers sit behind a clock gate that opens for the
-record entering the stage, and the corner-average registers have gates of their own that open only
-for corner records.
+record entering the stage. The corner operands in the cache and the corner-average registers have
+gates of their own that open only for corner records.
 
 Registers, descriptors and invalidation
 ---------------------------------------
@@ -739,8 +793,15 @@ flops have no asynchronous reset, and the clock gate of each register group with
 open while its domain is in reset (design review, row DR-08). Every such register is cleared by the
 second edge in reset at the latest, and an ungated one at the first. Datapath registers, the
 crossing's held, captured and read-data words, and the staging register have no reset. Both clocks
-must run while a reset is asserted. The port behaviour in and after each reset is given in the
-interface specification, section Resets.
+must run while a reset is asserted.
+
+The synchronized ``tex_clk`` reset asserts as soon as the pin falls, and the top level ANDs its
+inverse into ``req_ready``, ``res_valid``, ``fill_addr_valid`` and ``fill_data_ready``. These
+ports therefore fall with ``tex_rst_n`` and take no transfer at the first edge in reset, while the
+registers behind them are cleared (design review, row DR-18). ``reg_ack`` stays a plain ``cfg_clk``
+register, because it must change only at a ``cfg_clk`` edge, and it clears at the first
+``cfg_clk`` edge in reset. The port behaviour in and after each reset is given in the interface
+specification, section Resets.
 
 ``tex_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
@@ -786,8 +847,9 @@ reach the ``cfg_clk`` side, which then freezes its held words and forwards nothi
 synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still take
 up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
 reloaded. Both need 3 T\ :sub:`cfg` = 15 ns, and four ``cfg_clk`` periods (20 ns, 22 ``tex_clk``
-periods) are specified for margin. The register-port model passes from 12 ``tex_clk`` cycles of reset
-and fails at 10, and the control unit testbench fails at 8 ns and passes at 12 ns.
+periods) are specified for margin. The register-port model passes from 12 ``tex_clk`` cycles of
+reset and fails at 10 (design review, row DR-16), and the control unit testbench fails at 8 ns and
+passes at 12 ns.
 
 For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
 until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that
@@ -804,13 +866,19 @@ Clocks, crossings, clock gates and scan
 ``tex_clk`` (937 ps) clocks everything except the ``cfg_clk`` half of the register port, which has 77
 flops on ``cfg_clk`` (5.0 ns, asynchronous). The ``tex_clk`` tree has its root at the middle of the
 south edge and its trunk on M5 and M6 only, to the middle of the die, and its insertion delay must
-not exceed 350 ps at SS. The SRAM clock pins hang on the register tree, with no separate macro tree.
-The clock tree has not been built yet, so the insertion delay and the skew at the port registers are
-open.
+not exceed 350 ps at SS. The tree is built of BUFx12 with a skew target of 30 ps. The SRAM clock
+pins are taken off before the tree is built, and each SRAM gets its own buffer at the register
+tree's last level, which keeps the macros level with the registers. The nets above the leaves, the
+nets into the clock gates included, are held on M5 and M6. In route run R12 the tree had 835
+buffers in 6 to 9 levels over 11,182 register sinks, with a skew of 20.3 ps and an insertion delay
+of 286.1 ps at SS with the late derate, at bank 1's data-low SRAM (the run records, Clock tree
+and routing). The sign-off command's clock checks on R12 read a port-register skew of 11.9 ps. The
+SRAM clock arrivals rest on typical-only views and are estimates.
 
 The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
 level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
-specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported.
+specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported. The
+register-port model fails with three edges and passes with four to six (design review, row DR-16).
 
 Five groups of signals cross between the clocks, and no other signal does. Each level crosses
 through its own two-flop synchronizer, and each multi-bit word is held stable by the handshake and
@@ -852,7 +920,7 @@ period as well.
 Each clock gate is an ICG cell behind the project's clock-gate wrapper, whose enable is ORed with
 the domain's reset and whose test enable is ``scan_en``. The front end has one gate per stage, the
 cache gates for each bank, register group and queue entry, and the output datapath one per stage
-and three for the corner average. The first full-size synthesis has 123 of them.
+and three for the corner average. The clock tree of route run R12 balances 102 gated branches.
 
 In scan shift (mode ``shift``) both clocks run at 100 MHz and ``scan_en`` is held at 1, which opens
 every clock gate. There are nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7
@@ -871,7 +939,10 @@ after edge n + length - 1. In the first flow run with the scan hooks, chains 0 t
 1,580 flops (12,637 on ``tex_clk``), and the scan shift simulation through every chain passed on its
 placed netlists, checking each output and each flop's state against the chain description. That
 simulation has no delays, so hold on the shift paths rests on the flow's hold repair and on the
-shift mode in sign-off, and neither has run.
+shift mode in sign-off. In route run R12 the shift mode met hold with +7.8 ps at FF by the flow's
+timing, and 4,299 of its 5,890 hold buffers sit on scan shift hops. The chain lengths above come
+from the netlist of the first synthesis, and the chain list delivered with the netlist gives those
+of the final one.
 
 Power
 -----
@@ -879,7 +950,8 @@ Power
 The power estimate for the IR-drop analysis takes 2.0 mW for each of the eight data SRAMs and 1.2 mW
 for each of the four tag SRAMs at full rate, 20.8 mW for the macros, plus the logic's power from the
 activity of the testbench's workload run. The macro figures are estimates, because the SRAM views are
-typical only. The logic's figure is open until the workload activity is read into a routed database.
+typical only. The logic's figure is open, because the workload activity has not been read into the
+routed database of R12.
 
 The block's grid has the rails and straps below. The M7 straps are the block's supply pins, and M8
 and M9 are left to the cluster.
@@ -907,7 +979,7 @@ and M9 are left to the cluster.
    * - M7
      - 0.16 um
      - 10.24 um per net
-     - 23 VSS straps from x = 3.216 um and 22 VDD straps, each 5.12 um east of a VSS strap, over the
+     - 22 VSS straps from x = 3.216 um and 21 VDD straps, each 5.12 um east of a VSS strap, over the
        die height
    * - SRAM
      -
@@ -924,8 +996,8 @@ analysis feeds each rail only at the crossings of those straps with the block's 
 static drop must stay within 3% per rail. This 3% is the block's share of the drop from the M8
 straps down to the cells, so the cluster's own drop above M8 adds to it and must be budgeted by the
 cluster. The M8 straps are taken to lie with the first VDD strap 3.2 um and the first VSS strap
-9.6 um above the die's lower edge, which the cluster's grid must confirm. The IR-drop figure is open
-until a routed database exists.
+9.6 um above the die's lower edge, which the cluster's grid must confirm. The IR-drop analysis has
+not been run on the routed layout, so its figure is open.
 
 Manufacturability rules
 -----------------------
@@ -953,42 +1025,57 @@ they only remove resources.
      - The clock routing layers are M5 and M6, and clock wires are estimated on M5.
 
 The rules report, read from the routed database, lists every clock trunk wire below M5 beyond pin
-access, every signal wire on a reserved M7 track and every padded cell without its free sites. It is
-a deliverable and does not exist yet, because no routed database exists. The floorplan check holds
-the placed database to the first two rules today. On placement run R4 it found 918 of the 3,672 M7
-tracks reserved and blocked, no strap on or beside a reserved track, and a free site beside every
-padded cell. With the scan flops in place (run R6) the padding rule covers 37,122 cells.
+access, every signal wire on a reserved M7 track and every padded cell without its free sites. On
+route runs R12 to R14 it passed, with 297 clock nets above the leaves, 30,058 padded cells and
+13,047 M7 shapes checked, and it was seen to fail on three bad copies of the final layout, one for
+each rule (the run records, Clock tree and routing). The routed layout of R14 keeps 2,632 of the
+3,510 vertical M7 tracks and leaves the 878 reserved ones to the cluster. The floorplan check holds
+the placed database to the first two rules as well, and passed all 48 of its checks on R12.
 
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as it is tall, and its core follows from 52% utilization,
-counting standard cells (each flop at the size of its scan twin), taps and macros against the core
-area. The core was recomputed from the first synthesis and is fixed at RTL freeze.
+The die is a rectangle 1.6 times as wide as it is tall, with the core 2.160 um inside each edge.
+The core follows from 52% utilization, counting standard cells (each flop at the size of its scan
+twin), taps and macros against the core area, and its height is rounded up to whole steps of
+2.16 um (eight rows) so that the rows and the SRAMs' M4 pin tracks stay in step.
 
-The first full-size synthesis gave 8,357 um2 of standard cells, and the scan swap adds 0.0729 um2
-per flop, about 920 um2. The probe synthesis without the corner-average paths gave 8,680 um2, so
-the standard cells with scan flops come to about 9,600 um2 and the macros to 7,022 um2 (LEF). At 52%
-that is a core of about 31,970 um2, 30% more than the 24,500 um2 of the first plan (design review,
-row DR-11). The floorplan script sizes the core from the netlist each time it changes. On the
-netlist of placement runs R4 and R6 it counted 9,636 um2 of standard cells with scan flops, an estimated
-194 um2 of taps and 7,022 um2 of macros. It rounds the core height to whole steps of 2.16 um (eight
-rows) so that the rows and the SRAMs' M4 pin tracks stay in step.
+The outline is fixed from the netlist of the RTL of e24d21e, which has both timing restructures and
+differs from the frozen RTL only in the reset gating of four ports. On it the floorplan script
+counted 8,201 um2 of standard cells with scan flops, about 182 um2 of taps and 7,022 um2 of macros
+(LEF), 15,405 um2 in all. At 52% that asks for a core of 29,625 um2, which with the margins gives a
+core height of 135.25 um. Rounded up to 63 steps this becomes 136.080 um (504 rows), so the die is
+140.400 um tall and 224.640 um wide. The core of 29,981 um2 then starts at 51.4%. The first
+outline, sized from the first synthesis (235.008 x 146.880 um), was replaced by this one once the
+restructured RTL had shrunk the cells (design review, row DR-11).
 
 =============================  ===================================================
-Figure (placement run R6)      Value
+Figure                         Value
 =============================  ===================================================
-Die                            235.008 x 146.880 um, ratio 1.6000
-Core                           230.688 x 142.560 um (32,887 um2), at (2.160, 2.160)
-Utilization after placement    52.7% (17,331 um2 of cells, taps and macros)
+Die                            224.640 x 140.400 um (31,539.5 um2), ratio 1.6
+Core                           220.320 x 136.080 um (29,981 um2), at (2.160, 2.160)
+Rows                           504
+Starting utilization           51.4% by the floorplan script's count
+Utilization in route run R12   53% after placement, 55% after routing
 =============================  ===================================================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen when the ``tex_clk`` ports were gated with the reset (section Resets), and the
+outline above with it. From then on an RTL change needs a reason from a run record, a design review
+row or a failing test.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
 
 Data flows from west to east. The 12 macros form a north row and a south row of six, flush with the
 core's north and south edges and centred to within 0.07 um. Each row holds three facing pairs. The
 left macro of a pair is mirrored (FN) so that its pins on the left edge face the channel, and the
 right one is not (N). Macro origins sit on a 0.432 um grid, which keeps the sites and the M5 tracks
 aligned. The channels between the macros of a pair are 9.632 and 9.784 um. They hold the SRAM
-interface registers and hold buffers.
+interface registers and hold buffers, and their density is capped at 50% during global placement to
+keep other logic out of them.
 
 .. list-table::
    :header-rows: 1
@@ -998,33 +1085,30 @@ interface registers and hold buffers.
      - Position (um)
      - Macros, west to east
    * - North
-     - x 60.912 to 173.968, y 102.720 to 144.720
+     - x 55.728 to 168.784, y 96.240 to 138.240
      - bank 0 data low (FN), bank 0 data high (N), bank 0 tag (FN), bank 1 tag (N), bank 1 data
        low (FN), bank 1 data high (N)
    * - South
-     - x 60.912 to 173.968, y 2.160 to 44.160
+     - x 55.728 to 168.784, y 2.160 to 44.160
      - the same for banks 2 and 3
 
 The tag pair sits in the middle of each row, next to the miss decision. The regions are defined from
-the rows (design review, row DR-10). The band between the rows (x 60.912 to 173.968, y 44.160 to
-102.720, 113.1 by 58.6 um) holds the miss decision, the parked-request queue, the outstanding-fill
+the rows (design review, row DR-10). The band between the rows (x 55.728 to 168.784, y 44.160 to
+96.240, 113.1 by 52.1 um) holds the miss decision, the parked-request queue, the outstanding-fill
 list and the crossbar, and its density is held to 60% including padding by a partial placement
-blockage during global placement. The front end fills the west strip (58.8 um wide at full height)
+blockage during global placement. The front end fills the west strip (53.6 um wide at full height)
 and may reach into the west end of the band. The output datapath and the result buffer fill the east
-strip (58.9 um wide). A halo of 1 um around each macro keeps cells off it.
+strip (53.7 um wide). A halo of 1 um around each macro keeps cells off it.
 
 The pins follow the data flow. Requests enter on the west edge and results leave on the east edge,
 each at the height of the band. The fill ports sit on the north edge over the middle of the band, and
 the clocks, resets, scan ports and register port on the south edge. The pin ranges are given in the
 integration notes, section Pins.
 
-On placement run R4, without scan, the floorplan check passed all 37 of its checks and skipped the
-scan chains, with 95% of the front end's registers west of the band's middle and 99% of the output
-registers east of it. Run R6 adds the scan flops and chains. In it the band was at 29.5% density
-with padding, the west strip at 50.8% and the east strip at 50.2%. Its global routing used 24.4% of
-the resources and left two overflowing edges on M6, the tightest spot at the channel mouth of bank
-1's low data SRAM (94% full). The front end's side-band registers (tag, depth reference
-and format, 1,089 registers) travel from the west strip to the output stage across the band.
+In route run R12 the floorplan check passed all 48 of its checks, the global route used 22.2% of
+the resources with no overflow, and detailed routing ended with 0 violations. The tightest spot,
+at (136.8, 127.7) um, reached 104% of what detailed routing can fill by the router's estimate (the
+run records, Clock tree and routing).
 
 Protocol models
 ---------------
@@ -1033,13 +1117,14 @@ Two Murphi models check the protocol of the register port and of the cache pipel
 smallest sizes at which requests collide. Both step their clocks edge by edge, and each register of
 the protocol is a variable of the model. Each checks ownership, data, order and deadlock (from every
 reachable state, all transfers or requests can still complete). ``make model`` builds and runs both,
-outside CI, with a limit of five minutes each.
+outside CI, with a limit of five minutes each. The figures below come from one run of it on two
+threads, and both models reported no error.
 
 =================  ===========  ==========  ========  ======
 Model              States       Rules       Time      Result
 =================  ===========  ==========  ========  ======
-Register port      4,090,472    18,347,673  116 s     pass
-Cache pipeline     1,333,892    14,771,724  136 s     pass
+Register port      5,972,202    26,623,856  151 s     pass
+Cache pipeline     1,500,686    16,744,349  161 s     pass
 =================  ===========  ==========  ========  ======
 
 Register-port model
@@ -1048,33 +1133,37 @@ Register-port model
 The model holds the ``cfg_clk`` side, the ``tex_clk`` side and a master that runs the four-phase
 handshake, with 5 or 6 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
 flops without reset whose first stage can take the old value at the first edge after its input
-changed. The master issues three transfers, each a DESC_BASE write, a DESC_FORMAT write, an
-invalidation or a read. A commit waits for the front end and an invalidation for the cache, both for
-any number of edges, and each reset is asserted twice, between any two edges of its clock. The model
-fails on a wrong handshake at the port, a transfer acknowledged twice or without effect, a staged
-base, descriptor or read word that does not match the transfer, a transfer executed twice or out of
-order, held words captured while they may change, read data changing while it is captured, and
-deadlock. It leaves out the register decode beyond the four kinds of access, the descriptor fields,
-scan, and the cache, whose drain and tag clear take a free number of edges.
+changed. The held, captured and read-data words and the staging register have no reset, as in the
+RTL. The master issues three transfers, each a DESC_BASE write, a DESC_FORMAT write, an invalidation
+or a read. A commit waits for the front end and an invalidation for the cache, both for any number
+of edges. Each reset is asserted twice, between any two edges of its clock, and ``tex_rst_n`` is
+held for 16 cycles or more. The model fails on a wrong handshake at the port, a transfer
+acknowledged twice or without effect, a staged base, descriptor or read word that does not match
+the transfer, a transfer executed twice or out of order, held words captured while they may change,
+read data changing while it is captured, and deadlock. The content checks of a transfer that a
+``tex_rst_n`` overlaps are skipped, because the reset may clear what it wrote.
 
-The model found three faults and one condition, each now in the design:
+The model leaves out the register decode beyond the four kinds of access, the descriptor fields,
+scan, and the cache, whose drain and tag clear take a free number of edges. Its synchronizers
+resolve late by at most one edge, and it covers only clock ratios of 5 or 6 edges in the runs above.
+
+The model found two faults and two conditions, each now in the design (design review, rows DR-14 to
+DR-16):
 
 * A transfer that met a ``tex_rst_n`` was acknowledged without effect. The recovery state now serves
   a request that it finds high.
 * With that fix alone, the held words could change while the recovering ``tex_clk`` side captured
-  them. The held-word gate now waits for the synchronized busy and acknowledge to be low.
+  them, after a ``cfg_rst_n`` that followed the ``tex_rst_n``. The held-word gate now waits for the
+  synchronized busy and acknowledge to be low.
 * Short ``tex_rst_n`` pulses broke both rules. The model fails at 10 ``tex_clk`` cycles of reset and
-  passes from 12, and the rule drawn from it asks for 16 cycles (15 ns), which the 20 ns of section
-  Resets covers.
-* The crossing is correct only while a ``cfg_clk`` period spans at least five ``tex_clk`` periods.
+  passes from 12, and the 20 ns of section Resets covers this.
+* The model fails with 3 ``tex_clk`` edges in a ``cfg_clk`` period and passes with 4 to 6. Section
+  Clocks, crossings, clock gates and scan asks for five.
 
-It also confirmed the design review's row DR-06. The busy guard on forwarding alone closes it, and
-the model passes without the stayed-high guard, which is kept as a second guard.
-
-The model resets the staging register with ``tex_rst_n``, while the RTL keeps it through the reset
-so that a DESC_FORMAT write served again after the reset commits the whole descriptor. The model's
-content checks are skipped for a transfer that a reset overlaps, so this difference is not decided
-by the model, and it is open.
+It also confirmed the design review's rows DR-06 and DR-07. The busy guard on forwarding alone
+closes DR-06, and the model passes without the stayed-high guard, which is kept as a second guard.
+A reset on the read data fails at once. Because the staging register keeps its value through
+``tex_rst_n``, a DESC_FORMAT write served again after the reset commits the whole descriptor.
 
 Cache pipeline model
 ~~~~~~~~~~~~~~~~~~~~
@@ -1090,9 +1179,11 @@ taken straight into a parked entry written at the capture edge.
 Item                      Model
 ========================  =========================================================
 Banks, sets               2 banks of 1 set
-Blocks                    A and B in bank 0 (same set, tags 0 and 1), C in bank 1
-Requests                  3 per run, each single A, single B, pair A+C, conflict A+B
-                          (two read slots) or corner A+C (read slot and corner gap)
+Blocks                    A, B and C in set 0, read through bank 0 (A, B) or bank 1
+                          (C, and A for a request with an overlapping descriptor)
+Requests                  3 per run, each single A, pair A+C, conflict A+B (two read
+                          slots), corner A+C (read slot and corner gap) or A through
+                          bank 1
 Parked-request queue      2 entries
 Outstanding-fill list     4 entries
 Result buffer             3 entries and 3 result credits
@@ -1101,41 +1192,56 @@ Reset, invalidation       1 each, at any edge
 
 A fill returns the block it was asked for with the memory version in force, and an invalidation
 raises the memory version when it is requested. The model fails on a block sent out while a fill of
-it is outstanding, a hit or result with another block's data or with data older than the last
-invalidation before its request, a fill matched to the wrong list entry or captured out of order, a
-result for a request that is not outstanding, a miss decision without a free parked entry, an
-overflow, a lost merge register, and deadlock. It leaves out the front end (requests appear as
-cycle-11 records), the texel words inside a block, the corner average and the output path, the SRAM
-enable rule, the set and tag arithmetic beyond one set, and one block in two banks. It also matches
-the whole list at the decision edge, where the RTL compares with the list one edge early and adds
-the entries pushed at the last edge. Both give the same answer, because no entry can be released and
-matched in the edge between (a release at i+2 would need a bubble at i, the request's own slot), but
-the model does not check the split form. The testbench's check that no fill address repeats while
-its block is outstanding would show a missed match, but no run aims at the edge where one could
-occur, so this point is open.
+it is outstanding (also through another bank), a hit or result with another block's data or with
+data older than the last invalidation before its request, a fill matched to the wrong list entry or
+captured out of order, a result for a request that is not outstanding, a miss decision without a
+free parked entry, an overflow, a lost merge register, and deadlock.
+
+It leaves out the front end (requests appear as cycle-11 records), the texel words inside a block,
+the corner average and the output path, the SRAM enable rule, and the set and tag arithmetic beyond
+one set. It also matches the whole list at the decision edge, where the RTL compares with the list
+one edge early and adds the entries pushed at the last edge. Both give the same answer, because no
+entry can be released and matched in the edge between (a release at i+2 would need a bubble at i,
+the request's own slot), but the model does not check the split form. The RTL's assertion that a
+texel matches at most one entry and the capture-edge pairs of the corner_park run are what cover it.
 
 The run reached each hazard in the table below, with no error.
 
 ================================================================  ===========
 Hazard reached                                                    States
 ================================================================  ===========
-Fill written between a request's tag read and its miss decision   271,956
-Miss decision at the capture edge takes the fill word directly    147,864
-Two-slot request that hits in one slot and misses in the other    112,530
-Two parked requests on one block                                  876,582
-Two blocks of one request in one set, both missing                30,792
-Request waiting for a parked-queue entry (queue full)             941,400
-Corner gap carrying a parked corner entry                         1,746
-Invalidation waiting for an outstanding fill                      3,001,254
-Reset with a fill outstanding and a request parked                251,118
+Fill written between a request's tag read and its miss decision   331,644
+Miss decision at the capture edge takes the fill word directly    177,486
+Two-slot request that hits in one slot and misses in the other    101,598
+Two parked requests on one block                                  1,001,400
+One block waiting for a fill sent for another bank                162,336
+Two blocks of one request in one set, both missing                40,632
+Request waiting for a parked-queue entry (queue full)             871,920
+Corner gap carrying a parked corner entry                         2,010
+Invalidation waiting for an outstanding fill                      3,443,106
+Reset with a fill outstanding and a request parked                287,360
 ================================================================  ===========
 
-It found no fault in the cache rules, and it showed four rules that the cache must keep: the list
-entry stays until the capture edge b+2 and a decision at b+2 takes the fill word, the tag clear
-after reset ends before the first read, the two read slots of a request are consecutive, and the
-fill source is reset with ``tex_rst_n``. Five mutants, each with one rule removed (recovery serving
-the request, the 16-cycle reset, the busy guard, the tag clear after reset and the fill word at the
-capture edge), were each seen to make their model fail with ``make model-mutants``.
+It found no fault in the cache rules as now built, and it showed five rules that the cache must
+keep: the list entry stays until the capture edge b+2 and a decision at b+2 takes the fill word, the
+tag clear after reset ends before the first read, the two read slots of a request are consecutive,
+the fill source is reset with ``tex_rst_n``, and a missing block is matched by its address alone,
+never by its bank (design review, row DR-17).
+
+``make model-mutants`` removes one rule at a time from a copy of a model and requires that model to
+fail. Each of the seven mutants below failed.
+
+==========================================  ===============  ===================================================
+Rule removed                                Model            Failure
+==========================================  ===============  ===================================================
+Recovery serves a request still high        register port    read acknowledged before any read was executed
+``tex_rst_n`` of 16 cycles (cut to 10)      register port    read data changes as it is captured
+Busy guard on forwarding                    register port    words captured that no transfer presented
+No reset on the read data                   register port    read data changes as it is captured
+Tag clear after reset                       cache pipeline   hit returned the data of another block
+List match by address alone                 cache pipeline   block requested again while its fill is outstanding
+Fill word at the capture edge               cache pipeline   a request never completes
+==========================================  ===============  ===================================================
 
 Counterexamples as tests
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1164,16 +1270,19 @@ model with one rule removed. The run column names the testbench run whose stimul
      - reset_transfer
    * - Request for a block that was valid before ``tex_rst_n``, in the first cycle of ``req_ready``
      - The request misses and sends its block
-     - none named
+     - reset_traffic
    * - Read slot issued one cycle before the bubble of a fill for the same block
      - One fill address, both results with the returned data
-     - none named
+     - corner_park
    * - Conflict quad with one block resident and one missing
      - One result with all four texels, one fill address
      - split
    * - Two requests missing on one block, fill held back
      - One fill address, two results with the same data
-     - none named
+     - corner_park, split
+   * - One block missing through two banks (overlapping descriptors) while its fill is outstanding
+     - One fill address, both results with its data
+     - replace
    * - ``PARKED_DEPTH`` misses with fills held back, then hits
      - The hits wait, none is lost, all results follow the fills
      - parked
@@ -1187,8 +1296,10 @@ model with one rule removed. The run column names the testbench run whose stimul
      - The gap carries the entry, both results right
      - corner_park
 
-Three cases have no run aimed at them yet. Random traffic may reach them, but nothing shows that it
-does, so they are open.
+Two conditions of the models cannot be driven in simulation. A synchronizer whose first stage
+resolves one edge late does not occur there, so the clock-ratio condition and the capture races
+behind the minimum ``tex_rst_n`` length are reached only at the specified clock ratio. The RTL's
+split list match has no port-level form beyond the capture-edge pairs of the corner_park run.
 
 Sizes and margins
 -----------------
@@ -1208,18 +1319,18 @@ Sizes and margins
        quad and none for a conflict, so neither the reciprocal nor the corner average can take
        another stage.
    * - Parked-queue credits
-     - ``PARKED_DEPTH`` (8)
+     - ``PARKED_DEPTH`` (4)
      - One per parked entry, so the miss decision always finds a free one
    * - Rate bound
-     - full rate with up to ``PARKED_DEPTH - 3`` (5) parked
+     - full rate with up to ``PARKED_DEPTH - 3`` (1) parked
      - A hit holds its credit for three edges, from issue to the miss decision, which returns it
        at the same edge
    * - Result credits and buffer
-     - ``PARKED_DEPTH + 11`` (19)
+     - ``PARKED_DEPTH + 11`` (15)
      - The credit loop from issue (e11) to the result transfer (e21) and reuse at the next edge is
        11 edges, and each parked request keeps its credit
    * - Fill list
-     - 32 entries
+     - 16 entries
      - A request pushes at most four blocks and each entry has a waiting parked request, so
        4 x ``PARKED_DEPTH``, rounded up to a power of two
    * - Tag clear
@@ -1232,7 +1343,9 @@ Sizes and margins
 
 ``PARKED_DEPTH`` sets the point at which misses slow the hits, and the size. In the probe synthesis
 runs (corner average left out of timing) each entry of depth cost about 3,000 cells and 450 um2, in
-the result buffer, the parked queue and the fill list.
+the result buffer, the parked queue and the fill list. The depth is 4, the least accepted, because
+that comes nearest the planned 50,000 instances once scan, timing repair, the clock tree and hold
+buffers are added (the run records, Synthesis 1).
 
 ==============  ======  ===========  ====================  ===================
 PARKED_DEPTH    Cells   Registers    Standard cells (um2)  Full rate with
@@ -1260,12 +1373,15 @@ Fill data      515 ps      394 ps     Pin to the fill data register, and its rea
 Register port  2.0 ns      2,972 ps   Pin to the held words and the forward logic on ``cfg_clk``
 =============  ==========  =========  ===============================================================
 
-The timing of the whole unit is open. The first full-size synthesis missed 937 ps by 250 ps by its
-estimate of the layout, on the first addition of the corner average. After the corner average was
-reworked, the synthesis of the whole unit still missed by 222 ps on the same path, and the next
-paths (from the stored descriptor base into the block address of cycle 11, arriving near 1.1 ns)
-missed as well. Alone, the output datapath reaches about 787 ps and the front end about 876 ps.
-After detailed placement in run R6, with ideal clocks, 404 endpoints missed setup, the worst by
-96.5 ps in the corner average, followed by the projection (80.2 ps), the reciprocal (78.7 ps), the
-rest of the output datapath (69.0 ps) and the block address (38.2 ps). The SLVT share was 10.5% of the cells in the first synthesis, against the
-specification's limit of 25%.
+The valid and ready outputs of the four ``tex_clk`` interfaces also pass one AND gate with the
+synchronized reset on their way to the pin.
+
+The frozen RTL meets the clock at placement (the run records, RTL timing at placement). Synthesis
+aims at 94% of the period, because placement moves a path by -20 to +30 ps against its estimate.
+Routed run R12 meets setup with +27.7 ps at SS and hold with +7.8 ps at FF, in the functional and
+the shift mode, by the flow's own timing after extraction. The sign-off command's timing checks on
+R12 read +31.0 ps and +5.6 ps. The paths through the SRAMs rest on the macros' typical-only views,
+so their figures are estimates. R12 holds 12.7% SLVT cells, against the specification's limit of
+25%. R12 was built from the RTL before the tex_clk ports were gated with the synchronized reset
+(section Resets), which adds one AND gate to each of four outputs, and no routed run of the frozen
+RTL has been made yet.

@@ -1,0 +1,123 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst slacks at SS and FF in the
+functional mode, read by the flow's own timing after the stage named (placement runs with ideal
+clocks, routed runs extracted), unless the row names the sign-off command. Area is the standard-cell
+area of the netlist that the run started from, by Liberty, without the macros (6,880 um2). The
+records beside this table give the paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 9 10 8 9 6 8
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Synthesis 1
+     - RTL at depth 8
+     - synthesis
+     - -250 (estimate)
+     -
+     -
+     -
+     -
+     - 8,357
+   * - Place R4
+     - synthesis 1
+     - detailed placement
+     - -99.5
+     - -13,179
+     -
+     - 1 edge
+     -
+     - 8,357
+   * - Place R6
+     - synthesis 1, scan
+     - detailed placement
+     - -96.5
+     - -19,828
+     -
+     - 2 edges
+     -
+     - 8,357
+   * - Route R3
+     - synthesis 1, scan
+     - routed, extracted
+     - -78.8
+     - -4,924
+     - +5.8
+     - 0
+     - 0
+     - 8,357
+   * - Sign-off on route R3
+     - synthesis 1, scan
+     - slack, clocks (sign-off)
+     - -71.0
+     -
+     - +3
+     -
+     - 0
+     - 8,357
+   * - Timing T0
+     - RTL at depth 4
+     - detailed placement
+     - -122.1
+     -
+     -
+     -
+     -
+     - about 7,100
+   * - Timing T13
+     - corner average restructured
+     - detailed placement
+     - met (worst unit +11.9)
+     - 0
+     -
+     -
+     -
+     - about 7,400
+   * - Timing n_v10
+     - front end restructured
+     - detailed placement
+     - met (front end +35.1)
+     - 0
+     -
+     -
+     -
+     - 7,385
+   * - Route R12 to R14
+     - RTL of e24d21e, scan
+     - routed, extracted
+     - +27.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,385
+   * - Sign-off on route R12
+     - RTL of e24d21e, scan
+     - slack, clocks, electrical, routing (sign-off)
+     - +31.0
+     - 0
+     - +5.6
+     -
+     - 0
+     - 7,385
+
+The records in this folder:
+
+- Synthesis 1: size, depth and the first timing estimate (the cell count and the choice of
+  PARKED_DEPTH).
+- Placement: floorplan and first placements.
+- RTL timing at placement (the RTL changes that closed setup).
+- Clock tree and routing (overflow at the SRAM pin edges and hold at the scan inputs).
+- Sign-off (the whole sign-off run and what it left open).
+
+The picture of the routed layout of R14 stands beside them.
