@@ -354,7 +354,12 @@ module cube_gather_tb;
   bit tex_released;
   bit cfg_reset_seen = 1'b0;
   int cfg_reset_edges = 0;
+  realtime cfg_fall_time = 0.0;
+  int cfg_rise_edges = 3;
   bit reset_applied = 1'b0;
+  realtime tex_fall_time = 0.0;
+  realtime last_tex_edge = 0.0;
+  int tex_rise_edges = 3;
 
   task automatic clear_windows();
     for (int p = 0; p < MAX_PHASES; p++) begin
@@ -386,11 +391,45 @@ module cube_gather_tb;
   always @(negedge tex_rst_n) begin
     tex_reset_seen = 1'b1;
     reset_applied = 1'b1;
+    tex_fall_time = $realtime;
     reset_tex_agents();
+  end
+
+  // Count a tex_clk edge at the same time as the release, which the synchronizer may take.
+  always @(posedge tex_rst_n) begin
+    tex_rise_edges = (last_tex_edge == $realtime) ? 1 : 0;
+  end
+
+  // Require the four tex_clk handshake outputs to be 0, which the synchronized reset
+  // ensures from the fall of tex_rst_n until its release.
+  task automatic check_tex_quiet(string when);
+    if (req_ready !== 1'b0 || res_valid !== 1'b0 || fill_addr_valid !== 1'b0
+        || fill_data_ready !== 1'b0) begin
+      fail($sformatf("port active in tex reset (%s): req_ready %b res_valid %b fill_addr_valid %b fill_data_ready %b",
+                     when, req_ready, res_valid, fill_addr_valid, fill_data_ready));
+    end
+  endtask
+
+  // Check the ports 1 ps after tex_rst_n falls, before any clock edge can act.
+  always @(negedge tex_rst_n) begin
+    #0.001;
+    if (!tex_rst_n) begin
+      check_tex_quiet("1 ps after tex_rst_n fell");
+    end
+  end
+
+  // Check them at every falling tex_clk edge in reset, up to the one after the first rising
+  // edge that samples tex_rst_n high (the synchronizer releases at the second).
+  always @(negedge tex_clk) begin
+    if (reset_applied && ((!tex_rst_n && $realtime > tex_fall_time)
+                          || (tex_rst_n && tex_rise_edges < 2))) begin
+      check_tex_quiet("falling tex_clk edge");
+    end
   end
 
   always @(negedge cfg_rst_n) begin
     cfg_reset_seen = 1'b1;
+    cfg_fall_time = $realtime;
   end
 
   // Every fill address must be a block that an accepted, unanswered request reads.
@@ -500,20 +539,20 @@ module cube_gather_tb;
     end
 
     // reset: no port may offer or accept a transfer
+    last_tex_edge = $realtime;
     if (!tex_rst_n) begin
       tex_reset_edges++;
       tex_released = 1'b0;
-      // req_ready clears at the first edge in reset, gated groups by the second
-      if (tex_reset_edges >= 2 && reset_applied && req_ready !== 1'b0) begin
-        fail($sformatf("req_ready %b in tex reset", req_ready));
-      end
-      if (tex_reset_edges >= 3 && reset_applied) begin
-        if (fill_data_ready !== 1'b0 || res_valid !== 1'b0 || fill_addr_valid !== 1'b0) begin
-          fail($sformatf("port active in tex reset: fill_data_ready %b res_valid %b fill_addr_valid %b",
-                         fill_data_ready, res_valid, fill_addr_valid));
-        end
+      // Check every edge in reset, the first included (skip one at the fall's own time)
+      if (reset_applied && $realtime > tex_fall_time) begin
+        check_tex_quiet($sformatf("rising tex_clk edge %0d in reset", tex_reset_edges));
       end
     end else begin
+      // Check the first two edges after the release of the pin, which the synchronizer takes
+      tex_rise_edges++;
+      if (reset_applied && tex_rise_edges <= 2) begin
+        check_tex_quiet($sformatf("rising tex_clk edge %0d after tex_rst_n rose", tex_rise_edges));
+      end
       if (tex_reset_edges > 0) begin
         tex_release_cycle = cycle;
         tex_released = 1'b1;
@@ -719,17 +758,38 @@ module cube_gather_tb;
     end
   end
 
+  // Count a cfg_clk edge at the same time as the release, which the synchronizer may take.
+  always @(posedge cfg_rst_n) begin
+    cfg_rise_edges = (last_cfg_edge == $realtime) ? 1 : 0;
+  end
+
+  // Require reg_ack to be 0 from the first rising cfg_clk edge in reset until the
+  // synchronizer releases the reset at the second rising edge after cfg_rst_n rises.
+  always @(negedge cfg_clk) begin
+    if (reset_applied && ((!cfg_rst_n && cfg_reset_edges >= 1) || (cfg_rst_n && cfg_rise_edges < 2))
+        && reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack %b at a falling cfg_clk edge in cfg reset", reg_ack));
+    end
+  end
+
   always @(posedge cfg_clk) begin
     last_cfg_edge = $realtime;
     cfg_cycle++;
 
+    // Sample the value that the previous edge in reset left (skip an edge at the fall's own time)
     if (!cfg_rst_n) begin
-      cfg_reset_edges++;
+      if ($realtime > cfg_fall_time) begin
+        cfg_reset_edges++;
+      end
       if (cfg_reset_edges >= 2 && reset_applied && reg_ack !== 1'b0) begin
         fail("reg_ack high in cfg reset");
       end
     end else begin
       cfg_reset_edges = 0;
+      cfg_rise_edges++;
+      if (cfg_rise_edges <= 2 && reset_applied && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack high at cfg_clk edge %0d after cfg_rst_n rose", cfg_rise_edges));
+      end
     end
 
     // four-phase rules
@@ -1845,6 +1905,11 @@ module cube_gather_tb;
     tex_released = 1'b0;
     cfg_reset_seen = 1'b0;
     cfg_reset_edges = 0;
+    cfg_fall_time = 0.0;
+    cfg_rise_edges = 3;
+    tex_fall_time = 0.0;
+    last_tex_edge = 0.0;
+    tex_rise_edges = 3;
     reg_start = 1'b0;
     reg_busy = 1'b0;
     reg_aborted = 1'b0;
