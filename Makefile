@@ -172,6 +172,8 @@ xcheck-final:
 	  --work $(BUILD)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
 
 # Whole sign-off: the layout to GDS, the command, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
 # Every check runs even after a failure, so that one run lists all the work that is left.
 signoff:
 	$(MAKE) synth
@@ -181,7 +183,7 @@ signoff:
 	$(MAKE) power-sources
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full | tee $(BUILD)/signoff/full.log || true; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full | tee $(BUILD)/signoff/full.log || true; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log || failed="sign-off"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
