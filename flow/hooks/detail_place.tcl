@@ -14,7 +14,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Buffer every data input that port buffering left without one
 # The port buffering of global placement skipped one input in some runs (cfg_rst_n, which drives
-# only the reset synchronizer), and every port that switches must meet a buffer first.
+# only the reset synchronizer), and every port that switches must meet a buffer first. Timing
+# repair after the tree removed such a buffer again, so it is kept from repair.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if { [$bterm getIoType] != "INPUT" || [$bterm getSigType] != "SIGNAL" } {
@@ -31,8 +32,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
   if { $bare } {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name port_buffer -net_name port_buffered
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer -net_name port_buffered]
+    set_dont_touch $buffer
     incr port_buffers
     puts "detail_place: buffer added at input [$bterm getName]"
   }
