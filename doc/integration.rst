@@ -253,8 +253,8 @@ timed.
 Status
 ------
 
-The RTL is frozen. The routed layout of run R12 meets setup and hold in the functional and the shift
-mode, by the flow's own timing (+27.7 ps at SS, +7.8 ps at FF) and by the sign-off command's timing
-checks (+31.0 ps and +5.6 ps), with the SRAM paths estimated from typical-only views. R12 was routed
-from the RTL before the reset gating of the four tex_clk ports. The whole sign-off run is in
-progress. The README gives the current figures and the commit that they come from.
+The RTL is frozen, and the block is signed off: the whole sign-off run of the frozen RTL (the run
+records, Sign-off, third run) passed every check, and the project's own checks passed with it. In
+that run setup has +34.7 ps at SS and hold +4.6 ps at FF, in the functional and the shift mode, and
+the tex_clk insertion delay is 304.6 ps, with the SRAM paths estimated from typical-only views. The
+README gives the commit that the figures come from.

@@ -1383,5 +1383,6 @@ the shift mode, by the flow's own timing after extraction. The sign-off command'
 R12 read +31.0 ps and +5.6 ps. The paths through the SRAMs rest on the macros' typical-only views,
 so their figures are estimates. R12 holds 12.7% SLVT cells, against the specification's limit of
 25%. R12 was built from the RTL before the tex_clk ports were gated with the synchronized reset
-(section Resets), which adds one AND gate to each of four outputs, and no routed run of the frozen
-RTL has been made yet.
+(section Resets), which adds one AND gate to each of four outputs. The whole sign-off run of the
+frozen RTL (the run records, Sign-off, third run) reads +34.7 ps of setup at SS, +4.6 ps of hold at
+FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check.

@@ -110,6 +110,33 @@ records beside this table give the paths, the causes and the fixes.
      -
      - 0
      - 7,385
+   * - Sign-off 1
+     - commit 69fce47
+     - whole sign-off, FAIL on one port buffer
+     - +22.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,385
+   * - Sign-off 2
+     - commit 7ea13ef
+     - whole sign-off, FAIL on the same port buffer
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 7,385
+   * - Sign-off 3
+     - commit c89f27e
+     - whole sign-off, SIGNOFF PASS
+     - +34.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,385
 
 The records in this folder:
 
@@ -120,4 +147,6 @@ The records in this folder:
 - Clock tree and routing (overflow at the SRAM pin edges and hold at the scan inputs).
 - Sign-off (the whole sign-off run and what it left open).
 
-The picture of the routed layout of R14 stands beside them.
+The picture of the routed layout of the third sign-off run stands beside them, and
+``signoff.csv`` is the record of that run's main figures, which the sign-off command compares
+every later run with.
