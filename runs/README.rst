@@ -145,7 +145,8 @@ The records in this folder:
 - Placement: floorplan and first placements.
 - RTL timing at placement (the RTL changes that closed setup).
 - Clock tree and routing (overflow at the SRAM pin edges and hold at the scan inputs).
-- Sign-off (the whole sign-off run and what it left open).
+- Sign-off (the whole sign-off runs and what they left open).
+- Project checks seen to fail (each check of the project's own and its bad input).
 
 The picture of the routed layout of the third sign-off run stands beside them, and
 ``signoff.csv`` is the record of that run's main figures, which the sign-off command compares
