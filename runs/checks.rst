@@ -62,7 +62,7 @@ input and what the check printed. The sign-off command's own checks are not list
    * - Protocol models
      - seven mutants of the models, each removing one rule of the specification
      - each model run fails with the violated property
-   * - Helper scripts (feed points, file list, port removal)
+   * - Support scripts (feed points, file list, port removal)
      - a DEF without a grid; an empty file list; a port that does not exist
      - exit 1 with the reason
 
