@@ -86,3 +86,9 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: 224.640 x 140.400 um (1.6:1) from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31539
+max = 31540
