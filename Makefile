@@ -44,7 +44,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
+.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources power-sources-update cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
@@ -142,8 +142,24 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Supply feed points where the cluster's M8 straps cross the block's M7 straps
+# The committed file is the one that signed off, so a regenerated file that differs stops the run.
+# After a deliberate change of the grid or the offsets, make power-sources-update writes it anew.
+POWER_STRAP_FIRST ?= --first VDD 3.2 --first VSS 9.6
+POWER_SOURCES := signoff/$(TOP).power.toml
+POWER_SOURCES_NEW := $(BUILD)/signoff/$(TOP).power.toml
+
 power-sources:
-	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(TOP).power.toml
+	mkdir -p $(BUILD)/signoff
+	python3 scripts/power_sources.py $(FINAL_DEF) $(POWER_STRAP_FIRST) --out $(POWER_SOURCES_NEW)
+	@cmp -s $(POWER_SOURCES) $(POWER_SOURCES_NEW) || { \
+	  diff -u $(POWER_SOURCES) $(POWER_SOURCES_NEW) | head -12 || true; \
+	  echo "power-sources: FAIL the feed points regenerated from $(notdir $(FINAL_DEF)) differ from $(POWER_SOURCES)"; \
+	  echo "power-sources: check the grid and offsets, then run make power-sources-update and commit the file"; \
+	  exit 1; }
+	@echo "power-sources: $(POWER_SOURCES) matches the final layout"
+
+power-sources-update:
+	python3 scripts/power_sources.py $(FINAL_DEF) $(POWER_STRAP_FIRST) --out $(POWER_SOURCES)
 
 # Checks of the final layout that sign-off leaves to the project
 FINAL_NETLIST = $(FINAL_DEF:.def=.v)

@@ -62,6 +62,12 @@ input and what the check printed. The sign-off command's own checks are not list
    * - Protocol models
      - seven mutants of the models, each removing one rule of the specification
      - each model run fails with the violated property
+   * - Feed-point comparison in ``make signoff``
+     - the final DEF of the sign-off run of commit c89f27e with the first VDD strap moved from 3.2 to
+       3.6 um (``POWER_STRAP_FIRST="--first VDD 3.6 --first VSS 9.6"``)
+     - ``power-sources: FAIL the feed points regenerated from 6_final.def differ from
+       signoff/cube_gather.power.toml``, exit 2; with the committed offsets it prints
+       ``matches the final layout``
    * - Support scripts (feed points, file list, port removal)
      - a DEF without a grid; an empty file list; a port that does not exist
      - exit 1 with the reason
