@@ -40,7 +40,7 @@ GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 PLACE_STAGES := $(GLOBAL_STAGES) 3_4_place_resized 3_5_place_dp
 
 .PHONY: floorplan place place-global place-image place-congestion floorplan-check flow-rules clean-flow
-.PHONY: cts route final gds rules-check clock-insertion final-timing layout-image
+.PHONY: cts route final gds rules-check clock-insertion final-timing layout-image floorplan-image
 
 # Apply the manufacturability rules to a copy of the platform
 $(FLOW_PLATFORM)/padding.tcl: $(wildcard $(FLOW_DIR)/rules/*.py)
@@ -170,6 +170,13 @@ final-timing:
 layout-image:
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) STAGE_DEF=$(FINAL_DEF) \
 	  IMAGE_WIDTH=800 IMAGE=$(FLOW_BUILD)/cube_gather_layout.png $(IMAGE_EXE) -no_splash -exit $(FLOW_DIR)/layout_image.tcl
+
+# Small picture of the floorplan: macros, the registers of each unit and the pins
+# Labels and highlights are drawn only in GUI mode, so the GUI runs on the offscreen platform.
+floorplan-image:
+	mkdir -p $(FLOW_BUILD)
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) STAGE_DEF=$(FINAL_DEF) \
+	  IMAGE_WIDTH=800 IMAGE=$(FLOW_BUILD)/cube_gather_floorplan.png $(IMAGE_EXE) -gui -no_splash -exit $(FLOW_DIR)/floorplan_image.tcl
 
 # Picture of the latest placement
 place-image:
