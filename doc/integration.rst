@@ -6,6 +6,13 @@ with 12 SRAM macros inside. It is placed once per texture processor. Its ports a
 specified in the interface specification, and its floorplan, grid and clocking in the
 specification. These notes give what you need to place it in the cluster.
 
+Unless a figure names another run, it comes from run Sign-off 3 (commit c89f27e, the run records,
+Sign-off), the whole sign-off run of the frozen RTL, or from ``make views`` on that run's final
+layout. Figures will move slightly with the next run.
+
+.. image:: ../runs/floorplan.png
+   :alt: floorplan of Sign-off 3, macro rows north and south, pins on all four edges
+
 Hand-off views
 --------------
 
@@ -14,31 +21,67 @@ stage) into ``build/views/``. Run ``make final`` first, then ``make views``, whi
 a minute and stops if the final layout is missing, a tool session fails, or a view is not written or
 is empty. Each Liberty model and each SPEF is written in a session of its own with one corner
 loaded. ``make views-check`` reads every view back in the open tools and stops at the first failure.
+On the layout of Sign-off 3 both passed.
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and the modes are
+functional (``func``) and scan shift (``shift``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 14 30 36
 
-   * - File
-     - Contents and use
+   * - View
+     - Corner, mode
+     - What it models
+     - What it leaves out, and what you do about it
    * - ``cube_gather.gds``
-     - A copy of the final GDS. The SRAM macros are empty cells in it, because the kit has no
-       layout for them.
+     - all
+     - A copy of the final GDS. Signal pins are drawn on M4 and M5 and the supply pins on M7, each
+       on datatype 251 with its label on datatype 2.
+     - The SRAM macros are empty cells, because the kit has no layout for them. Merge the SRAM
+       layouts before your DRC and LVS, or treat the macros as black boxes by their LEF.
    * - ``cube_gather.lef``
+     - all
      - The abstract for placing and routing the cluster: outline, signal pins on M4 and M5, VDD
        and VSS pins on M7, and obstructions on M1 to M7
+     - Nothing on M8 and M9, which are yours, and no antenna data. You route over the block only on
+       the reserved M7 tracks, M8 and M9 (below).
    * - ``cube_gather_ss.lib``, ``cube_gather_tt.lib``, ``cube_gather_ff.lib``
-     - Timing models of the block in functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C)
+     - SS, TT, FF, functional
+     - Timing of the block at its ports with the propagated clock trees and the corner's
+       parasitics, including the clock tree path of each clock pin
+     - See the limits of the timing models below. The models hold no power data, so take the power
+       from section Supply, reserved tracks and IR drop.
    * - ``cube_gather.v``
-     - The routed netlist without fillers, taps and decaps, for timing, simulation and
-       equivalence checks
+     - all
+     - The routed netlist without fillers, taps and decaps, for timing, simulation and equivalence
+       checks
+     - Nothing of the SRAMs' insides. The chains are stitched in the netlist, and their order is
+       in ``cube_gather_scan_chains.tsv`` (section Scan).
    * - ``cube_gather_physical.v``
+     - all
      - The routed netlist with every cell and its VDD and VSS connections, for LVS and power
+     - Nothing of the SRAMs' insides
    * - ``cube_gather_ss.spef``, ``cube_gather_tt.spef``, ``cube_gather_ff.spef``
+     - SS, TT, FF
      - Parasitics of the routed block, for flat timing of the cluster with ``cube_gather.v``
-   * - ``cube_gather_func.sdc``, ``cube_gather_shift.sdc``
-     - The block's functional and scan shift constraints, as the block is timed
+     - The kit has one set of RC rules, so the three files are equal and the corners differ only in
+       the cell views. Add your own RC margin if your sign-off asks for one.
+   * - ``cube_gather_func.sdc``
+     - functional
+     - The block's functional constraints, as the block is timed: clocks, port budgets, OCV derate
+       and the exceptions of the resets and of the crossings between the clocks
+     - The SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for the mean
+       clock arrival, so you need that file installed to read it. See also the note on
+       ``::clock_tree_built`` below.
+   * - ``cube_gather_shift.sdc``
+     - scan shift
+     - The scan shift constraints (section Scan)
+     - The same SDC procedures. No capture mode is constrained.
+   * - ``cube_gather_scan_chains.tsv``
+     - scan shift
+     - The nine chains, each flop in shift order with its inversion, as the flow stitched them
+     - Nothing of the functional paths
 
 The read-back check finds the macro, the supply pins on M7 and an obstruction on each of M1 to M7 in
 the LEF, and fails if an M7 obstruction comes within 0.032 um of a reserved track. It links each
@@ -51,12 +94,15 @@ tracks between two reserved tracks is an obstruction from 0.064 to 0.224 um past
 so each reserved track stays open with 0.032 um of spacing on both sides. The 43 columns that hold
 a supply strap carry the strap as a pin instead. M8 and M9 carry no obstruction.
 
+Timing models
+~~~~~~~~~~~~~
+
 The timing models are written from the functional constraints with ``scan_en`` at 0, with the
 propagated clock trees and the corner's extracted parasitics. Their arcs count from the clock pins
 and include the insertion delay of the block's trees, and each model also gives that delay as the
 clock tree path of each clock pin, so your tree builder can reach the pin earlier by that amount.
-The figures below come from ``make views`` on the final layout of route run R14, at the smallest
-input slew and load of each table.
+The figures below are read from the models of Sign-off 3's layout, at the smallest input slew and
+load of each table.
 
 .. list-table::
    :header-rows: 1
@@ -67,46 +113,48 @@ input slew and load of each table.
      - TT
      - FF
    * - tex_clk tree, pin to registers, shortest to longest
-     - 214.7 to 266.4
-     - 164.3 to 215.2
-     - 136.3 to 187.9
+     - 240.0 to 287.2
+     - 185.8 to 229.2
+     - 155.8 to 198.3
    * - cfg_clk tree, pin to registers
-     - 123.9 to 133.5
-     - 95.3 to 101.6
-     - 79.3 to 86.2
-   * - Longest clock to output, late arcs (``scan_out[6]``)
-     - 500.8
-     - 353.5
-     - 272.3
+     - 124.7 to 137.6
+     - 96.7 to 105.1
+     - 80.5 to 87.6
+   * - Longest clock to output, late arcs (``fill_addr_valid``)
+     - 569.0
+     - 426.4
+     - 348.0
    * - Shortest clock to output, early arcs (``reg_rdata[28]``)
-     - 231.5
-     - 166.0
-     - 129.8
+     - 228.1
+     - 165.1
+     - 130.0
 
-At SS the model's arc from ``tex_clk`` to ``res_data[0]`` at the 7.01 fF that the block's output
-buffer drives with the 4 fF load gives 434.3 ps, and the block's own timing of the same path without
-derate gives 434.9 ps. The output tables are indexed by the whole net capacitance, so each output pin
-carries the block's own wire (about 3 fF).
+The models have these limits, and each needs its own step on your side:
 
-Note these limits of the views:
-
-- The SRAM macros have typical views only, so at SS and FF every arc through an SRAM pin is an
-  estimate.
 - The setup, hold, minimum period and pulse width arcs carry the constraints' derate, but the
-  clock-to-output arcs and the clock tree paths do not. Apply your own derate to them.
-- The model writer leaves out the exceptions with ``-through`` or ``-to``, which are the bounds and
-  hold waivers between ``tex_clk`` and ``cfg_clk``, so a model may be tighter than the block's own
-  timing. Beyond the one path above, the two were not compared.
+  clock-to-output arcs and the clock tree paths do not. Derate the block's delay arcs yourself, by
+  5% late and early as the block is timed (``set_timing_derate -cell_delay`` on the block's
+  instance), and leave its check arcs as they are.
+- The model writer leaves out the exceptions with ``-to``, which are the bounds and hold waivers
+  between ``tex_clk`` and ``cfg_clk``. No pin of the models has arcs to both clocks (each scan bit
+  belongs to one), so the crossings appear nowhere in the models. They are closed inside the block
+  by its own sign-off. Treat the two clocks as asynchronous in your constraints,
+  and time any crossing of your own outside the block.
+- ``tex_rst_n`` and ``cfg_rst_n`` appear with a setup arc against their own clock and no hold arc.
+  In the block's constraints they are bounded to one tex_clk period without a hold check, because
+  both are asserted asynchronously and released through the block's synchronizers.
+- ``scan_en`` has no arc, because the functional constraints hold it at 0. Time its tree in the
+  shift mode with the netlist.
+- The SRAM macros have typical views only. The SRAM paths lie inside the block and do not appear in
+  the models, but the block's own figures for them are estimates (section Estimates from
+  typical-only SRAM views).
 - Only functional mode is modelled. To time scan shift, use the netlist, a SPEF and
   ``cube_gather_shift.sdc``.
-- The kit has one set of RC rules, so the three SPEFs are equal, and the corners differ only in the
-  cell views.
-- The SDCs count the port budgets from the mean clock arrival only with the routed netlist and the
-  clock tree marked as built (``::clock_tree_built`` set to 1). Without it they count from the
-  clock's edge.
-- Pin access under the M4 and M5 cover has not been tried in a cluster route.
-- The views were written from R14, which was routed from the RTL before the reset gating of the
-  four tex_clk ports, so they must be written again from the layout of the frozen RTL.
+- The models were not compared with the block's own timing in Sign-off 3.
+
+The SDCs count the port budgets from the mean clock arrival only with the routed netlist and the
+clock tree marked as built (``::clock_tree_built`` set to 1). Without it they count from the clock's
+edge. Pin access under the M4 and M5 cover has not been tried in a cluster route.
 
 Clocks
 ------
@@ -120,13 +168,14 @@ Clocks
      - Notes
    * - tex_clk
      - 937 ps
-     - 1.067 GHz at SS. Insertion delay from the pin to the register clock pins at most 350 ps,
-       to balance with the address and filter neighbours (286.1 ps at SS in route run R12, in the
-       run records, Clock tree and routing). Uncertainty 28 ps setup, 10 ps hold.
+     - 1.067 GHz at SS. Insertion delay from the pin to the register clock pins at most 350 ps, to
+       balance with the address and filter neighbours. In Sign-off 3 the project's insertion
+       check found the latest sink, an SRAM clock pin, at 304.6 ps at SS with the late derate, and
+       the mean arrival at the port registers is 260.6 ps. Uncertainty 28 ps setup, 10 ps hold.
    * - cfg_clk
      - 5.0 ns
-     - 200 MHz, asynchronous to tex_clk. tex_clk must give at least five rising edges in every
-       cfg_clk period.
+     - 200 MHz, asynchronous to tex_clk, mean arrival at the port registers 141.5 ps at SS.
+       tex_clk must give at least five rising edges in every cfg_clk period.
 
 In scan shift both clocks run at 10 ns. The block's paths between the two clocks pass through its
 own synchronizers, and you need no timing between them outside the block.
@@ -138,22 +187,62 @@ Each budget is the external delay of every signal of the interface, in both dire
 output has the same budget as its port's data input. The budgets count from the mean arrival of the
 clock at the block's registers. Balance your tree so that the block's registers see the clock with
 your own registers, which means reaching the block's clock pin earlier by the block's insertion
-delay. The block assumes a BUFx2_ASAP7_75t_R driving each input and a load of 4 fF on
-each output.
+delay. The block assumes a BUFx2_ASAP7_75t_R driving each input and a load of 4 fF on each output.
+The slack columns give the worst path of each interface in Sign-off 3, in either direction, in the
+functional mode.
 
-=====================  =========  ===============  ================================================
-Interface              Clock      Budget           Signals
-=====================  =========  ===============  ================================================
-Request                tex_clk    375 ps           req_valid, req_ready, req_data
-Result                 tex_clk    470 ps           res_valid, res_ready, res_data
-Fill address           tex_clk    470 ps           fill_addr_valid, fill_addr_ready, fill_addr
-Fill data              tex_clk    515 ps           fill_data_valid, fill_data_ready, fill_data
-Register               cfg_clk    2.0 ns           reg_req, reg_ack, reg_write, reg_addr,
-                                                   reg_wdata, reg_rdata
-Scan, functional mode  both       a fifth of the   scan_en, scan_in, scan_out (187.4 ps on
-                                  period           tex_clk, 1.0 ns on cfg_clk)
-Every port, shift      both       2.0 ns           all signal ports at 100 MHz
-=====================  =========  ===============  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 12 33 15 15
+
+   * - Interface
+     - Clock
+     - Budget
+     - Signals
+     - Setup slack at SS
+     - Hold slack at FF
+   * - Request
+     - tex_clk
+     - 375 ps
+     - req_valid, req_ready, req_data
+     - +35.5 ps
+     - +7.8 ps
+   * - Result
+     - tex_clk
+     - 470 ps
+     - res_valid, res_ready, res_data
+     - +50.3 ps
+     - +14.6 ps
+   * - Fill address
+     - tex_clk
+     - 470 ps
+     - fill_addr_valid, fill_addr_ready, fill_addr
+     - +57.1 ps
+     - +19.7 ps
+   * - Fill data
+     - tex_clk
+     - 515 ps
+     - fill_data_valid, fill_data_ready, fill_data
+     - +61.2 ps
+     - +4.6 ps
+   * - Register
+     - cfg_clk
+     - 2.0 ns
+     - reg_req, reg_ack, reg_write, reg_addr, reg_wdata, reg_rdata
+     - +2,744.8 ps
+     - +9.3 ps
+   * - Scan, functional mode
+     - both
+     - a fifth of the period
+     - scan_en, scan_in, scan_out (187.4 ps on tex_clk, 1.0 ns on cfg_clk)
+     -
+     -
+   * - Every port, shift
+     - both
+     - 2.0 ns
+     - all signal ports at 100 MHz
+     -
+     -
 
 Every output of the request, result, fill and register interfaces comes from a register. The valid
 and ready outputs of the tex_clk interfaces pass one AND gate with the block's synchronized reset on
@@ -163,69 +252,102 @@ block's synchronizers.
 Pins
 ----
 
-Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, at least
-two tracks apart.
+Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges, 0.084 um
+deep from the die edge, and at least two tracks apart (0.096 um). The flow places them inside the
+region of their group, which the floorplan script derives from the band and the strips, so a pin
+can move within its region from one run to the next. The ranges below are the pin centres in the
+final DEF of Sign-off 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 38
+   :widths: 34 9 7 25 25
 
    * - Group
      - Edge
-     - Range (um)
-   * - req_valid, req_ready, req_data
+     - Layer
+     - Region (um)
+     - Pins in Sign-off 3 (um)
+   * - req_valid, req_ready, req_data[143:0]
      - west
-     - y 40.2 to 100.2
-   * - res_valid, res_ready, res_data
+     - M4
+     - y 40.200 to 100.200
+     - y 40.284 to 100.188
+   * - res_valid, res_ready, res_data[137:0]
      - east
-     - y 40.2 to 100.2
-   * - fill_addr_valid, fill_addr_ready, fill_addr, fill_data_valid, fill_data_ready, fill_data
+     - M4
+     - y 40.200 to 100.200
+     - y 40.284 to 97.212
+   * - fill_addr_valid, fill_addr_ready, fill_addr[39:0]
      - north
-     - x 87.3 to 137.3
-   * - tex_clk, tex_rst_n, cfg_clk, cfg_rst_n
-     - south
-     - x 108.3 to 116.3
-   * - scan_en, scan_in, scan_out
-     - south
-     - x 77.3 to 102.3
+     - M5
+     - x 87.256 to 137.256, one region with the fill data
+     - x 87.324 to 115.068
+   * - fill_data_valid, fill_data_ready, fill_data[127:0]
+     - north
+     - M5
+     - x 87.256 to 137.256, one region with the fill address
+     - x 111.804 to 137.244
    * - reg_req, reg_ack, reg_write, reg_addr, reg_wdata, reg_rdata
      - south
-     - x 6.2 to 51.7
+     - M5
+     - x 6.160 to 51.728
+     - x 6.300 to 51.708
+   * - scan_en, scan_in[8:0], scan_out[8:0]
+     - south
+     - M5
+     - x 77.256 to 102.256
+     - x 77.340 to 102.204
+   * - cfg_clk, cfg_rst_n, tex_rst_n, tex_clk
+     - south
+     - M5
+     - x 108.256 to 116.256
+     - x 108.348, 109.404, 113.436 and 115.836
+
+The fill address and fill data pins overlap between x 111.804 and 115.068 um, where the valid and
+ready pins of both ports sit.
 
 Supply, reserved tracks and IR drop
 -----------------------------------
 
 The block's supply pins are vertical M7 straps, 0.16 um wide, over the die height (y 2.151 to
 138.249 um). The 22 VSS straps lie at x = 3.216 + 10.24k um and the 21 VDD straps at
-x = 8.336 + 10.24k um. M8 and M9 are yours. The block uses no metal above M7, and it expects the
-cluster's M8 grid to cross it with one VDD and one VSS strap every 12.8 um, the first VDD strap
-3.2 um and the first VSS strap 9.6 um above the block's lower edge, with vias down to the M7 straps
-at every crossing. Tell the block's owners if your M8 straps lie elsewhere, because the IR-drop
-analysis feeds the block only at those crossings.
+x = 8.336 + 10.24k um. M8 and M9 are yours, and the block uses no metal above M7.
 
 Every fourth vertical M7 track, counted from the block's lower-left corner, is reserved for your
-routing over the block (x = 0.016 + 0.256k um, 878 tracks). The block has no signal wire and no
-strap on these tracks, and its LEF leaves them open.
+routing over the block. The kit's M7 tracks start at x = 0.016 um with a pitch of 0.064 um, and the
+block keeps those at 0.080, 0.144 and 0.208 um plus multiples of 0.256 um (the ``TRACKS X`` lines of
+M7 in the final DEF). The reserved tracks are therefore at x = 0.016 + 0.256k um, 878 of them from
+0.016 to 224.528 um. The block has no signal wire and no strap on them, and its LEF leaves them
+open.
 
-The static IR drop inside the block stays within 3% per rail, measured from the M8 crossings down
-to the cells, with the estimates of 2.0 mW for each data SRAM and 1.2 mW for each tag SRAM at full
-rate plus the logic's power from the workload. Your grid's drop down to the M8 straps adds to this,
-so budget it separately. The block's own figure has not been measured on the routed layout yet.
+The IR-drop analysis assumes that your M8 grid crosses the block with one VDD and one VSS strap
+every 12.8 um, the first VDD strap 3.2 um and the first VSS strap 9.6 um above the block's lower
+edge, with vias down to the M7 straps at every crossing. It feeds the block only at those
+crossings, 231 points on VDD and 242 on VSS. This placement of your M8 straps is an assumption,
+and you must confirm it or give the block's owners your own, because the drop inside the block
+depends on it.
+
+With that feed, the static drop in Sign-off 3 is 1.42% on VDD (9.95 mV) and 1.27% on VSS
+(8.87 mV), against the specification's 3% per rail. The analysis takes the power of the
+testbench's workload run at TT, which the sign-off command gives as 64.8 mW, with 57.0 mW of it on
+the SRAMs. The 3% is the block's share from the M8 crossings down to the cells, so your grid's drop
+down to the M8 straps adds to it and must be budgeted separately.
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in the
-block. req_ready, res_valid, fill_addr_valid and fill_data_ready fall as soon as tex_rst_n falls.
-Hold the resets for these minimum low times, with the clocks running:
+block. Both clocks must run while either reset is low. req_ready, res_valid, fill_addr_valid and
+fill_data_ready fall as soon as tex_rst_n falls. Each reset must stay low for at least its minimum
+length, as given in the specification, section Minimum lengths:
 
-==========================  ====================  ===========================
-Reset                       Minimum low time      Clocks that must run
-==========================  ====================  ===========================
-tex_rst_n                   20 ns                 tex_clk and cfg_clk
-cfg_rst_n                   5 ns                  cfg_clk
-both at power-on            20 ns, together       tex_clk and cfg_clk
-==========================  ====================  ===========================
+==========================  ====================
+Reset                       Minimum low time
+==========================  ====================
+tex_rst_n                   20 ns
+cfg_rst_n                   5 ns
+both at power-on            20 ns, together
+==========================  ====================
 
 tex_rst_n belongs to the texture processor's reset domain. The request source, the result sink and
 the L1 fill port must be reset with it, because the block drops every request and every outstanding
@@ -240,21 +362,92 @@ time. The requests in flight are not affected. The register master belongs to th
 Scan
 ----
 
-The modes are functional (scan_en held at 0) and scan shift (scan_en held at 1, both clocks at
-100 MHz). There are nine chains, scan_in[i] to scan_out[i]. Chains 0 to 7 are on tex_clk and chain
-8 on cfg_clk, so no chain mixes clocks, and the four flops of the reset synchronizers are on no
-chain.
-Every scan flop inverts, so a chain's output is inverted when its length is odd, and a bit applied
-at scan_in[i] before edge n appears at scan_out[i] after edge n + length - 1. The chain list, with
-the length and inversion of each chain, comes with the netlist. On the netlist of the first
-synthesis the tex_clk chains held 1,579 or 1,580 flops and the cfg_clk chain 77. No capture mode is
-timed.
+The modes are functional (scan_en held at 0) and scan shift (scan_en held at 1). There are nine
+chains, scan_in[i] to scan_out[i]. Chains 0 to 7 are on tex_clk and chain 8 on cfg_clk, so no chain
+mixes clocks, and the four flops of the reset synchronizers are on no chain. Every scan flop
+inverts, so a chain's output is inverted when its length is odd, and a bit applied at scan_in[i]
+before edge n appears at scan_out[i] after edge n + length - 1.
+
+The chains are stitched by the flow, so their lengths can change by a few flops from run to run.
+The table gives them as in Sign-off 3. The view ``cube_gather_scan_chains.tsv`` lists every chain
+with its flops in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length
+     - Output
+   * - 0, 2, 4, 6
+     - scan_in[i], scan_out[i]
+     - tex_clk
+     - 1,398
+     - not inverted
+   * - 1, 3, 5, 7
+     - scan_in[i], scan_out[i]
+     - tex_clk
+     - 1,397
+     - inverted
+   * - 8
+     - scan_in[8], scan_out[8]
+     - cfg_clk
+     - 77
+     - inverted
+
+The shift mode is constrained by ``cube_gather_shift.sdc``:
+
+- Both clocks at 10 ns (100 MHz), with the functional uncertainty of 28 ps for setup and 10 ps for
+  hold and the same 5% derate.
+- scan_en held at 1 by case analysis, so every flop takes its scan input and every clock gate is
+  open.
+- Every signal port with 2.0 ns outside for setup and 0 ns for hold, from the mean clock arrival.
+  The tex_clk ports (the functional ones and scan chains 0 to 7) count from tex_clk, and the
+  register port and chain 8 from cfg_clk.
+- The resets and the crossings between the clocks bounded to one tex_clk period (937 ps) without a
+  hold check, as in the functional mode.
+
+In Sign-off 3 the shift mode had +760.4 ps of setup at SS and +4.6 ps of hold at FF. The worst hold
+path of both modes is the input fill_data[8], and the worst one between two flops is a shift hop in
+the front end with +8.0 ps. The project's scan shift simulation passed through all nine chains in
+that run. No capture mode is timed.
+
+Estimates from typical-only SRAM views
+--------------------------------------
+
+The SRAM macros have typical views only. They are timed with twice the cells' derate, 10% early and
+late, at every corner, and their power is taken from those views and from the specification's
+estimates. These figures of Sign-off 3 rest on them and are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Sign-off 3
+   * - SRAM read, setup at SS (bank 2 data high to its word register)
+     - +552.7 ps
+   * - SRAM inputs, setup at SS (fill write data into bank 1 data low)
+     - +235.8 ps
+   * - SRAM inputs, hold at FF (fill write data into bank 2 data high)
+     - +41.9 ps
+   * - SRAM read, hold at FF
+     - +169.0 ps
+   * - SRAM minimum period at SS
+     - 157 ps against 937 ps
+   * - tex_clk insertion delay, latest at an SRAM clock pin, at SS
+     - 304.6 ps
+   * - Power put on the 12 SRAMs, in the workload's power at TT
+     - 57.0 mW of 64.8 mW
+   * - Static IR drop, VDD and VSS
+     - 1.42% and 1.27%
 
 Status
 ------
 
-The RTL is frozen, and the block is signed off: the whole sign-off run of the frozen RTL (the run
-records, Sign-off, third run) passed every check, and the project's own checks passed with it. In
-that run setup has +34.7 ps at SS and hold +4.6 ps at FF, in the functional and the shift mode, and
-the tex_clk insertion delay is 304.6 ps, with the SRAM paths estimated from typical-only views. The
-README gives the commit that the figures come from.
+The RTL is frozen, and the block is signed off: Sign-off 3 passed every check of the sign-off
+command, and the project's own checks passed with it. In that run setup has +34.7 ps at SS and hold
++4.6 ps at FF, in the functional and the shift mode. The README gives the commit that the figures
+come from.

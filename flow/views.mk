@@ -16,7 +16,9 @@ VIEW_PHYSICAL_NETLIST := $(VIEWS_DIR)/cube_gather_physical.v
 VIEW_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.lib)
 VIEW_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.spef)
 VIEW_SDCS := $(VIEWS_DIR)/cube_gather_func.sdc $(VIEWS_DIR)/cube_gather_shift.sdc
-VIEWS := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+VIEW_CHAINS := $(VIEWS_DIR)/cube_gather_scan_chains.tsv
+VIEWS := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
+  $(VIEW_CHAINS)
 
 corner_name = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typical,$(1))))
 
@@ -76,6 +78,12 @@ $(VIEWS_DIR)/cube_gather_%.lib: $(VIEWS_DIR)/cube_gather_%.spef $(VIEWS_LOGS)/cu
 
 # Constraints of both modes, as the block was timed
 $(VIEWS_DIR)/cube_gather_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+	$(call view-written,$@)
+
+# Scan chains of the final netlist, in shift order
+$(VIEW_CHAINS): $(FLOW_RESULTS)/scan_chains.tsv
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 	$(call view-written,$@)
