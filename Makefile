@@ -44,7 +44,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources power-sources-update cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
+.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
@@ -206,6 +206,10 @@ signoff:
 	done; \
 	test -z "$$failed" || { echo "signoff: not signed off, failed: $$failed"; exit 1; }; \
 	echo "signoff: signed off"
+
+# Worst setup and hold paths and the worst path of each interface, from the last whole sign-off run
+worst-paths:
+	python3 scripts/worst_paths.py $(BUILD)/signoff/full/timing
 
 # Continuous integration
 ci:
