@@ -477,11 +477,11 @@ Minimum lengths
      - cfg_clk and tex_clk running
    * - cfg_rst_n
      - 5 ns
-     - cfg_clk running
+     - cfg_clk and tex_clk running
    * - both, at power-on
      - 20 ns, together
      - both clocks running
 
 The derivation is in the specification, section Resets. The register port is correct only while
 tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do
-(5.3).
+with 5.3 edges.
