@@ -44,7 +44,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
+.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
@@ -165,7 +165,7 @@ power-sources-update:
 FINAL_NETLIST = $(FINAL_DEF:.def=.v)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv sim/fakeram_256x64.sv
-PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim xcheck-rtl xcheck-synth xcheck-final
+PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final
 
 cell-count-final:
 	python3 scripts/cell_count.py $(FINAL_NETLIST) --liberty $(LIBERTY_SS) $(addprefix --macro ,$(MACROS)) \
@@ -174,6 +174,10 @@ cell-count-final:
 scan-sim:
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.tsv \
 	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(BUILD)/scan/sim --simulator "$(SCAN_SIMULATE)"
+
+scan-reset-sim:
+	python3 scripts/scan_reset_sim.py --netlist $(FINAL_NETLIST) --design $(DESIGN) --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(BUILD)/scan/reset --simulator "$(SCAN_RESET_SIMULATE)"
 
 xcheck-rtl:
 	python3 scripts/reset_xcheck.py --design $(DESIGN) --models $(SIM_MODELS) \

@@ -70,7 +70,9 @@ DR-13 from the second, and rows from DR-14 on were found while the specification
        or a scan shift, so a stale result leaves in the first cycle after reset.
      - serious
      - The clock-gate wrapper opens its gate while the synchronized reset is asserted.
-     - Gate-level runs from random starts in sign-off; the four-state reset check. A run after a scan shift is not written yet
+     - Gate-level runs from random starts in sign-off; the four-state reset check; the reset run
+       after a scan shift on the final netlist (``make scan-reset-sim``), which resets each domain
+       alone and both together, each from its own random shift through all nine chains
    * - DR-09
      - Face size 2 with a tag that leaves out bits taken to follow from the bank: +X and -X alias.
      - serious

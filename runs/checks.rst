@@ -41,6 +41,11 @@ input and what the check printed. The sign-off command's own checks are not list
    * - Four-state reset check
      - RTL copy whose skid-buffer count has no reset; simulator told to start at 0
      - req_ready unknown from 263.297 ns; ``0 of 5 control outputs unknown`` at the start
+   * - Reset after a scan shift
+     - final netlist whose result-buffer output gate, or descriptor 3's entry gate, is enabled
+       without the reset term
+     - ``res_valid with no request taken since the reset`` in 4 of 6 cases;
+       ``DESC_BASE(3) after the reset reads 445055d0`` in all 6; ``FAIL``, exit 1
    * - Hand-off view checks
      - LEF written with the default bloat; truncated Liberty and SPEF; a SPEF missing one net; a
        netlist without the SRAMs
@@ -73,3 +78,73 @@ input and what the check printed. The sign-off command's own checks are not list
      - exit 1 with the reason
 
 The block is one flat level, so there is no timing across a hierarchy to run.
+
+Reset after a scan shift
+------------------------
+
+``make scan-reset-sim`` runs the final netlist in the simulator with the kit's cell models and the
+project's ICG and SRAM models. It shifts random data through all nine chains at 100 MHz, taking the
+chains, their clocks, lengths and inversions from the chain description, and checks every scan
+output and every flop after the shift. It then drops ``scan_en`` and, before the first functional
+edge, asserts ``tex_rst_n`` alone, ``cfg_rst_n`` alone or both, at the minimum lengths of the
+specification (Resets, Minimum lengths). Each of the three cases runs twice, the second time on the
+complement of the first shift, so every flop leaves a shift at both values under every reset.
+
+After each reset the run holds the ports to the interface specification (Resets). The four
+``tex_clk`` handshake outputs must be 0 from 1 ps after the pin falls, ``req_ready`` must rise at
+edge 260 or 261 after the release, ``res_valid`` and ``fill_addr_valid`` must stay low until the
+request is taken, ``fill_data_ready`` must stay low while no fill address awaits data, and
+``reg_ack`` must stay low from the first ``cfg_clk`` edge in reset and rise only for the master's
+own access. The result sink and the fill address sink keep their ready low until the request is
+taken, so that a stale result or address waits at the port. The run then writes one descriptor,
+reads it back, reads every other descriptor as 0, sends one request, answers its fills with the
+reference model's memory and compares the result with the model. It also holds the 912
+``tex_clk`` and 2 ``cfg_clk`` flops of reset registers to their reset values at the end of each
+reset.
+
+On the signed-off netlist of commit c89f27e all six cases passed, 212 checks, in 15 to 50 s on 3
+threads, depending on the machine's load::
+
+    scan_reset: case 4: shifted 1406 cycles, 1406 scan outputs checked, 0 mismatches; 445 tex_clk and 0 cfg_clk flops with a reset left off their reset value
+    scan_reset: case 4: 0 of 912 tex_clk flops with a reset off their reset value at the end of the reset
+    scan_reset: case 4: descriptor 15 reads back as written, 30 words of the others read 0
+    scan_reset: case 4: req_ready rose at edge 260, request taken at edge 261, fills returned 2, result at edge 297 matches the model
+    scan_reset: PASS, 6 cases, 212 checks, every result and register read as the model gives
+
+A copy whose result-buffer output gate takes its enable without the reset term keeps the shifted
+``res_valid`` through the reset whenever the shift left it at 1, which happened in 4 of the 6
+cases::
+
+    scan_reset: ERROR case 4 (tex_rst_n alone): u_cache.u_result_buffer.res_valid$_SDFF_PP0_ holds QN 0, its reset value gives 1 at 59856.783 ns
+    scan_reset: ERROR case 4 (tex_rst_n alone): res_valid with no request taken since the reset at 59858.334 ns
+    scan_reset: ERROR case 4 (tex_rst_n alone): result 392aad16956120e6554451a3d9c6c0e722d, the model gives 3b93f8000003eaaaaab3f80000000000000 at 60101.486 ns
+    scan_reset: FAIL, simulator exit 1, verdict fail after 17 s
+
+A copy whose descriptor 3 entry gate loses the reset term failed in all six cases, with
+``DESC_BASE(3) after the reset reads 445055d0, expected 00000000`` and 15 to 31 flops off their
+reset value.
+
+Two other copies passed, and neither is a miss of the run. The front end's valid-bit gate without
+the reset term still opens in reset, because its own enable rises when the cache clears
+``fe_stall`` at the first edge in reset. A fill-list entry gate without the reset term keeps the
+entry's bank, set and tag words, which have no reset in the RTL or the specification, and no port
+shows them.
+
+The run does not check the following:
+
+* After ``cfg_rst_n`` alone the ``tex_clk`` side still holds the shifted state, which no reset has
+  set and no specification covers, so its descriptors, tags, credits and pipeline are arbitrary.
+  The run checks ``reg_ack`` and the ``cfg_clk`` flops through that reset, then asserts
+  ``tex_rst_n`` alone and checks the first register access and request after that release.
+* After ``tex_rst_n`` alone the ``cfg_clk`` side keeps its shifted request, acknowledge and held
+  words. The run works out from the shifted data whether that side holds an access or a high
+  ``reg_ack``, allows only the acknowledges that these can give before the master's first access,
+  and skips the descriptor that such an access may write. When an access was held, the master
+  waits for ``req_ready`` before it writes, so the request is taken at edge 327 instead of 261.
+* That ``cfg_rst_n`` alone leaves the ``tex_clk`` state alone is not checked, because that state
+  keeps running from the shift.
+* One request per case, so traffic across the reset, a reset in mid-transfer and a late
+  synchronizer are left to the testbench runs and the register-port model.
+* The ``acknowledge``, ``busy`` and ``accept_hold`` registers of the register target are mapped
+  as enable flops whose names give no reset value, so only their effect at the ports is checked.
+* The netlist has no delays, so the run says nothing about timing in shift or at the release.
