@@ -403,8 +403,12 @@ class Generator:
             return rng.choice([-0.5 + rng.random() * 0.5, size - 1 + rng.random() * 0.5])
         return -0.5 + rng.random() * size
 
-    def plain_request(self, descriptors, index, taken, single_block=False):
-        """Quad inside one face whose blocks take no (bank, set) slot already taken."""
+    def plain_request(self, descriptors, index, taken, single_block=False, four_blocks=False):
+        """Quad inside one face whose blocks take no (bank, set) slot already taken.
+
+        With four_blocks, the quad straddles a block corner and every one of its four blocks
+        takes a slot that no earlier request used, so each misses.
+        """
         rng = self.rng
         desc = descriptors[index]
         log2_size = fe.clamp_log2_size(desc.log2_size)
@@ -416,6 +420,9 @@ class Generator:
             if single_block:
                 i0 &= ~1
                 j0 &= ~1
+            if four_blocks:
+                i0 |= 1
+                j0 |= 1
             u = i0 + 0.1 + rng.random() * 0.8
             v = j0 + 0.1 + rng.random() * 0.8
             request = self.request(face, u, v, log2_size, index, desc.fmt)
@@ -425,6 +432,8 @@ class Generator:
             if model.is_corner(record) or model.read_slots(record) > 1:
                 continue
             slots = [(bank, block >> 1 & 0xFF) for bank, block in model.blocks_of(record)]
+            if four_blocks and (len(set(slots)) != 4 or any(slot in taken for slot in slots)):
+                continue
             if any(taken.get(slot, block) != block
                    for slot, (_, block) in zip(slots, model.blocks_of(record))):
                 continue
@@ -679,6 +688,12 @@ def run_parked(gen, runs):
     for count in range(1, 11):
         for _ in range(count):
             run.add(gen.plain_request(descriptors, 0, taken, single_block=True), 0, 0, count)
+
+    # Fill the outstanding-fill list: every request of this phase misses four cold blocks, so
+    # PARKED_DEPTH of them push 4 x PARKED_DEPTH fills, and the last one reuses the fill
+    # identifier of the fill captured before the phase.
+    for _ in range(4):
+        run.add(gen.plain_request(descriptors, 0, taken, four_blocks=True), 0, 0, 11)
     runs.append(run)
 
 
@@ -880,6 +895,34 @@ def run_corner_park(gen, runs):
         for request in requests:
             run.add(request, table, 0, 3 + table)
             run.add(request, table, 0, 3 + table)
+
+    # A request that misses two cold blocks in two banks, then one inside its first texel's block
+    descriptors = tables.tables[0]
+    size = 1 << descriptors[11].log2_size
+    pairs = 0
+    while pairs < 24:
+        face = rng.randrange(6)
+        i0 = rng.randrange(size // 2 - 1) * 2 + 1
+        j0 = rng.randrange(size // 2 - 1) * 2
+        u, v = i0 + 0.1 + rng.random() * 0.8, j0 + 0.1 + rng.random() * 0.8
+        first = gen.request(face, u, v, 9, 11, 0)
+        u, v = i0 - 0.9 + rng.random() * 0.8, j0 + 0.1 + rng.random() * 0.8
+        second = gen.request(face, u, v, 9, 11, 0)
+        if first is None or second is None:
+            continue
+        first_record = model.front_end_record(first, descriptors)
+        second_record = model.front_end_record(second, descriptors)
+        first_blocks = model.blocks_of(first_record)
+        keys = [(bank, block >> 1 & 0xFF) for bank, block in first_blocks]
+        if model.is_corner(first_record) or len(set(keys)) != 2 or any(key in slots for key in keys):
+            continue
+        if model.blocks_of(second_record) != [(first_record["bank"][0], first_record["block"][0])]:
+            continue
+        for key, (_, block) in zip(keys, first_blocks):
+            slots[key] = block
+        run.add(first, 0, 0, 7)
+        run.add(second, 0, 0, 7)
+        pairs += 1
     runs.append(run)
 
 

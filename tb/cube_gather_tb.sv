@@ -1330,6 +1330,32 @@ module cube_gather_tb;
       fill_hold = 1'b0;
       drain();
     end
+
+    // Fill the outstanding-fill list to its 4 x PARKED_DEPTH entries with fills held back. The
+    // last fill takes the identifier of the fill captured before, whose block still sits in the
+    // fill write register, so a parked texel that takes it early gets a wrong word.
+    begin
+      longint fills_before;
+      int waited;
+      fills_before = fill_addr_count;
+      fill_hold = 1'b1;
+      send_phase(11);
+      wait_sent(2000);
+      waited = 0;
+      while (fill_addr_count - fills_before < 4 * PARKED_DEPTH && waited < 500) begin
+        @(posedge tex_clk);
+        waited++;
+      end
+      if (fill_addr_count - fills_before != 4 * PARKED_DEPTH) begin
+        fail($sformatf("%0d misses on four blocks each sent, %0d fill addresses seen",
+                       PARKED_DEPTH, fill_addr_count - fills_before));
+      end
+      tex_cycles(50);
+      progress($sformatf("fill list full: %0d fills held", fill_queue_addr.size()));
+      fill_hold = 1'b0;
+      drain();
+      progress("fill list drained");
+    end
   endtask
 
   // Rewrite descriptor 3 under traffic that names it.
@@ -1836,6 +1862,23 @@ module cube_gather_tb;
     end
     drain();
     progress("second requests on a missing block done");
+
+    // Park a request that misses two blocks, whose fills return back to back, then send one on
+    // its first block 0 to 23 hits later. The second request parks in the next entry, and one
+    // of the delays puts its decision between the first fill's write and its capture, with the
+    // second fill taking the fill write register at the very next bubble.
+    first_miss = first_of_phase(7);
+    fill_delay_min = 2;
+    fill_delay_max = 2;
+    for (int n = 0; n < phase_size(7) / 2; n++) begin
+      send(first_miss + 2 * n);
+      for (int k = 0; k < n; k++) begin
+        send(first + k % hits);
+      end
+      send(first_miss + 2 * n + 1);
+      drain(2000);
+    end
+    progress("second requests behind a two-block miss done");
 
     // R32F corners with close exponents, one descriptor table each
     fill_delay_min = 4;
