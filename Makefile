@@ -44,7 +44,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: all synth bench bench-sim model model-mutants place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
+.PHONY: all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
@@ -122,6 +122,10 @@ model-mutants:
 	  grep -A2 "error trace for\|violated" $(MODEL_DIR)/mutants/$$tag.log | sed -n 3p; \
 	done
 
+# Proofs that two surviving mutants change no result
+mutant-proofs:
+	python3 tests/formal/mutant_proofs.py
+
 # Equivalence with the RTL
 EQUIV_ENV := EQ_TOP=$(TOP) EQ_FILE_LIST=$(SYNTH_DIR)/rtl.f EQ_THREADS=$(THREADS) EQ_BUDGET=1800 \
   EQ_LIBERTY="$(LIBERTY_SS)"
@@ -165,7 +169,8 @@ power-sources-update:
 FINAL_NETLIST = $(FINAL_DEF:.def=.v)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv sim/fakeram_256x64.sv
-PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final
+PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final \
+  mutant-proofs
 
 cell-count-final:
 	python3 scripts/cell_count.py $(FINAL_NETLIST) --liberty $(LIBERTY_SS) $(addprefix --macro ,$(MACROS)) \
@@ -218,6 +223,7 @@ worst-paths:
 # Continuous integration
 ci:
 	$(MAKE) quick
+	$(MAKE) mutant-proofs
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv

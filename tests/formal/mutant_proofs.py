@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Prove that surviving mutants change no result, and see each proof fail on a broken design."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+FORMAL = os.path.join(ROOT, "tests", "formal")
+
+# The .sby files read the edited sources from here
+OUT = os.path.join(ROOT, "build", "formal")
+
+# Each edit renames a module and changes one text that must occur exactly once. The mutated
+# design is the sign-off mutant, and the broken one changes a result, so its proof must fail.
+PROOFS = [
+    {
+        "name": "round_carry",
+        "mutant": "27, carried_exponent[6] stuck at 1 in u_output_path.u_corner_average.u_round_product",
+        "mutated": [
+            ("cg_fp32_round.sv", "cg_fp32_round_mutated",
+             "assign carried_exponent = exponent + 10'd1;",
+             "assign carried_exponent = (exponent + 10'd1) | 10'h040;"),
+            ("cg_corner_average.sv", "cg_corner_average_mutated",
+             "cg_fp32_round u_round_product (", "cg_fp32_round_mutated u_round_product ("),
+        ],
+        "broken": [
+            ("cg_fp32_round.sv", "cg_fp32_round_mutated",
+             "round_carry ? carried_exponent[7:0] : exponent[7:0]",
+             "round_carry ? carried_exponent[7:0] : exponent[7:0] | 8'h40"),
+            ("cg_corner_average.sv", "cg_corner_average_mutated",
+             "cg_fp32_round u_round_product (", "cg_fp32_round_mutated u_round_product ("),
+        ],
+    },
+    {
+        "name": "average_gate",
+        "mutant": "13, scan_en inverted at pin SE of u_output_path.u_gate_average_first.u_icg",
+        "mutated": [
+            ("cg_output_path.sv", "cg_output_path_mutated",
+             "    .enable       (tx_valid & tx_corner),\n    .scan_en      (scan_en),",
+             "    .enable       (tx_valid & tx_corner),\n    .scan_en      (~scan_en),"),
+        ],
+        "broken": [
+            ("cg_output_path.sv", "cg_output_path_mutated",
+             "    .enable       (tx_valid & tx_corner),\n    .scan_en      (scan_en),",
+             "    .enable       (1'b0),\n    .scan_en      (scan_en),"),
+        ],
+    },
+]
+
+# sby's exit codes
+STATUS = {0: "PASS", 1: "ERROR", 2: "FAIL", 4: "UNKNOWN", 8: "TIMEOUT", 16: "ERROR"}
+
+
+def write_variant(out, variant, edits):
+    folder = os.path.join(out, variant)
+    os.makedirs(folder, exist_ok=True)
+    for source, module, old, new in edits:
+        with open(os.path.join(ROOT, "rtl", source)) as handle:
+            text = handle.read()
+        name = source[:-len(".sv")]
+        header = "module %s " % name
+        if text.count(header) != 1 or text.count(old) != 1:
+            raise SystemExit("proofs: %s no longer holds the text that the edit expects" % source)
+        text = text.replace(header, "module %s " % module).replace(old, new)
+        with open(os.path.join(folder, module + ".sv"), "w") as handle:
+            handle.write(text)
+
+
+def run_task(proof, task, out, limit):
+    started = time.time()
+    command = ["sby", "-f", "--prefix", os.path.join(out, proof["name"]), proof["name"] + ".sby", task]
+    try:
+        result = subprocess.run(command, cwd=FORMAL, capture_output=True, text=True, timeout=limit)
+        status = STATUS.get(result.returncode, "ERROR")
+        lines = result.stdout.splitlines()
+    except subprocess.TimeoutExpired:
+        status = "TIMEOUT"
+        lines = []
+    log = os.path.join(out, "%s_%s.log" % (proof["name"], task))
+    with open(log, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    failed = [line.split("summary:")[1].strip() for line in lines if "failed assertion" in line]
+    return status, time.time() - started, failed[:1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--limit", type=int, default=1800, help="seconds for each proof")
+    arguments = parser.parse_args()
+
+    out = OUT
+    os.makedirs(out, exist_ok=True)
+    missed = []
+    for proof in PROOFS:
+        write_variant(out, "mutated", proof["mutated"])
+        write_variant(out, "broken", proof["broken"])
+        for task, wanted in (("proof", "PASS"), ("check", "FAIL")):
+            print("proofs: %s %s (mutant %s) running" % (proof["name"], task, proof["mutant"]), flush=True)
+            status, seconds, failed = run_task(proof, task, out, arguments.limit)
+            detail = (", " + failed[0]) if failed else ""
+            print("proofs: %s %s %s in %.0f s, %s wanted%s" % (proof["name"], task, status, seconds,
+                                                               wanted, detail), flush=True)
+            if status != wanted:
+                missed.append("%s %s" % (proof["name"], task))
+    if missed:
+        print("proofs: not as wanted: %s" % ", ".join(missed))
+        print("proofs: %d passed, %d failed" % (2 * len(PROOFS) - len(missed), len(missed)))
+        return 1
+    print("proofs: %d passed, 0 failed" % (2 * len(PROOFS)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
