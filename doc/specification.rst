@@ -469,7 +469,7 @@ The outstanding-fill list holds ``FILL_DEPTH`` entries in fill order, 4 x ``PARK
 up to a power of two (16 in this build). Each entry holds the bank, set and tag of a block,
 and its index is the fill identifier that parked texels wait for. A request pushes at most four
 entries, and every entry has at least one incomplete parked entry that waits for it, so the list
-never overflows.
+never overflows. The run parked fills the list to all 16 entries with the fills held back.
 
 ==========  ======================================================
 Pointer     Meaning
@@ -516,7 +516,8 @@ Fill between tag read and miss decision
     or earlier read the old tag, and its decision at b+2 or earlier still finds the entry. A
     decision at exactly b+2 takes the fill word straight into the new parked entry. The bubble
     reads nothing, and a slot issued at b+1 or later reads the new tag and hits. No block is
-    requested twice for this reason, and no request misses the fill.
+    requested twice for this reason, and no request misses the fill (run corner_park, with
+    decisions at b+1 and the next fill's bubble at b+2).
 
 Request read over two slots
     The slots are consecutive and no fill write falls between them. The first slot's hit flags and
