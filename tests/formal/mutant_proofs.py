@@ -15,6 +15,8 @@ OUT = os.path.join(ROOT, "build", "formal")
 
 # Each edit renames a module and changes one text that must occur exactly once. The mutated
 # design is the sign-off mutant, and the broken one changes a result, so its proof must fail.
+# A lemma that holds for the design itself takes an unchanged copy (no text) in place of the
+# mutant.
 PROOFS = [
     {
         "name": "round_carry",
@@ -32,6 +34,77 @@ PROOFS = [
              "round_carry ? carried_exponent[7:0] : exponent[7:0] | 8'h40"),
             ("cg_corner_average.sv", "cg_corner_average_mutated",
              "cg_fp32_round u_round_product (", "cg_fp32_round_mutated u_round_product ("),
+        ],
+    },
+    {
+        "name": "miss_slot",
+        "mutant": "92, texel_fetch[1] stuck at 1 in u_cache.u_miss_decision.in_slot",
+        "mutated": [
+            ("cg_miss_decision.sv", "cg_miss_decision_mutated",
+             "in_slot[k] = texel_fetch[k] & (texel_second[k] == slot_second);",
+             "in_slot[k] = (texel_fetch[k] | (k == 1)) & (texel_second[k] == slot_second);"),
+        ],
+        "broken": [
+            ("cg_miss_decision.sv", "cg_miss_decision_mutated",
+             "in_slot[k] = texel_fetch[k] & (texel_second[k] == slot_second);",
+             "in_slot[k] = texel_fetch[k] & ((texel_second[k] == slot_second) | (k == 1));"),
+        ],
+    },
+    {
+        "name": "issue_slot",
+        "mutant": "92, read slots at the miss decision",
+        "mutated": [
+            ("cg_issue.sv", "cg_issue_checked", None, None),
+        ],
+        "broken": [
+            ("cg_issue.sv", "cg_issue_checked",
+             "slot_second_q      <= phase;", "slot_second_q      <= 1'b0;"),
+        ],
+    },
+    {
+        "name": "quad_off",
+        "mutant": "92, at most one unfetched texel",
+        "mutated": [
+            ("cg_quad_former.sv", "cg_quad_former_checked", None, None),
+        ],
+        "broken": [
+            ("cg_quad_former.sv", "cg_quad_former_checked",
+             "assign off_left   = (s_grid == 16'd0);", "assign off_left   = (s_grid <= 16'd3);"),
+        ],
+    },
+    {
+        "name": "parked_word",
+        "mutant": "92, synthesized word in the parked queue",
+        "mutated": [
+            ("cg_parked_queue.sv", "cg_parked_queue_copy", None, None),
+        ],
+        "broken": [
+            ("cg_parked_queue.sv", "cg_parked_queue_copy",
+             "word_q[e]       <= write_word;", "word_q[e]       <= {write_word[2:0], write_word[3]};"),
+        ],
+    },
+    {
+        "name": "texel_word",
+        "mutant": "92, synthesized word at the texel output",
+        "mutated": [
+            ("cg_texel_output.sv", "cg_texel_output_copy", None, None),
+        ],
+        "broken": [
+            ("cg_texel_output.sv", "cg_texel_output_copy",
+             "tx_operand[0] <= next_synth == 2'd0 ? next_word[1] : next_word[0];",
+             "tx_operand[0] <= next_synth == 2'd1 ? next_word[1] : next_word[0];"),
+        ],
+    },
+    {
+        "name": "output_word",
+        "mutant": "92, synthesized word in the output datapath",
+        "mutated": [
+            ("cg_output_path.sv", "cg_output_path_copy", None, None),
+        ],
+        "broken": [
+            ("cg_output_path.sv", "cg_output_path_copy",
+             "assign texel = second_synthesized[k] ? average_unorm : second_texel[k];",
+             "assign texel = second_texel[k];"),
         ],
     },
     {
@@ -62,9 +135,11 @@ def write_variant(out, variant, edits):
             text = handle.read()
         name = source[:-len(".sv")]
         header = "module %s " % name
-        if text.count(header) != 1 or text.count(old) != 1:
+        if text.count(header) != 1 or (old is not None and text.count(old) != 1):
             raise SystemExit("proofs: %s no longer holds the text that the edit expects" % source)
-        text = text.replace(header, "module %s " % module).replace(old, new)
+        text = text.replace(header, "module %s " % module)
+        if old is not None:
+            text = text.replace(old, new)
         with open(os.path.join(folder, module + ".sv"), "w") as handle:
             handle.write(text)
 
@@ -82,7 +157,9 @@ def run_task(proof, task, out, limit):
     log = os.path.join(out, "%s_%s.log" % (proof["name"], task))
     with open(log, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    # Report a base case failure ahead of an induction one
     failed = [line.split("summary:")[1].strip() for line in lines if "failed assertion" in line]
+    failed.sort(key=lambda line: " step " not in line)
     return status, time.time() - started, failed[:1]
 
 
