@@ -16,7 +16,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
 
 # Timing repair after the tree and at global route
-export HOLD_SLACK_MARGIN = 10
+# The post-tree estimate missed the extracted hold at FF by up to 8.9 ps on register paths that
+# repair had left near the margin. Port and SRAM paths get more in the post-tree hook.
+export HOLD_SLACK_MARGIN = 9
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/pre_global_route.tcl

@@ -75,6 +75,11 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+# Stitch the scan chains again along the built tree, before repair sees the shift paths. Neighbours
+# under different clock gates part near the root, and the derate on that long uncommon stretch of
+# the tree cost about 11 ps of hold at FF on each such hop.
+source [file join [file dirname [info script]] .. scan stitch_scan.tcl]
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
@@ -83,16 +88,25 @@ set_propagated_clock [all_clocks]
 # Leave scan_en free, so that hold repair sees the scan shift paths from QN to SI
 unset_case_analysis [get_ports scan_en]
 
-# Ask for 20 ps more hold on the scan inputs than the SDC's minimum input delay. The first flop of a
-# chain can sit on a late branch, and this session of two corners saw more hold margin there than
-# the extracted timing of one corner did (scan_in[7] came out at 0.8 ps with a general margin of 15 ps).
-set_input_delay {*}[at_mean_arrival tex_clk] -min -20 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -min -20 [get_ports {scan_in[8]}]
-
-# Ask for 50 ps of hold at the SRAM inputs, over the 10 ps of the clocks, because their view is typical only.
+# Hold margins by path class
+# Repair holds every path to HOLD_SLACK_MARGIN over the SDC's 10 ps hold uncertainty. That margin
+# covers what this session of two corners, on placement parasitics, misjudges on paths between
+# registers. Port and SRAM paths carry long nets that it misjudges more, so each class is asked
+# for its own measured error as extra hold: 14 ps in all at the data inputs, 38 ps at the scan
+# inputs and 58 ps at the SRAM inputs. The run record of the scan shift hold derives them.
+set tex_inputs [get_ports {req_valid req_data[*] res_ready fill_addr_ready fill_data_valid fill_data[*]}]
+set cfg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set tex_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set input_extra [expr {14 - $::env(HOLD_SLACK_MARGIN)}]
+set scan_input_extra [expr {38 - $::env(HOLD_SLACK_MARGIN)}]
+set sram_extra [expr {58 - $::env(HOLD_SLACK_MARGIN)}]
+set_input_delay {*}[at_mean_arrival tex_clk] -min -$input_extra $tex_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -$input_extra $cfg_inputs
+set_input_delay {*}[at_mean_arrival tex_clk] -min -$scan_input_extra $tex_scan_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -$scan_input_extra [get_ports {scan_in[8]}]
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-set_clock_uncertainty -hold 60 $sram_clock_pins
-puts "post_cts: hold uncertainty of 60 ps at [llength $sram_clock_pins] SRAM clock pins"
+set_clock_uncertainty -hold [expr {10 + $sram_extra}] $sram_clock_pins
+puts "post_cts: extra hold of $input_extra ps at the data inputs, $scan_input_extra ps at the scan inputs, $sram_extra ps at [llength $sram_clock_pins] SRAM clock pins"
 
 # Report the tree
 estimate_parasitics -placement

@@ -22,6 +22,14 @@ proc scan::is_inverter { inst } {
   regexp {^(INV|CKINV)} [[$inst getMaster] getName]
 }
 
+proc scan::inputs { net } {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { lappend iterms $iterm }
+  }
+  return $iterms
+}
+
 proc scan::input_iterm { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } { return $iterm }
@@ -97,7 +105,7 @@ proc scan::center { inst } {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order one group of flops as a U: up the west half in serpentine bands, down the east half.
+# Order units as a U: up the west half in serpentine bands, down the east half.
 proc scan::order_group { units } {
   set units [lsort -real -index 1 $units]
   set half [expr {([llength $units] + 1) / 2}]
@@ -126,27 +134,121 @@ proc scan::order_group { units } {
   return $ordered
 }
 
+# Find the clock gate above a clock net, or the clock port where no gate stands between.
+proc scan::clock_gate { net } {
+  set start [$net getName]
+  if { [dict exists $::scan::clock_gates $start] } { return [dict get $::scan::clock_gates $start] }
+  set gate ""
+  while { $net != "NULL" && $gate == "" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } { set gate [$bterm getName] }
+    }
+    if { $gate != "" } { break }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { break }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set gate [$inst getName]
+      break
+    }
+    if { ![scan::is_repeater $inst] } { break }
+    set net [[scan::input_iterm $inst] getNet]
+  }
+  dict set ::scan::clock_gates $start $gate
+  return $gate
+}
+
+proc scan::centroid { units } {
+  set x 0.0
+  set y 0.0
+  foreach unit $units {
+    set x [expr {$x + [lindex $unit 1]}]
+    set y [expr {$y + [lindex $unit 2]}]
+  }
+  list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]
+}
+
+# Order units by nearest neighbour, starting from a point
+proc scan::order_nearest { units x y } {
+  set ordered {}
+  while { [llength $units] > 0 } {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach unit $units {
+      set distance [expr {abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y)}]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set unit [lindex $units $best]
+    set units [lreplace $units $best $best]
+    lappend ordered $unit
+    lassign $unit _ x y
+  }
+  return $ordered
+}
+
+# Order the units of one clock gate from a point: its leaf nets, and the flops of each leaf net,
+# by nearest neighbour
+proc scan::order_gate { units x y } {
+  set leaves [dict create]
+  foreach unit $units { dict lappend leaves [lindex $unit 4] $unit }
+  set leaf_items [lmap {leaf members} $leaves { list $members {*}[scan::centroid $members] }]
+  set ordered {}
+  foreach leaf_item [scan::order_nearest $leaf_items $x $y] {
+    foreach unit [scan::order_nearest [lindex $leaf_item 0] $x $y] {
+      lappend ordered $unit
+      lassign $unit _ x y
+    }
+  }
+  return $ordered
+}
+
+# Order units by the clock network. The gates of a chain form a U, so that the chain starts and
+# ends near the south edge: a gate on the way up is entered from the last flop, and one on the
+# way down is ordered from its south end and then reversed. A unit is {members x y gate leaf}.
+proc scan::order_by_clock { units } {
+  set gates [dict create]
+  foreach unit $units { dict lappend gates [lindex $unit 3] $unit }
+  set gate_items [lmap {gate members} $gates { list $members {*}[scan::centroid $members] }]
+  set gate_items [scan::order_group $gate_items]
+  set half [expr {([llength $gate_items] + 1) / 2}]
+  set x [lindex $gate_items 0 1]
+  set y 0
+  set ordered {}
+  foreach gate_item [lrange $gate_items 0 [expr {$half - 1}]] {
+    lappend ordered {*}[scan::order_gate [lindex $gate_item 0] $x $y]
+    lassign [lindex $ordered end] _ x y
+  }
+  foreach gate_item [lrange $gate_items $half end] {
+    lappend ordered {*}[lreverse [scan::order_gate [lindex $gate_item 0] [lindex $gate_item 1] 0]]
+  }
+  return $ordered
+}
+
 # Collect the scan flops by clock domain. The flow sources this file inside a procedure, so the
 # values that the procedures share live in the scan namespace.
 set ::scan::clock_roots [dict create]
+set ::scan::clock_gates [dict create]
 set ::scan::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set domain [dict create]
 set flops {tex_clk {} cfg_clk {}}
 set left_out {}
 set unplaced 0
+set stitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [regexp {^DFFHQN} $master] } {
     lappend left_out "[$inst getName] ($master)"
     continue
   }
-  if { ![regexp {^SDFHx[123]_} $master] } { continue }
+  if { ![regexp {^SDFHx[1-4]_} $master] } { continue }
   set name [$inst getName]
   if { ![$inst isPlaced] } { incr unplaced }
-  set si [$inst findITerm SI]
-  if { [$si getNet] != "NULL" } {
-    utl::error FLW 930 "stitch_scan: $name already has a scan input, so the chains were stitched before"
-  }
+  if { [[$inst findITerm SI] getNet] != "NULL" } { incr stitched }
   lassign [scan::clock_root [[$inst findITerm CLK] getNet]] root inversions
   if { ![dict exists $flops $root] } {
     utl::error FLW 931 "stitch_scan: the clock of $name does not trace back to tex_clk or cfg_clk"
@@ -165,6 +267,50 @@ if { $unplaced > 0 } {
   utl::error FLW 940 "stitch_scan: $unplaced scan flops are not placed, and the chains are ordered by place"
 }
 puts "stitch_scan: [llength [dict get $flops tex_clk]] scan flops on tex_clk, [llength [dict get $flops cfg_clk]] on cfg_clk"
+
+# A run after the clock tree finds every flop stitched already and stitches them again
+set flop_count [expr {[llength [dict get $flops tex_clk]] + [llength [dict get $flops cfg_clk]]}]
+set restitch [expr {$stitched > 0}]
+if { $restitch && $stitched != $flop_count } {
+  utl::error FLW 930 "stitch_scan: $stitched of $flop_count scan flops have a scan input, so an earlier stitch is incomplete"
+}
+
+# Take the chains of an earlier stitch apart, keeping the port buffers. The first flop of a chain
+# takes the net behind the scan_in buffer, and the scan_out buffer moves to the new last flop.
+set heads [dict create]
+set tails [dict create]
+set old_nets [dict create]
+if { $restitch } {
+  for { set chain 0 } { $chain <= $cfg_chain } { incr chain } {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if { $port == "NULL" || [$port getNet] == "NULL" } { utl::error FLW 942 "stitch_scan: scan_in\[$chain\] has no net" }
+    set head [$port getNet]
+    set loads [scan::inputs $head]
+    if { [llength $loads] == 1 && [scan::is_repeater [[lindex $loads 0] getInst]] } {
+      set head [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    }
+    dict set heads $chain $head
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if { $port == "NULL" || [$port getNet] == "NULL" } { utl::error FLW 943 "stitch_scan: scan_out\[$chain\] has no net" }
+    set driver [[$port getNet] getFirstOutput]
+    if { $driver == "NULL" } { utl::error FLW 936 "stitch_scan: scan_out\[$chain\] has no driver" }
+    set inst [$driver getInst]
+    if { [scan::is_repeater $inst] && ![scan::is_inverter $inst] } {
+      dict set tails $chain [scan::input_iterm $inst]
+    } elseif { [[$inst getMaster] isSequential] } {
+      dict set tails $chain $port
+    } else {
+      utl::error FLW 937 "stitch_scan: scan_out\[$chain\] is driven by [$inst getName], neither a buffer nor a flop"
+    }
+  }
+  foreach inst [concat [dict get $flops tex_clk] [dict get $flops cfg_clk]] {
+    set si [$inst findITerm SI]
+    dict set old_nets [[$si getNet] getName] 1
+    $si disconnect
+  }
+  puts "stitch_scan: earlier chains taken apart for a stitch along the clock tree"
+}
 
 # Find the synchronizers and other crossing captures. A first stage feeds its second stage and
 # nothing else, and the pair stays together in the chain.
@@ -197,7 +343,8 @@ foreach root {tex_clk cfg_clk} {
 
 puts "stitch_scan: [dict size $follower] crossing pairs kept together, $captures other crossing flops kept from chain ends"
 
-# Build placement units, keeping each crossing pair together
+# Build placement units, keeping each crossing pair together. A unit carries the clock gate and
+# the clock net of its first flop: before the tree that net is the gate output, after it the leaf.
 proc scan::make_units { insts follower } {
   set taken [dict create]
   foreach inst $insts {
@@ -211,30 +358,62 @@ proc scan::make_units { insts follower } {
     if { [dict exists $taken $name] } { continue }
     set members [list $inst]
     if { [dict exists $follower $name] } { lappend members [dict get $follower $name] }
-    lappend units [list $members {*}[scan::center $inst]]
+    set clock [[$inst findITerm CLK] getNet]
+    lappend units [list $members {*}[scan::center $inst] [scan::clock_gate $clock] [$clock getName]]
   }
   return $units
 }
 
-# Split tex_clk into balanced chains by position, west to east
-set tex_units [lsort -real -index 1 [scan::make_units [dict get $flops tex_clk] $follower]]
+# Split tex_clk into balanced chains, west to east. Before the tree the flops go by place, so that
+# the chains leave placement as it would be without them. After the tree they go by the place of
+# their clock gate and then of their leaf net, so that a gate or a leaf is cut only where a chain
+# is full.
+set tex_units [scan::make_units [dict get $flops tex_clk] $follower]
+if { $restitch } {
+  set by_gate [dict create]
+  set by_leaf [dict create]
+  foreach unit $tex_units {
+    dict lappend by_gate [lindex $unit 3] $unit
+    dict lappend by_leaf [lindex $unit 4] $unit
+  }
+  set gate_x [dict map {gate units} $by_gate { lindex [scan::centroid $units] 0 }]
+  set leaf_x [dict map {leaf units} $by_leaf { lindex [scan::centroid $units] 0 }]
+  set keyed [lmap unit $tex_units { list [dict get $gate_x [lindex $unit 3]] [dict get $leaf_x [lindex $unit 4]] $unit }]
+  set keyed [lsort -real -index 0 [lsort -real -index 1 [lsort -real -index {2 1} $keyed]]]
+} else {
+  set keyed [lsort -real -index {2 1} [lmap unit $tex_units { list 0 0 $unit }]]
+}
 set tex_count [llength [dict get $flops tex_clk]]
 set balanced [expr {($tex_count + $tex_chains - 1) / $tex_chains}]
 set groups [dict create]
 set before 0
-foreach unit $tex_units {
+foreach entry $keyed {
+  set unit [lindex $entry 2]
   set chain [expr {min($before * $tex_chains / $tex_count, $tex_chains - 1)}]
   dict lappend groups $chain $unit
   incr before [llength [lindex $unit 0]]
 }
 dict set groups $cfg_chain [scan::make_units [dict get $flops cfg_clk] $follower]
 
-# Order every chain and flatten the pairs
+# Order every chain, by place or along the clock tree, and flatten the pairs
 set chains [dict create]
+set hops [dict create same 0 leaf 0 gate 0]
 foreach chain [lsort -integer [dict keys $groups]] {
+  if { $restitch } {
+    set ordered [scan::order_by_clock [dict get $groups $chain]]
+  } else {
+    set ordered [scan::order_group [dict get $groups $chain]]
+  }
   set members {}
-  foreach unit [scan::order_group [dict get $groups $chain]] {
-    lappend members {*}[lindex $unit 0]
+  foreach unit $ordered { lappend members {*}[lindex $unit 0] }
+  foreach previous [lrange $ordered 0 end-1] unit [lrange $ordered 1 end] {
+    if { [lindex $previous 3] != [lindex $unit 3] } {
+      dict incr hops gate
+    } elseif { [lindex $previous 4] != [lindex $unit 4] } {
+      dict incr hops leaf
+    } else {
+      dict incr hops same
+    }
   }
 
   # End the chain on its last flop that neither takes a crossing nor belongs to a pair.
@@ -248,6 +427,7 @@ foreach chain [lsort -integer [dict keys $groups]] {
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   dict set chains $chain $members
 }
+puts "stitch_scan: [dict get $hops same] hops within a clock net, [dict get $hops leaf] between clock nets of one gate, [dict get $hops gate] between gates"
 
 # Connect the scan inputs along each chain
 set net_count 0
@@ -255,7 +435,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if { $port == "NULL" } { utl::error FLW 934 "stitch_scan: the design has no port scan_in\[$chain\]" }
   set previous [$port getNet]
-  if { $previous == "NULL" } {
+  if { $restitch } {
+    set previous [dict get $heads $chain]
+  } elseif { $previous == "NULL" } {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $previous
   }
@@ -268,6 +450,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
       set previous [odb::dbNet_create $block "scan_chain${chain}_[incr net_count]"]
       $qn connect $previous
     }
+  }
+
+  if { $restitch } {
+    set attach [dict get $tails $chain]
+    dict set old_nets [[$attach getNet] getName] 1
+    $attach disconnect
+    $attach connect $previous
+    continue
   }
 
   # Replace the RTL's tie on scan_out by the last flop. Repeaters on the way are kept.
@@ -297,6 +487,27 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 
+# Remove the repeaters that drove only scan inputs of the earlier chains
+set removed 0
+set queue [dict keys $old_nets]
+while { [llength $queue] > 0 } {
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  if { $net == "NULL" || [$net getBTermCount] > 0 } { continue }
+  if { [llength [scan::inputs $net]] > 0 } { continue }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    set inst [$driver getInst]
+    if { ![scan::is_repeater $inst] } { continue }
+    set input [[scan::input_iterm $inst] getNet]
+    if { $input != "NULL" } { lappend queue [$input getName] }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+if { $restitch } { puts "stitch_scan: $removed repeaters of the earlier chains removed" }
+
 # Check every scan flop and chain
 set chained [dict create]
 set faults 0
@@ -320,7 +531,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 foreach inst [$block getInsts] {
-  if { ![regexp {^SDFHx[123]_} [[$inst getMaster] getName]] } { continue }
+  if { ![regexp {^SDFHx[1-4]_} [[$inst getMaster] getName]] } { continue }
   if { [[$inst findITerm SI] getNet] == "NULL" } {
     puts "stitch_scan: [$inst getName] has no scan input"
     incr faults
