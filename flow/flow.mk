@@ -13,7 +13,9 @@ OPENROAD_EXE ?= $(shell command -v $(PLACE_AND_ROUTE))
 IMAGE_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE = 1
-NUM_CORES ?= $(or $(THREADS),4)
+# The placer and router give the same layout again only at the same thread count, so the flow runs
+# on six threads whatever THREADS the rest of the build uses. The recorded runs were made so.
+NUM_CORES := 6
 
 FLOW_PLATFORM := $(FLOW_BUILD)/platform/asap7
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/cube_gather/base
