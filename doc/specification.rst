@@ -928,22 +928,25 @@ every clock gate. There are nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]`
 hold the ``tex_clk`` flops and chain 8 the 77 ``cfg_clk`` flops, so no chain mixes clocks and no
 lockup latch is needed. The four flops of the two reset synchronizers have an asynchronous clear and
 no scan twin, and are left out of the chains. The flow swaps each flop for its scan twin after the
-floorplan and stitches the chains by location after the first global placement. The RTL therefore
-ties ``scan_out`` to 0. The ``tex_clk`` flops are sorted west to east and cut into eight chains of
-equal count, chain 0 in the west, each laid as a U so that both ends lie near the south edge. A
-synchronizer's first stage is followed directly by its second stage in the chain, and no chain ends
-on a flop that captures from the other clock.
+floorplan, so the RTL ties ``scan_out`` to 0. A synchronizer's first stage is followed directly by
+its second stage in the chain, and no chain ends on a flop that captures from the other clock.
+
+The chains are stitched twice. After the first global placement the ``tex_clk`` flops are sorted
+west to east and cut into eight chains of equal count, so that placement sees short scan nets. Once
+the clock tree is built, and before timing repair, the chains are taken apart and stitched again
+along the tree: each chain takes a run of clock gates and leaf nets from west to east, balanced to
+within one flop, its gates are laid as a U so that both ends lie near the south edge, and the flops
+follow leaf net by leaf net in order of place. Neighbours then share a leaf net or at least a clock
+gate. Neighbours under different gates share only the top levels of the tree, and the 5% derate on
+the rest of their clock paths cost 10 to 20 ps of hold at FF on each such hop, which repair had
+mended with buffers (the run records, Scan shift hold).
 
 The scan flop has only an inverted output. Every flop inverts, and a chain's output is inverted
 when its length is odd. A bit applied at ``scan_in[i]`` before edge n appears at ``scan_out[i]``
-after edge n + length - 1. In the first flow run with the scan hooks, chains 0 to 7 held 1,579 or
-1,580 flops (12,637 on ``tex_clk``), and the scan shift simulation through every chain passed on its
-placed netlists, checking each output and each flop's state against the chain description. That
-simulation has no delays, so hold on the shift paths rests on the flow's hold repair and on the
-shift mode in sign-off. In route run R12 the shift mode met hold with +7.8 ps at FF by the flow's
-timing, and 4,299 of its 5,890 hold buffers sit on scan shift hops. The chain lengths above come
-from the netlist of the first synthesis, and the chain list delivered with the netlist gives those
-of the final one.
+after edge n + length - 1. The chain list (``scan_chains.tsv`` of the flow, handed off with the
+views) gives every chain with its flops in order, and the scan shift simulation checks each output
+and each flop's state against it on the final netlist. That simulation has no delays, so hold on
+the shift paths rests on the flow's hold repair and on the shift mode in sign-off.
 
 Power
 -----
@@ -951,8 +954,9 @@ Power
 The power estimate for the IR-drop analysis takes 2.0 mW for each of the eight data SRAMs and 1.2 mW
 for each of the four tag SRAMs at full rate, 20.8 mW for the macros, plus the logic's power from the
 activity of the testbench's workload run. The macro figures are estimates, because the SRAM views are
-typical only. The logic's figure is open, because the workload activity has not been read into the
-routed database of R12.
+typical only. In sign-off run 4 the workload's power at TT is 64.9 mW, of which the sign-off command
+puts 57.0 mW on the SRAMs (their typical views' own power together with the 20.8 mW above), so the
+drop figures below are on the high side.
 
 The block's grid has the rails and straps below. The M7 straps are the block's supply pins, and M8
 and M9 are left to the cluster.
@@ -997,8 +1001,9 @@ analysis feeds each rail only at the crossings of those straps with the block's 
 static drop must stay within 3% per rail. This 3% is the block's share of the drop from the M8
 straps down to the cells, so the cluster's own drop above M8 adds to it and must be budgeted by the
 cluster. The M8 straps are taken to lie with the first VDD strap 3.2 um and the first VSS strap
-9.6 um above the die's lower edge, which the cluster's grid must confirm. The IR-drop analysis has
-not been run on the routed layout, so its figure is open.
+9.6 um above the die's lower edge, which the cluster's grid must confirm. Fed at those 231 VDD and
+242 VSS points, the static drop in sign-off run 4 is 1.46% on VDD (10.2 mV) and 1.27% on VSS
+(8.87 mV).
 
 Manufacturability rules
 -----------------------
@@ -1356,6 +1361,78 @@ PARKED_DEPTH    Cells   Registers    Standard cells (um2)  Full rate with
 16              81,366  17,107       12,274                13 parked
 ==============  ======  ===========  ====================  ===================
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate about 50,000 placed instances. That estimate is corrected here to about
+57,000 standard cells and the 12 macros, or about 62,000 placed instances with the tap cells, at
+``PARKED_DEPTH`` 4. It is not met by cutting function, and nothing is added to reach it. The table
+derives it by kind from the final layout of sign-off run 4 (commit 40cb7f0), counted by
+``scripts/size_by_kind.py`` from the final DEF, fill and decap cells left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Kind
+     - Cells
+     - Derivation
+   * - Registers, cache
+     - 6,332
+     - Result buffer 2,108 (``PARKED_DEPTH + 11`` = 15 entries of 138 result bits and their
+       state), outstanding-fill list 914 (16 entries of bank, set, tag and state), parked queue
+       844 (4 entries of four texel words and their context), read-slot pipeline 470, issue 454,
+       fill ports 381 (the 128-bit fill data and 40-bit address registers), SRAM interface
+       registers 680 (170 per bank), texel output 278, miss decision 189, tag clear 9, others 5
+   * - Registers, front end
+     - 3,005
+     - Projection 1,183 (six stages of the reciprocal and the s and t products), skid buffer 293
+       (two 144-bit entries), block address 256, seam remap 128, face select 107, and the stage
+       registers of the quad former and the descriptor fields carried along the pipeline
+   * - Registers, output datapath
+     - 997
+     - Corner average 309, four output stages of 66, and the texel and result stage registers
+   * - Registers, control
+     - 923
+     - Descriptor table 736 (16 descriptors of 46 bits), register target 110, register port 77
+   * - Reset synchronizers
+     - 4
+     - Two flops for each clock
+   * - Clock gates
+     - 102
+     - One for each pipeline group, bank, register group and queue entry
+   * - Combinational logic
+     - 37,572
+     - The synthesized logic after sizing and restructuring (37,786 cells at synthesis)
+   * - Timing repair buffers
+     - 3,954
+     - Setup, slew and capacitance repair after the clock tree and at global route
+   * - Clock tree buffers
+     - 844
+     - BUFx12 trunk and leaf buffers of both clocks, and one buffer for each SRAM clock pin
+   * - Hold buffers
+     - 2,682
+     - Data inputs, SRAM inputs and short register paths at FF, with the margins of the flow's
+       hold repair. The scan shift hops took 3,581 before the chains were stitched along the clock
+       tree and take 77 now (the run records, Scan shift hold).
+   * - Port buffers
+     - 545
+     - One for each data port
+   * - Standard cells
+     - 56,960
+     -
+   * - Tap cells
+     - 4,956
+     - Well taps of the rows
+   * - SRAM macros
+     - 12
+     -
+
+The plan's estimate took near 6,700 flops, while the specified storage needs 11,261: the result
+buffer, the parked queue and the fill list follow from the credit loop and ``PARKED_DEPTH`` (above),
+and the descriptor table and the projection pipeline from the specified fields and stages. Synthesis
+gives 49,149 cells, and the clock tree, timing repair, hold repair and port buffers add 7,811.
+
 Each port budget counts from the mean clock arrival at the port registers, so the logic between a pin
 and its register gets the period less the uncertainty (28 ps) and the budget. The skew of the port
 registers against the mean arrival comes out of what is left.
@@ -1386,4 +1463,6 @@ so their figures are estimates. R12 holds 12.7% SLVT cells, against the specific
 25%. R12 was built from the RTL before the tex_clk ports were gated with the synchronized reset
 (section Resets), which adds one AND gate to each of four outputs. The whole sign-off run of the
 frozen RTL (the run records, Sign-off, third run) reads +34.7 ps of setup at SS, +4.6 ps of hold at
-FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check.
+FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check. With the chains
+stitched along the clock tree, the fourth run reads +26.8 ps of setup at SS, +6.5 ps of hold at FF,
+303.2 ps of insertion and 10.1% SLVT cells, and passed every check.
