@@ -6,12 +6,12 @@ with 12 SRAM macros inside. It is placed once per texture processor. Its ports a
 specified in the interface specification, and its floorplan, grid and clocking in the
 specification. These notes give what you need to place it in the cluster.
 
-Unless a figure names another run, it comes from run Sign-off 3 (commit c89f27e, the run records,
+Unless a figure names another run, it comes from run Sign-off 4 (commit 40cb7f0, the run records,
 Sign-off), the whole sign-off run of the frozen RTL, or from ``make views`` on that run's final
 layout. Figures will move slightly with the next run.
 
 .. image:: ../runs/floorplan.png
-   :alt: floorplan of Sign-off 3, macro rows north and south, pins on all four edges
+   :alt: floorplan of Sign-off 4, macro rows north and south, pins on all four edges
 
 Hand-off views
 --------------
@@ -21,7 +21,7 @@ stage) into ``build/views/``. Run ``make final`` first, then ``make views``, whi
 a minute and stops if the final layout is missing, a tool session fails, or a view is not written or
 is empty. Each Liberty model and each SPEF is written in a session of its own with one corner
 loaded. ``make views-check`` reads every view back in the open tools and stops at the first failure.
-On the layout of Sign-off 3 both passed.
+On the layout of Sign-off 4 both passed.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and the modes are
 functional (``func``) and scan shift (``shift``).
@@ -101,7 +101,7 @@ The timing models are written from the functional constraints with ``scan_en`` a
 propagated clock trees and the corner's extracted parasitics. Their arcs count from the clock pins
 and include the insertion delay of the block's trees, and each model also gives that delay as the
 clock tree path of each clock pin, so your tree builder can reach the pin earlier by that amount.
-The figures below are read from the models of Sign-off 3's layout, at the smallest input slew and
+The figures below are read from the models of Sign-off 4's layout, at the smallest input slew and
 load of each table.
 
 .. list-table::
@@ -113,21 +113,21 @@ load of each table.
      - TT
      - FF
    * - tex_clk tree, pin to registers, shortest to longest
-     - 240.0 to 287.2
-     - 185.8 to 229.2
-     - 155.8 to 198.3
+     - 239.7 to 285.4
+     - 185.5 to 227.1
+     - 154.7 to 196.0
    * - cfg_clk tree, pin to registers
-     - 124.7 to 137.6
-     - 96.7 to 105.1
-     - 80.5 to 87.6
-   * - Longest clock to output, late arcs (``fill_addr_valid``)
-     - 569.0
-     - 426.4
-     - 348.0
-   * - Shortest clock to output, early arcs (``reg_rdata[28]``)
-     - 228.1
-     - 165.1
-     - 130.0
+     - 125.5 to 137.8
+     - 97.0 to 105.3
+     - 80.8 to 88.0
+   * - Longest clock to output, late arcs (``req_ready``)
+     - 585.1
+     - 441.6
+     - 361.9
+   * - Shortest clock to output, early arcs (a ``reg_rdata`` bit)
+     - 229.5
+     - 166.1
+     - 130.6
 
 The models have these limits, and each needs its own step on your side:
 
@@ -150,7 +150,7 @@ The models have these limits, and each needs its own step on your side:
   typical-only SRAM views).
 - Only functional mode is modelled. To time scan shift, use the netlist, a SPEF and
   ``cube_gather_shift.sdc``.
-- The models were not compared with the block's own timing in Sign-off 3.
+- The models were not compared with the block's own timing in Sign-off 4.
 
 The SDCs count the port budgets from the mean clock arrival only with the routed netlist and the
 clock tree marked as built (``::clock_tree_built`` set to 1). Without it they count from the clock's
@@ -169,12 +169,12 @@ Clocks
    * - tex_clk
      - 937 ps
      - 1.067 GHz at SS. Insertion delay from the pin to the register clock pins at most 350 ps, to
-       balance with the address and filter neighbours. In Sign-off 3 the project's insertion
-       check found the latest sink, an SRAM clock pin, at 304.6 ps at SS with the late derate, and
-       the mean arrival at the port registers is 260.6 ps. Uncertainty 28 ps setup, 10 ps hold.
+       balance with the address and filter neighbours. In Sign-off 4 the project's insertion
+       check found the latest sink, an SRAM clock pin, at 303.2 ps at SS with the late derate, and
+       the mean arrival at the port registers is 261.1 ps. Uncertainty 28 ps setup, 10 ps hold.
    * - cfg_clk
      - 5.0 ns
-     - 200 MHz, asynchronous to tex_clk, mean arrival at the port registers 141.5 ps at SS.
+     - 200 MHz, asynchronous to tex_clk, mean arrival at the port registers 142.9 ps at SS.
        tex_clk must give at least five rising edges in every cfg_clk period.
 
 In scan shift both clocks run at 10 ns. The block's paths between the two clocks pass through its
@@ -188,7 +188,7 @@ output has the same budget as its port's data input. The budgets count from the 
 clock at the block's registers. Balance your tree so that the block's registers see the clock with
 your own registers, which means reaching the block's clock pin earlier by the block's insertion
 delay. The block assumes a BUFx2_ASAP7_75t_R driving each input and a load of 4 fF on each output.
-The slack columns give the worst path of each interface in Sign-off 3, in either direction, in the
+The slack columns give the worst path of each interface in Sign-off 4, in either direction, in the
 functional mode.
 
 .. list-table::
@@ -205,32 +205,32 @@ functional mode.
      - tex_clk
      - 375 ps
      - req_valid, req_ready, req_data
-     - +35.5 ps
-     - +7.8 ps
+     - +35.6 ps
+     - +6.5 ps
    * - Result
      - tex_clk
      - 470 ps
      - res_valid, res_ready, res_data
-     - +50.3 ps
-     - +14.6 ps
+     - +29.3 ps
+     - +31.8 ps
    * - Fill address
      - tex_clk
      - 470 ps
      - fill_addr_valid, fill_addr_ready, fill_addr
-     - +57.1 ps
-     - +19.7 ps
+     - +42.7 ps
+     - +32.3 ps
    * - Fill data
      - tex_clk
      - 515 ps
      - fill_data_valid, fill_data_ready, fill_data
-     - +61.2 ps
-     - +4.6 ps
+     - +35.1 ps
+     - +18.4 ps
    * - Register
      - cfg_clk
      - 2.0 ns
      - reg_req, reg_ack, reg_write, reg_addr, reg_wdata, reg_rdata
-     - +2,744.8 ps
-     - +9.3 ps
+     - +2,779.8 ps
+     - +13.0 ps
    * - Scan, functional mode
      - both
      - a fifth of the period
@@ -256,7 +256,7 @@ Signal pins lie on M4 on the west and east edges and on M5 on the north and sout
 deep from the die edge, and at least two tracks apart (0.096 um). The flow places them inside the
 region of their group, which the floorplan script derives from the band and the strips, so a pin
 can move within its region from one run to the next. The ranges below are the pin centres in the
-final DEF of Sign-off 3.
+final DEF of Sign-off 4, the same as in Sign-off 3.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ final DEF of Sign-off 3.
      - Edge
      - Layer
      - Region (um)
-     - Pins in Sign-off 3 (um)
+     - Pins in Sign-off 4 (um)
    * - req_valid, req_ready, req_data[143:0]
      - west
      - M4
@@ -327,9 +327,9 @@ crossings, 231 points on VDD and 242 on VSS. This placement of your M8 straps is
 and you must confirm it or give the block's owners your own, because the drop inside the block
 depends on it.
 
-With that feed, the static drop in Sign-off 3 is 1.42% on VDD (9.95 mV) and 1.27% on VSS
+With that feed, the static drop in Sign-off 4 is 1.46% on VDD (10.2 mV) and 1.27% on VSS
 (8.87 mV), against the specification's 3% per rail. The analysis takes the power of the
-testbench's workload run at TT, which the sign-off command gives as 64.8 mW, with 57.0 mW of it on
+testbench's workload run at TT, which the sign-off command gives as 64.9 mW, with 57.0 mW of it on
 the SRAMs. The 3% is the block's share from the M8 crossings down to the cells, so your grid's drop
 down to the M8 straps adds to it and must be budgeted separately.
 
@@ -369,7 +369,7 @@ inverts, so a chain's output is inverted when its length is odd, and a bit appli
 before edge n appears at scan_out[i] after edge n + length - 1.
 
 The chains are stitched by the flow, so their lengths can change by a few flops from run to run.
-The table gives them as in Sign-off 3. The view ``cube_gather_scan_chains.tsv`` lists every chain
+The table gives them as in Sign-off 4. The view ``cube_gather_scan_chains.tsv`` lists every chain
 with its flops in order.
 
 .. list-table::
@@ -409,45 +409,45 @@ The shift mode is constrained by ``cube_gather_shift.sdc``:
 - The resets and the crossings between the clocks bounded to one tex_clk period (937 ps) without a
   hold check, as in the functional mode.
 
-In Sign-off 3 the shift mode had +760.4 ps of setup at SS and +4.6 ps of hold at FF. The worst hold
-path of both modes is the input fill_data[8], and the worst one between two flops is a shift hop in
-the front end with +8.0 ps. The project's scan shift simulation passed through all nine chains in
-that run. No capture mode is timed.
+In Sign-off 4 the shift mode had +733.9 ps of setup at SS and +6.5 ps of hold at FF. The worst hold
+path of both modes is the input req_data[101], and the worst one between two flops is a shift hop in
+the cache's read-slot pipeline with +6.7 ps. The project's scan shift simulation and the reset run
+after a scan shift passed through all nine chains in that run. No capture mode is timed.
 
 Estimates from typical-only SRAM views
 --------------------------------------
 
 The SRAM macros have typical views only. They are timed with twice the cells' derate, 10% early and
 late, at every corner, and their power is taken from those views and from the specification's
-estimates. These figures of Sign-off 3 rest on them and are estimates:
+estimates. These figures of Sign-off 4 rest on them and are estimates:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
-     - Sign-off 3
-   * - SRAM read, setup at SS (bank 2 data high to its word register)
-     - +552.7 ps
-   * - SRAM inputs, setup at SS (fill write data into bank 1 data low)
-     - +235.8 ps
-   * - SRAM inputs, hold at FF (fill write data into bank 2 data high)
-     - +41.9 ps
+     - Sign-off 4
+   * - SRAM read, setup at SS (bank 2 data low to its word register)
+     - +555.3 ps
+   * - SRAM inputs, setup at SS (fill write data into bank 2 data low)
+     - +214.7 ps
+   * - SRAM inputs, hold at FF (fill write data into bank 0 data high)
+     - +54.9 ps
    * - SRAM read, hold at FF
-     - +169.0 ps
+     - +168.8 ps
    * - SRAM minimum period at SS
      - 157 ps against 937 ps
    * - tex_clk insertion delay, latest at an SRAM clock pin, at SS
-     - 304.6 ps
+     - 303.2 ps
    * - Power put on the 12 SRAMs, in the workload's power at TT
-     - 57.0 mW of 64.8 mW
+     - 57.0 mW of 64.9 mW
    * - Static IR drop, VDD and VSS
-     - 1.42% and 1.27%
+     - 1.46% and 1.27%
 
 Status
 ------
 
-The RTL is frozen, and the block is signed off: Sign-off 3 passed every check of the sign-off
-command, and the project's own checks passed with it. In that run setup has +34.7 ps at SS and hold
-+4.6 ps at FF, in the functional and the shift mode. The README gives the commit that the figures
+The RTL is frozen, and the block is signed off: Sign-off 4 passed every check of the sign-off
+command, and the project's own checks passed with it. In that run setup has +26.8 ps at SS and hold
++6.5 ps at FF, in the functional and the shift mode. The README gives the commit that the figures
 come from.
