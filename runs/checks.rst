@@ -73,6 +73,14 @@ input and what the check printed. The sign-off command's own checks are not list
      - ``power-sources: FAIL the feed points regenerated from 6_final.def differ from
        signoff/cube_gather.power.toml``, exit 2; with the committed offsets it prints
        ``matches the final layout``
+   * - Mutant proofs (``make mutant-proofs``)
+     - each proof is run on a broken copy of its module as part of every run: the rounding with
+       an exponent bit forced, the first average gate never enabled, the miss decision counting
+       texel 1 in every slot, the slot pipeline's second-slot flag tied low, the seam flags set for
+       small coordinates, the parked words' lanes rotated, operand 0 taking word 1, and the UNORM
+       average dropped
+     - each check ends ``FAIL ..., FAIL wanted`` with the failing assertion, and the runner fails
+       if a broken copy passes
    * - Support scripts (feed points, file list, port removal)
      - a DEF without a grid; an empty file list; a port that does not exist
      - exit 1 with the reason
