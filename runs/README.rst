@@ -137,6 +137,51 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,385
+   * - Scan hold H1 to H3
+     - commit c89f27e, chains by clock gate at placement and along the tree
+     - slack, electrical, clocks (sign-off)
+     - +30.9 to +22.6
+     - 0
+     - +9.6 to +8.5
+     - 0
+     - 0
+     - 7,385
+   * - Scan hold H4
+     - commit c89f27e, chains restitched along the tree
+     - slack, electrical, clocks (sign-off)
+     - +30.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,385
+   * - Scan hold H5
+     - as H4, hold margins by path class
+     - slack, electrical, clocks (sign-off)
+     - +26.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,385
+   * - Sign-off 4
+     - commit 40cb7f0
+     - whole sign-off with --record, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,387
+   * - Release 1.0
+     - commit 40cb7f0, build of sign-off 4
+     - sign-off with --release, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,387
 
 The records in this folder:
 
@@ -145,9 +190,10 @@ The records in this folder:
 - Placement: floorplan and first placements.
 - RTL timing at placement (the RTL changes that closed setup).
 - Clock tree and routing (overflow at the SRAM pin edges and hold at the scan inputs).
+- Scan shift hold (the chains stitched along the clock tree, and the hold margins by path class).
 - Sign-off (the whole sign-off runs and what they left open).
 - Project checks seen to fail (each check of the project's own and its bad input).
 
-The picture of the routed layout of the third sign-off run stands beside them, and
-``signoff.csv`` is the record of that run's main figures, which the sign-off command compares
-every later run with.
+The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside
+them, and ``signoff.csv`` is the record of that run's main figures, which the sign-off command
+compares every later run with.

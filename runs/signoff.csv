@@ -1,16 +1,16 @@
 name,figure,value
 cube_gather,bench_hit_latency_cycles,21
 cube_gather,bench_peak_gathers_per_kcycle,1000
-cube_gather,cell_area_um2,9148.41
+cube_gather,cell_area_um2,8976.94
 cube_gather,core_area_um2,29981.1
 cube_gather,die_area_um2,31539.5
 cube_gather,excepted_endpoints,312
 cube_gather,exceptions,14
-cube_gather,hold_slack_ns,0.004575
+cube_gather,hold_slack_ns,0.006514
 cube_gather,max_delays_ns,0.937
 cube_gather,period_ns,0.937
-cube_gather,power_mw,64.8302
-cube_gather,setup_slack_ns,0.034735
+cube_gather,power_mw,64.9027
+cube_gather,setup_slack_ns,0.026767
 cube_gather,synth_cells,49149
 cube_gather,timed_endpoints,47072
-cube_gather,wire_length_um,488249
+cube_gather,wire_length_um,514193

@@ -1,8 +1,9 @@
 Sign-off
 ========
 
-Three whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
-GDS on 6 threads and then running the sign-off command and the project's own checks.
+Four whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+GDS on 6 threads and then running the sign-off command and the project's own checks. The release
+run of the sign-off command followed the fourth on the same build.
 
 First whole run (commit 69fce47)
 --------------------------------
@@ -57,6 +58,38 @@ Every check passed::
 This run was made with ``--record``, and its figures are the record in this folder. The latest
 tex_clk sink is now an SRAM clock pin (304.6 ps), 18 ps later than in route run R12.
 
+Fourth whole run (commit 40cb7f0)
+---------------------------------
+
+This run follows the scan chains stitched along the clock tree and the hold margins set by path
+class (the run records, Scan shift hold). It was made with ``--record`` and took 38 minutes on 6
+threads, and its figures are now the record in this folder. Every check passed::
+
+    PASS  slack        42 of 42 items passed, 578 s
+    PASS  ir           2 of 2 items passed, 1528 s
+    PASS  gatesim      24 of 24 items passed, 1614 s
+    PASS  drc          3 of 3 items passed, 1702 s
+    PASS  mutants      2 of 2 items passed, 1783 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+The project's own checks passed with it, the new ones among them::
+
+    power-sources: signoff/cube_gather.power.toml matches the final layout
+    check_floorplan: 48 passed, 0 failed, 0 skipped
+    check_rules: 0 violations in .../6_final.def
+    clock_insertion: PASS insertion delay of tex_clk is 303.2 ps, at most 350 ps
+    cell_count: SLVT share 10.1% is within 25%
+    scan_shift: PASS, 26633 outputs and 1247302 flop states checked over 4209 cycles
+    scan_reset: PASS, 6 cases, 212 checks, every result and register read as the model gives
+    reset_xcheck: PASS, no unknown control output in 794 tex_clk cycles after reset
+    proofs: 16 passed, 0 failed
+
+The goals check now holds the die area to the outline fixed at RTL freeze (31,539.5 um2). Three
+mutants survive, 13, 27 and 92, and the proofs of ``make mutant-proofs`` stand for them (the
+README's open items). ``make views-check`` on this run's final layout read back every view.
+
 Figures
 -------
 
@@ -66,63 +99,251 @@ Figures
    * - Figure
      - First run
      - Third run
+     - Fourth run
    * - setup_slack_func_SS_ns
      - 0.02276
      - 0.03474
+     - 0.02677
    * - hold_slack_ns
      - 0.005574
      - 0.004575
+     - 0.006514
    * - clock_latency_ns
      - 0.2519
      - 0.2606
+     - 0.2611
    * - clock_skew_ns
      - 0.02899
      - 0.03326
+     - 0.03108
    * - port_skew_ns
      - 0.01177
      - 0.01481
+     - 0.01514
    * - clock_slew_ps
      - 28.71
      - 29.08
+     - 28.92
    * - ir_drop_pct
      - 1.311
      - 1.421
+     - 1.457
    * - power_mw
      - 65.25
      - 64.83
+     - 64.90
    * - placed_cells
      - 59,894
      - 59,606
+     - 56,960
    * - cell_area_um2
      - 9176
      - 9148
+     - 8977
    * - utilisation_pct
      - 54.51
      - 54.42
+     - 53.85
    * - wire_length_um
      - 4.878e+05
      - 4.882e+05
+     - 5.142e+05
    * - vias
      - 644,957
      - 642,406
+     - 640,316
    * - router_violations
+     - 0
      - 0
      - 0
    * - drc_violations
      - 0
      - 0
+     - 0
    * - mutants_percent
+     - 93.33
      - 93.33
      - 93.33
    * - control_mutants_percent
      - 90
      - 90
+     - 95
    * - lines_percent
+     - 99.74
      - 99.74
      - 99.74
    * - branches_percent
      - 99.54
      - 99.54
+     - 99.54
+
+Release run (commit 40cb7f0)
+----------------------------
+
+``signoff run signoff/cube_gather.toml --release -j 12`` ran on the build of the fourth run, with
+its renewed record, and took 30 minutes. Every check passed, the record check among them, which
+found all 17 figures within 2% of the record::
+
+    PASS  ir           2 of 2 items passed, 1364 s
+    PASS  sdc          23 of 23 items passed, 1820 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the fourth run's. ``make views-check`` then built the hand-off views from the
+same final layout and read each back (LEF with the reserved M7 tracks clear, both netlists linked
+with the 12 SRAMs, every loaded driver annotated in each SPEF, each Liberty model read by two
+readers). Not judged: frozen, rebuilt, levels and faults have nothing to judge in this
+configuration, ASAP7 has no antenna rules, and the items under Not applicable or not judged below
+hold for this run too.
+
+Worst paths
+-----------
+
+The paths below are read from the timing reports of the fourth whole run (commit 40cb7f0), in
+``build/signoff/full/timing/``. ``make worst-paths`` prints them from the last whole run and fails if
+a report or one of its sections is missing. Times are in ps.
+
+Setup at SS, functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path lies in the corner average of the output datapath, from a partial fraction
+register of its first stage to the summed fraction of its second, through 30 cells of adder and
+correction logic (20 SLVT, 8 LVT and 2 RVT)::
+
+    Startpoint: u_output_path.u_corner_average.partial_fraction_q[11]$_DFF_P_
+    Endpoint: u_output_path.u_corner_average.total_fraction_q[7]$_DFF_P_
+    ...
+                                        1.1500   data required time
+                                       -1.1232   data arrival time
+                                        0.0268   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the path
+     - Time (ps)
+   * - Launch clock, pin to register (behind ``u_gate_average_first``)
+     - 279.0
+   * - Clock to output
+     - 64.3
+   * - Logic, 30 cells
+     - 780.0
+   * - Capture clock after the edge (behind ``u_gate_average_second``)
+     - 239.6
+   * - Uncertainty
+     - 28.0
+   * - Clock reconvergence pessimism given back
+     - 22.1
+   * - Library setup time
+     - 20.7
+
+The two clock branches part after ``clkbuf_leaf_14_tex_clk``. From there the launch branch takes
+103.6 ps and the capture branch 86.3 ps, most of the difference being the 5% derate on both. 27
+endpoints lie within 10 ps of the worst slack, 21 of them in the corner average, so a fix on one
+path gains little. The next stage of the corner average (from ``total_fraction`` to
+``product_fraction``) is nearly as tight, so useful skew between the two would only move the slack.
+
+If more margin were needed, both corner-average gates would first be hung on one leaf buffer deeper
+in the tree, which shortens the unshared clock paths and gives back part of the derate, about 10 ps.
+After that the remaining LVT and RVT cells of these paths would be swapped for SLVT by a resizing
+step on the routed database, since the SLVT share is 10.1% against the limit of 25%.
+
+Hold at FF
+~~~~~~~~~~
+
+The worst hold path has +6.5 ps in both modes and is the same path in both, from the request input
+``req_data[101]`` through its input buffer (BUFx3) to the skid-buffer register
+``u_front_end.u_skid_buffer.g_entry[0].u_entry.q[101]``. The input's minimum delay of 0 ps counts
+from the mean clock arrival (154.4 ps with the early derate), the data takes 43.8 ps, and the
+capture clock arrives at 180.8 ps with the late derate, with 10 ps of uncertainty and 0.8 ps of
+library hold time on top. The worst path between registers, from the list of the worst path into
+each endpoint, is a scan shift hop in the cache's read-slot pipeline with +6.7 ps in both modes
+(``u_cache.u_slot_pipe.payload_q[217]`` to the scan input of ``payload_q[227]``).
+
+Port interfaces
+~~~~~~~~~~~~~~~
+
+Each row gives the worst path of an interface in one direction, in the functional mode, at SS for
+setup and at FF for hold. The budget is the external delay, counted from the mean clock arrival at
+the registers. The figures come from the list of the worst path into each endpoint, so an input's
+figure is the worst of its listed paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 9 40 12 16
+
+   * - Interface
+     - Budget
+     - Direction
+     - Worst setup path at SS
+     - Setup slack
+     - Hold slack at FF
+   * - Request
+     - 375
+     - in
+     - ``req_valid`` to the clock gate of skid-buffer entry 1
+     - +35.6
+     - +6.5 (``req_data[101]``)
+   * -
+     -
+     - out
+     - reset synchronizer to ``req_ready``
+     - +202.7
+     - +80.1
+   * - Result
+     - 470
+     - in
+     - ``res_ready`` to the clock gate of result-buffer entry 7
+     - +29.3
+     - +31.8 (``res_ready``)
+   * -
+     -
+     - out
+     - reset synchronizer to ``res_valid``
+     - +165.3
+     - +53.7
+   * - Fill address
+     - 470
+     - in
+     - ``fill_addr_ready`` to the fill address clock gate
+     - +42.7
+     - +32.3 (``fill_addr_ready``)
+   * -
+     -
+     - out
+     - reset synchronizer to ``fill_addr_valid``
+     - +176.1
+     - +64.0
+   * - Fill data
+     - 515
+     - in
+     - ``fill_data_valid`` to the fill data clock gate
+     - +35.1
+     - +18.4 (``fill_data[79]``)
+   * -
+     -
+     - out
+     - reset synchronizer to ``fill_data_ready``
+     - +153.2
+     - +68.8
+   * - Register
+     - 2,000
+     - in
+     - ``reg_req`` to the request register
+     - +2,783.7
+     - +13.0 (``reg_wdata[30]``)
+   * -
+     -
+     - out
+     - ``reg_rdata[10]`` from its register
+     - +2,779.8
+     - +50.3
+
+The worst setup output of each ``tex_clk`` interface is its valid or ready output, which leaves the
+reset synchronizer's second stage through the AND gate of the reset gating.
 
 Not applicable or not judged
 ----------------------------
