@@ -291,9 +291,10 @@ buffers there, the worst end stood at 8.8 ps, 0.2 ps short of the margin, and th
 repair's own setting that pads no end once it meets the margin was not tried, because it belongs
 in the tool configuration in ``tools/``.
 
-Not run: the whole ``make signoff``, so DRC, LVS, IR drop and the testbench on the new netlist are
-unchecked. The grid, the macros and the cell count are close to sign-off run 3's, and the IR drop
-of 1.42% is expected to hold, but it was not measured. The flow's own final timing was not run.
+These runs did not include the whole ``make signoff``. It was run afterwards on a clean checkout of
+commit 40cb7f0 as sign-off run 4, which rebuilt the same layout as H5 (56,960 cells, +26.8 ps of
+setup, +6.5 ps of hold) and passed every check, with an IR drop of 1.46% on VDD (the run records,
+Sign-off). The flow's own final timing was not run.
 The error of the estimate at global route was measured once, on H2: under 8 ps near the margin on
 every class but the SRAM inputs (34 ps), which keep their larger margin. The chain heads and tails
 now lie up to 35 and 44 um north of the south edge (9 um before), because the chains are assigned
