@@ -182,6 +182,15 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387
+   * - Sign-off 5
+     - commit bab702e
+     - whole sign-off, SIGNOFF PASS, record met
+     - +26.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,387
 
 The records in this folder:
 

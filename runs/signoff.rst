@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Four whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+Five whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
 GDS on 6 threads and then running the sign-off command and the project's own checks. The release
 run of the sign-off command followed the fourth on the same build.
 
@@ -197,6 +197,18 @@ with the 12 SRAMs, every loaded driver annotated in each SPEF, each Liberty mode
 readers). Not judged: frozen, rebuilt, levels and faults have nothing to judge in this
 configuration, ASAP7 has no antenna rules, and the items under Not applicable or not judged below
 hold for this run too.
+
+Fifth whole run (commit bab702e)
+--------------------------------
+
+``make signoff`` without ``--record`` on a clean checkout of bab702e, which adds the hand-off view
+read-back to the project checks and otherwise changes only documents, took 35 minutes on 6
+threads. It rebuilt the same layout, and every figure equals the record::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed, ``views-check`` among them.
 
 Worst paths
 -----------
