@@ -14,5 +14,8 @@ PROVE_EQUAL = tools/eqcheck/run.sh
 # Four-state simulation
 SIMULATE = poppy sim
 
+# Registers whose next state differs between two netlists, for an ECO
+CHANGED_REGISTERS = tools/eqcheck/changed_registers.sh
+
 # Sign-off
 SIGNOFF = signoff
