@@ -44,13 +44,14 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff clean
+.PHONY: all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff signoff-base clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
 
 include flow/flow.mk
 include flow/views.mk
+include flow/eco/eco.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -196,11 +197,19 @@ xcheck-final:
 	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
 	  --work $(BUILD)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
 
-# Whole sign-off: the layout to GDS, the command, then the project's own checks
+# Whole sign-off of both releases: release 1.0 from the RTL to GDS, then the ECO of release 1.1 on its
+# routed layout, each signed off by the command and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
-# Every check runs even after a failure, so that one run lists all the work that is left.
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="release-1.0"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
+	test -z "$$failed" || { echo "signoff: not signed off, failed: $$failed"; exit 1; }; \
+	echo "signoff: releases 1.0 and 1.1 signed off"
+
+# Every check runs even after a failure, so that one run lists all the work that is left.
+signoff-base:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
@@ -213,8 +222,8 @@ signoff:
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	test -z "$$failed" || { echo "signoff: not signed off, failed: $$failed"; exit 1; }; \
-	echo "signoff: signed off"
+	test -z "$$failed" || { echo "signoff-base: release 1.0 not signed off, failed: $$failed"; exit 1; }; \
+	echo "signoff-base: release 1.0 signed off"
 
 # Worst setup and hold paths and the worst path of each interface, from the last whole sign-off run
 worst-paths:
