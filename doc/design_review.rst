@@ -5,7 +5,9 @@ The plan was reviewed from the requirements and the plan alone, before any desig
 concrete cases through it. A second round of cases was read against the plan later. Each row below
 gives the failing case, its severity, the fix now in the specification or the reason for none, and
 the test or run that covers it. Rows DR-01 to DR-11 come from the first round, rows DR-12 and
-DR-13 from the second, and rows from DR-14 on were found while the specification was written.
+DR-13 from the second, and rows DR-14 to DR-19 were found while the specification was written. Rows
+DR-20 to DR-24 come from a review of the release 1.1 change (depth compare at a corner) from the
+requirements, the specification and the change alone, before the patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,50 @@ DR-13 from the second, and rows from DR-14 on were found while the specification
        that finds the input empty.
      - Testbench runs ``corners`` and ``split`` (each corner and seam quad timed alone against its
        bound)
+   * - DR-20
+     - R32F corner quad, texels 0.5 each, depth_ref a NaN, function ALWAYS. The interface's NaN
+       rule (false except NOTEQUAL) gives 0.0 at all four positions, the function table gives 1.0,
+       and with the fetched compares counted the synthesized position follows the same doubt.
+     - minor
+     - NEVER and ALWAYS ignore their operands, NaNs included, as the RTL has always built them.
+       The NaN rule holds for the other six functions. Interface and specification say so.
+     - Testbench run ``corners`` (NaN depth reference and NaN texel under all eight functions, at
+       plain and corner quads)
+   * - DR-21
+     - R32F texels 0.2, 0.2 and 0.9 with depth_ref 0.4 and LESS: release 1.0 returns 0x3F800000 at
+       the synthesized position and release 1.1 0x3EAAAAAB, while the specification still stated
+       the 1.0 result and no register reports the release.
+     - serious
+     - The specification and the interface specification give both results and say which release
+       behaves which way. Release 1.0 keeps its RTL, model and testbench. Release 1.1's changes
+       are a patch applied to a copy. The integration notes say that software cannot tell the
+       releases apart.
+     - ``make signoff`` signs off both: the release 1.0 testbench on the 1.0 RTL, and the patched
+       testbench on the patched copy (ECO configuration)
+   * - DR-22
+     - RGBA8 code 1 (v = 0x3B808080 with the round-up bit set) against depth_ref 0x3B808081. A
+       compare built from one comparator on (d, v) with the bit added as a correction gives 0.0 for
+       EQUAL and the wrong answer for LEQUAL, GREATER and NOTEQUAL.
+     - minor
+     - The specification gives the exact form: with the bit set, less is key(d) < key(v) or d = v,
+       and equal is d - 1 = v.
+     - Model check of the output datapath (every UNORM R code against the adjacent depth
+       references, all eight functions), testbench run ``corners`` (d = v + 1 unit in the last
+       place)
+   * - DR-23
+     - The change puts a count of three compares and a wider select in front of the cycle-20 result
+       register, whose slack was not given in the specification.
+     - minor
+     - The compares start from the value before its rounding increment, and the worst setup path
+       into cycle 20 is measured at SS before and after the ECO.
+     - ECO run record (cycle-20 worst path before and after), ECO sign-off timing
+   * - DR-24
+     - An RGBA8 corner quad with compare off must not set the synthesized-position flag, or it
+       returns the FP32 average path's value, and a quad behind a corner quad must not see a stale
+       flag. The flag and its load rule were not defined.
+     - minor
+     - The specification names the average flag of cycle 19 and its load rule in each release.
+       The flag is loaded with every record.
+     - Testbench run ``corners`` (corner quads with compare on and off back to back, in all formats,
+       a plain quad behind a corner quad)
+

@@ -171,7 +171,16 @@ a cube corner the unit fetches three texels from three faces, and the texel that
 edges of the face is replaced by the average of the three. With compare off, each result is the
 selected component of its texel converted to FP32. With compare on, select is ignored and each
 result is 1.0 (0x3F800000) when ``depth_ref OP R`` holds for the texel's R component and 0.0
-(0x00000000) otherwise.
+(0x00000000) otherwise. At the synthesized position of a corner quad with compare on, the two
+releases differ:
+
+* Release 1.0 compares the averaged texel's R component, as at any other position.
+* Release 1.1 returns the fraction of the three fetched texels of the quad whose compare holds:
+  0x00000000 for none, 0x3EAAAAAB (1/3) for one, 0x3F2AAAAB (2/3) for two and 0x3F800000 for all
+  three.
+
+Everything else, the fetched positions of a corner quad included, is the same in both releases, and
+no register tells them apart.
 
 .. list-table:: Texel formats
    :header-rows: 1
@@ -226,7 +235,8 @@ NaN payloads included.
      - ALWAYS
      - always
 
-A comparison with a NaN is false, except NOTEQUAL, which is true. +0.0 equals -0.0. Subnormal values
+NEVER and ALWAYS give 0.0 and 1.0 whatever the operands are. For the other six functions a
+comparison with a NaN is false, except NOTEQUAL, which is true. +0.0 equals -0.0. Subnormal values
 on either side are compared at their own value, not flushed.
 
 Registers

@@ -611,7 +611,8 @@ given in the interface specification, section Results.
        texel up to its rounding decision, exponent of the second sum, multiplication of the second
        sum by 0x3EAAAAAB up to the normalized product and its rounding decision
    * - 20
-     - Rounding of the product and of the UNORM values, depth compare or component select
+     - Rounding of the product and of the UNORM values, depth compare or component select, and in
+       release 1.1 the count of the fetched texels that pass the compare at a corner
 
 The cache's cycle-16 register holds, beside the four texel words in gather order, the three corner
 operands a, b and c (``tx_operand[2:0][31:0]``, see below). It is loaded only for corner records, so
@@ -715,8 +716,62 @@ RGBA8 code 1 gives 0x3B808081, RGB10A2 code 1 gives 0x3A802008, and the 2-bit al
 give 0x3EAAAAAB and 0x3F2AAAAB. All texels of a quad use the same component. The depth compare is
 not flushed. The operands are compared by their IEEE values, with subnormals on either side taken at
 their own value. A subnormal depth reference therefore differs from zero. For a UNORM texel, R is the
-converted FP32 value, and for a corner quad it is the R component of the averaged texel. The results
-of a compare are exactly 0x3F800000 or 0x00000000.
+converted FP32 value. The result of each compare is exactly 0x3F800000 or 0x00000000. NEVER and
+ALWAYS give 0x00000000 and 0x3F800000 whatever their operands, NaNs included, and the NaN rule of
+the interface specification holds for the other six functions.
+
+Depth compare at a corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With compare on, the three fetched positions of a corner quad return the compares of their own texels
+in both releases. The synthesized position differs:
+
+* Release 1.0 returns the compare of the averaged texel's R component, 0x3F800000 or 0x00000000.
+* Release 1.1 returns the fraction of the three fetched texels whose compare holds, because
+  percentage-closer filtering must filter after the compare. An average of three depths from three
+  faces can match no surface near the edge of a shadow caster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fetched texels that pass
+     - Result (release 1.1)
+     - Value
+   * - 0
+     - 0x00000000
+     - 0
+   * - 1
+     - 0x3EAAAAAB
+     - 1/3, rounded to nearest
+   * - 2
+     - 0x3F2AAAAB
+     - 2/3, rounded to nearest
+   * - 3
+     - 0x3F800000
+     - 1
+
+Each fetched texel is compared under the rules above. Compare off, quads that are not at a corner,
+the fetched positions of a corner quad, latency, rate, ports and registers are the same in both
+releases. No register tells the releases apart.
+
+Release 1.1 builds the fraction in cycle 20 from the compares of the other three positions, which
+at a corner hold the three fetched texels. Each position compares its value before the rounding
+increment, so that the count does not wait for the increment. With the round-up bit r set (a UNORM
+value only, whose fraction never carries into the exponent) the texel is v + r units in the last
+place, and with keys taken as above
+
+* less holds when key(d) < key(v), or when d = v,
+* equal holds when d - 1 = v, in 32-bit words,
+
+while with r clear both follow from d and v as before, the two zeros included. This gives the same
+answer as a compare of the rounded value for every depth reference, d = v + 1 unit in the last place
+included. The synthesized position is marked in cycle 20 by its average flag, loaded in cycle 19.
+In release 1.0 the flag is set at the synthesized position of an R32F corner quad with component 0
+selected, where it picks the FP32 average for the result. In release 1.1 it is set there also when
+compare is on, for any format, and then picks the fraction. The flag is 0 at every position of a quad
+that is not at a corner. The change adds no register and no stage (design review, rows DR-20 to
+DR-24).
 
 Only the four valid bits of the unit are reset. A record inside it while the reset is asserted
 does not reach ``out_valid``. Each stage's data registers sit behind a clock gate that opens for the
