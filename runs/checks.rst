@@ -75,10 +75,11 @@ input and what the check printed. The sign-off command's own checks are not list
        ``matches the final layout``
    * - Mutant proofs (``make mutant-proofs``)
      - each proof is run on a broken copy of its module as part of every run: the rounding with
-       an exponent bit forced, the first average gate never enabled, the miss decision counting
-       texel 1 in every slot, the slot pipeline's second-slot flag tied low, the seam flags set for
-       small coordinates, the parked words' lanes rotated, operand 0 taking word 1, and the UNORM
-       average dropped
+       an exponent bit forced, the first average gate never enabled (for both proofs of mutant 13),
+       the miss decision counting texel 1 in every slot, the slot pipeline's second-slot flag tied
+       low, the seam flags set for small coordinates, the parked words' lanes rotated, operand 0
+       taking word 1, the UNORM average dropped, and the result register loading the incoming word
+       in place of the stored one
      - each check ends ``FAIL ..., FAIL wanted`` with the failing assertion, and the runner fails
        if a broken copy passes
    * - Support scripts (feed points, file list, port removal)

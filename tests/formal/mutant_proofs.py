@@ -121,6 +121,31 @@ PROOFS = [
              "    .enable       (1'b0),\n    .scan_en      (scan_en),"),
         ],
     },
+    {
+        "name": "average_output",
+        "mutant": "13, results of the output datapath",
+        "mutated": [
+            ("cg_output_path.sv", "cg_output_path_mutated",
+             "    .enable       (tx_valid & tx_corner),\n    .scan_en      (scan_en),",
+             "    .enable       (tx_valid & tx_corner),\n    .scan_en      (~scan_en),"),
+        ],
+        "broken": [
+            ("cg_output_path.sv", "cg_output_path_mutated",
+             "    .enable       (tx_valid & tx_corner),\n    .scan_en      (scan_en),",
+             "    .enable       (1'b0),\n    .scan_en      (scan_en),"),
+        ],
+    },
+    {
+        "name": "result_word",
+        "mutant": "13 and 92, results offered by the result buffer",
+        "mutated": [
+            ("cg_result_buffer.sv", "cg_result_buffer_copy", None, None),
+        ],
+        "broken": [
+            ("cg_result_buffer.sv", "cg_result_buffer_copy",
+             "res_data <= head_data;", "res_data <= {out_tag, out_data};"),
+        ],
+    },
 ]
 
 # sby's exit codes
