@@ -57,6 +57,12 @@ input and what the check printed. The sign-off command's own checks are not list
    * - Output-path model check
      - ties rounded away from zero
      - ``FAIL: 5496 of 280793``, exit 1
+   * - Output-path model check of release 1.1 (in the patched copy)
+     - ties rounded away from zero; one third taken as 0x3EAAAAAA; full-scale UNORM codes rounded
+       up from 0x3F7FFFFF; the round-up bit left out of the compare before rounding
+       (``--inject-fault`` with ``ties``, ``fraction``, ``carry`` and ``compare``)
+     - ``FAIL: 5496 of 1148201``, ``FAIL: 1368 of 1148201``, ``FAIL: 24 of 1148265`` and
+       ``FAIL: 20216 of 1148201``, exit 1 each
    * - Unit testbenches (front end, output datapath, control, cache)
      - corrupted expected vectors; changed copies of the RTL
      - ``FAIL``, exit 1
