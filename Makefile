@@ -123,7 +123,7 @@ model-mutants:
 	  grep -A2 "error trace for\|violated" $(MODEL_DIR)/mutants/$$tag.log | sed -n 3p; \
 	done
 
-# Proofs that two surviving mutants change no result
+# Proofs for the surviving mutants
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py
 
@@ -232,6 +232,7 @@ worst-paths:
 # Continuous integration
 ci:
 	$(MAKE) quick
+	$(MAKE) eco-bench
 	$(MAKE) mutant-proofs
 	$(MAKE) synth
 	$(MAKE) place

@@ -128,3 +128,10 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed project-checks"; \
 	test -z "$$failed" || { echo "eco-signoff: release 1.1 not signed off, failed: $$failed"; exit 1; }; \
 	echo "eco-signoff: release 1.1 signed off"
+
+# Picture of the ECO's layout with its cells marked
+.PHONY: eco-image
+eco-image:
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) STAGE_DEF=$(ECO_RESULTS)/6_final.def \
+	  ECO_ADDED=$(abspath $(ECO_BUILD)/added.tsv) ECO_CHANGED=$(abspath $(ECO_CHANGED)) IMAGE_WIDTH=800 \
+	  IMAGE=$(abspath $(ECO_BUILD))/cube_gather_eco1.png $(IMAGE_EXE) -gui -no_splash -exit $(FLOW_DIR)/eco/eco_image.tcl
