@@ -212,6 +212,7 @@ requirements, the specification and the change alone, before the patch was writt
      - minor
      - The specification names the average flag of cycle 19 and its load rule in each release.
        The flag is loaded with every record.
-     - Testbench run ``corners`` (corner quads with compare on and off back to back, in all formats,
-       a plain quad behind a corner quad)
+     - Testbench run ``corners`` (corner quads of every format with compare on and off sent back to
+       back, and quads away from a corner between corner quads), run ``corner_park`` (parked corner
+       misses with compare on among corner hits with compare on and off)
 
