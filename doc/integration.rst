@@ -17,11 +17,20 @@ Hand-off views
 --------------
 
 The views are written from the block's final routed layout (the DEF and GDS of the flow's final
-stage) into ``build/views/``. Run ``make final`` first, then ``make views``, which takes about half
-a minute and stops if the final layout is missing, a tool session fails, or a view is not written or
-is empty. Each Liberty model and each SPEF is written in a session of its own with one corner
-loaded. ``make views-check`` reads every view back in the open tools and stops at the first failure.
-On the layout of Sign-off 4 both passed.
+stage, and its scan chain list) into ``build/views/``. Run ``make final`` first, then
+``make views``, which stops if the final layout is missing, a tool session fails, or a view is not
+written or is empty. Each Liberty model and each SPEF is written in a session of its own with one
+corner loaded, and each SDC in a session of its own with all three corners loaded.
+``make views-check`` reads every view back in the open tools and stops at the first failure. On the
+layout of Sign-off 4 both passed. With the stand-alone SDCs described below, both passed again on
+the layout of the fifth whole run (commit bab702e), which equals Sign-off 4's, and took about four
+and a half minutes together.
+
+To make the views of another layout, name its results folder in ``VIEWS_RESULTS`` and an output
+folder in ``VIEWS_DIR``. The results folder must contain ``6_final.def``, ``6_final.gds`` and
+``scan_chains.tsv``. For example,
+``make views views-check VIEWS_RESULTS=build/trial/results VIEWS_DIR=build/trial/views`` builds and
+reads back the views of that layout and leaves ``build/views/`` as it is.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and the modes are
 functional (``func``) and scan shift (``shift``).
@@ -69,15 +78,16 @@ functional (``func``) and scan shift (``shift``).
        the cell views. Add your own RC margin if your sign-off asks for one.
    * - ``cube_gather_func.sdc``
      - functional
-     - The block's functional constraints, as the block is timed: clocks, port budgets, OCV derate
-       and the exceptions of the resets and of the crossings between the clocks
-     - The SDC sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for the mean
-       clock arrival, so you need that file installed to read it. See also the note on
-       ``::clock_tree_built`` below.
+     - The block's functional constraints as the timer holds them on the final layout: propagated
+       clocks and their uncertainty, port budgets, driving cell and load, ``scan_en`` at 0, OCV
+       derate and the exceptions of the resets and of the crossings between the clocks. Plain SDC
+       in ps and fF, which sources no file.
+     - Each port budget counts from a register clock pin inside the block, so read the SDC with
+       ``cube_gather.v`` (section Hand-off constraints).
    * - ``cube_gather_shift.sdc``
      - scan shift
-     - The scan shift constraints (section Scan)
-     - The same SDC procedures. No capture mode is constrained.
+     - The scan shift constraints (section Scan), written in the same way
+     - The same reference registers. No capture mode is constrained.
    * - ``cube_gather_scan_chains.tsv``
      - scan shift
      - The nine chains, each flop in shift order with its inversion, as the flow stitched them
@@ -87,6 +97,16 @@ The read-back check finds the macro, the supply pins on M7 and an obstruction on
 the LEF, and fails if an M7 obstruction comes within 0.032 um of a reserved track. It links each
 netlist and counts the 12 SRAMs, reads each Liberty model in two readers, and reads each SPEF onto
 the netlist, requiring every driver with a load to be annotated.
+
+Each SDC is read onto ``cube_gather.v`` at SS, TT and FF in a timer session in which the sign-off
+command's SDC procedures are not defined and the ``source`` command is refused. The check fails if
+the file names ``/opt/signoff``, sources a file or calls one of those procedures, or if
+``read_sdc`` stops or reports a warning or an error. It then requires both clocks, propagated and
+with setup and hold uncertainty, a ``-min`` and a ``-max`` delay against a register on every input
+other than the clocks and resets and on every output, a driving cell on every input, a load on
+every output, ``scan_en`` held at 0 or 1 by mode, the bounds and hold exceptions, and the derates.
+Finally it writes the constraints out again and compares them command by command with the file, so
+a command that the reader drops or replaces fails the check.
 
 M1 to M6 are covered whole, so you can route over the block only on M7, M8 and M9. The signal pins
 lie inside that cover and are reached from the block's edge. On M7, each column of three block
@@ -152,9 +172,35 @@ The models have these limits, and each needs its own step on your side:
   ``cube_gather_shift.sdc``.
 - The models were not compared with the block's own timing in Sign-off 4.
 
-The SDCs count the port budgets from the mean clock arrival only with the routed netlist and the
-clock tree marked as built (``::clock_tree_built`` set to 1). Without it they count from the clock's
-edge. Pin access under the M4 and M5 cover has not been tried in a cluster route.
+Pin access under the M4 and M5 cover has not been tried in a cluster route.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's own constraints count the port budgets from the mean clock arrival at the block's
+registers, which the sign-off command's SDC procedures find on the routed layout, so those files
+cannot be read without the sign-off command installed. The hand-off SDCs are generated instead by
+``flow/views/constraints.tcl``. It reads the final layout with the SPEF views of SS, TT and FF,
+reads the project's SDC of the mode with the clock tree marked as built and the clocks propagated,
+and writes the constraints out with ``write_sdc``. Every value that the procedures worked out is
+then written as a plain number or pin name. Each file starts with ``set_units -time ps
+-capacitance fF``, which matches the kit's Liberty, so a session whose first library is in ns
+warns about the units.
+
+Each budget is an input or output delay with ``-reference_pin`` on the clock pin of the register
+nearest the mean arrival at all three corners. On the layout of the fifth whole run these are
+``u_cache.u_result_buffer.store_q[145]$_DFF_P_/CLK`` for tex_clk and
+``u_control.u_reg_port.held_wdata[13]$_DFF_P_/CLK`` for cfg_clk, in both modes. Their arrival lies
+within 0.07 ps of the tex_clk mean and within 0.41 ps of the cfg_clk mean at every corner.
+
+The sign-off command picks its register at each corner on its own, so its figures count from
+neighbouring registers. The slack of a port path also takes the credit for the clock tree that its
+register shares with the reference register, so a port slack timed with the hand-off SDC can differ
+from the block's own figure by several picoseconds. Timed on the layout of the fifth whole run with
+its SPEF views at SS, ``fill_data_ready`` has 111.6 ps of setup slack with the hand-off SDC and 122.6 ps with the
+project's, because the shared-tree credit falls from 19.2 to 9.2 ps. In the same comparison the
+worst setup and hold slacks of both modes at SS and FF were unchanged, except functional setup at
+FF, which moved from 196.3 to 195.6 ps.
 
 Clocks
 ------

@@ -1,10 +1,16 @@
 # Hand-off views of the final layout
 
 VIEWS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/views
-VIEWS_DIR := $(PROJECT_DIR)/build/views
+
+# Layout to take the views from, and their folder
+# Another layout's views go to a folder of their own, for example
+# make views views-check VIEWS_RESULTS=build/trial/results VIEWS_DIR=build/trial/views
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_CORNERS := ss ff tt
-VIEWS_FINAL := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+VIEWS_MODES := func shift
+VIEWS_FINAL := $(VIEWS_RESULTS)/6_final.def $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/scan_chains.tsv
 VIEWS_READER ?= openroad
 VIEWS_STA ?= sta
 VIEWS_YOSYS ?= yosys
@@ -15,7 +21,7 @@ VIEW_NETLIST := $(VIEWS_DIR)/cube_gather.v
 VIEW_PHYSICAL_NETLIST := $(VIEWS_DIR)/cube_gather_physical.v
 VIEW_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.lib)
 VIEW_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.spef)
-VIEW_SDCS := $(VIEWS_DIR)/cube_gather_func.sdc $(VIEWS_DIR)/cube_gather_shift.sdc
+VIEW_SDCS := $(VIEWS_MODES:%=$(VIEWS_DIR)/cube_gather_%.sdc)
 VIEW_CHAINS := $(VIEWS_DIR)/cube_gather_scan_chains.tsv
 VIEWS := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
   $(VIEW_CHAINS)
@@ -29,7 +35,7 @@ endef
 
 define view-session
 	mkdir -p $(VIEWS_LOGS)
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_DEF=$(FLOW_RESULTS)/6_final.def $(2) \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_DEF=$(VIEWS_RESULTS)/6_final.def $(2) \
 	  $(OPENROAD_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/$(1) > $(VIEWS_LOGS)/$(3).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/$(3).log; exit 1; }
 	@grep '^views:' $(VIEWS_LOGS)/$(3).log
@@ -41,27 +47,27 @@ views: $(VIEWS)
 	@ls -l $(VIEWS)
 
 $(VIEWS_FINAL):
-	@echo "views: $@ is missing, run make final first"; exit 1
+	@echo "views: $@ is missing, run make final first or name a finished layout in VIEWS_RESULTS"; exit 1
 
 # GDS
-$(VIEW_GDS): $(FLOW_RESULTS)/6_final.gds
+$(VIEW_GDS): $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 	$(call view-written,$@)
 
 # Abstract
-$(VIEW_LEF): $(FLOW_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/abstract.tcl
+$(VIEW_LEF): $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/abstract.tcl
 	$(call view-session,abstract.tcl,VIEW_LEF=$@,abstract)
 	$(call view-written,$@)
 
 # Netlists
-$(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(FLOW_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/netlist.tcl
+$(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) &: $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/netlist.tcl
 	$(call view-session,netlist.tcl,VIEW_NETLIST=$(VIEW_NETLIST) VIEW_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST),netlist)
 	$(call view-written,$(VIEW_NETLIST))
 	$(call view-written,$(VIEW_PHYSICAL_NETLIST))
 
 # Parasitics, one corner a session
-$(VIEWS_DIR)/cube_gather_%.spef: $(FLOW_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/extract.tcl
+$(VIEWS_DIR)/cube_gather_%.spef: $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/extract.tcl
 	$(call view-session,extract.tcl,CORNER=$(call corner_name,$*) VIEW_SPEF=$@,extract_$*)
 	$(call view-written,$@)
 
@@ -76,14 +82,14 @@ $(VIEWS_DIR)/cube_gather_%.lib: $(VIEWS_DIR)/cube_gather_%.spef $(VIEWS_LOGS)/cu
 	$(call view-session,timing_model.tcl,CORNER=$(call corner_name,$*) MODEL_SDC=$(VIEWS_LOGS)/cube_gather_model.sdc VIEW_SPEF=$< VIEW_LIB=$@,timing_model_$*)
 	$(call view-written,$@)
 
-# Constraints of both modes, as the block was timed
-$(VIEWS_DIR)/cube_gather_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Constraints of one mode, written by the timer from the project's own on the final layout
+$(VIEWS_DIR)/cube_gather_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_%.sdc $(VIEW_SPEFS) $(VIEWS_RESULTS)/6_final.def \
+  $(VIEWS_SCRIPTS)/constraints.tcl
+	$(call view-session,constraints.tcl,MODE=$* MODE_SDC=$< VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$@,constraints_$*)
 	$(call view-written,$@)
 
 # Scan chains of the final netlist, in shift order
-$(VIEW_CHAINS): $(FLOW_RESULTS)/scan_chains.tsv
+$(VIEW_CHAINS): $(VIEWS_RESULTS)/scan_chains.tsv
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 	$(call view-written,$@)
@@ -109,4 +115,12 @@ views-check: $(VIEWS)
 	    -p "read_liberty -lib $(VIEWS_DIR)/cube_gather_$$corner.lib; select -assert-mod-count 1 =cube_gather" \
 	    || { echo "views_check: FAIL yosys did not read cube_gather_$$corner.lib"; exit 1; }; \
 	  echo "views_check: cube_gather_$$corner.lib read by yosys, cell cube_gather found"; \
+	done
+	@for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    log=$(VIEWS_LOGS)/check_constraints_$${mode}_$$corner.log; \
+	    $(VIEWS_CHECK_ENV) MODE=$$mode CORNER=$$corner $(VIEWS_STA) -no_splash -exit $(VIEWS_SCRIPTS)/check_constraints.tcl \
+	      > $$log 2>&1 || { grep '^views_check:' $$log; tail -1 $$log | grep -v '^views_check:' | cut -c1-300; exit 1; }; \
+	    grep '^views_check:' $$log; \
+	  done; \
 	done

@@ -51,6 +51,17 @@ input and what the check printed. The sign-off command's own checks are not list
        netlist without the SRAMs
      - reserved-track obstruction failure, syntax errors, ``1 loaded drivers unannotated``,
        ``found 0 of 12 SRAM macros``
+   * - Hand-off SDC read-back (in ``make views-check``)
+     - the project's own ``cube_gather_func.sdc`` and ``cube_gather_shift.sdc`` copied into the
+       views, as the views rule did before the SDCs were generated; a generated SDC without its
+       reference pins, with one port misspelled, without the case analysis, without one output
+       delay, or with a second load on one port
+     - for the copy, ``FAIL cube_gather_func.sdc sources a file at line 3: source
+       /opt/signoff/sdc.tcl`` and ``FAIL read_sdc stopped: Error: cube_gather_func.sdc, 3 refused:
+       source /opt/signoff/sdc.tcl``, exit 1; for the others ``FAIL 1100 port delays ... count from
+       the clock edge``, ``FAIL read_sdc reported: Warning 366 ... port 'req_dat[7]' not found``,
+       ``FAIL ... does not hold scan_en at 0``, ``FAIL ... misses 1 port settings`` and ``FAIL ...
+       1 lost and 0 changed or added``
    * - Front-end model check
      - one seam-table entry or one seed-table entry perturbed
      - fails, exit 1
