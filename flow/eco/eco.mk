@@ -51,9 +51,12 @@ ECO_STAGE_ENV = ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_PREFIX=$(ECO_PREFIX) \
   ECO_REMOVED=$(abspath $(ECO_BUILD)/removed.tsv) ECO_TOUCHED=$(abspath $(ECO_BUILD)/touched.txt) ECO_ADDED=$(abspath $(ECO_BUILD)/added.tsv) \
   ECO_CHANGED=$(abspath $(ECO_CHANGED))
 
-$(ECO_RESULTS)/7_0_start.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc
+# The start is named apart from FLOW_RESULTS, which the checks of the ECO's layout point elsewhere.
+ECO_START := $(FLOW_BUILD)/results/asap7/$(TOP)/base
+
+$(ECO_RESULTS)/7_0_start.odb: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/7_0_start.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/7_0_start.sdc
 	cp $< $@
 
 $(ECO_RESULTS)/7_1_eco_grt.odb: $(ECO_RESULTS)/7_0_start.odb $(ECO_EDITS) flow/eco/eco_edit.tcl flow/eco/config.mk
@@ -64,7 +67,7 @@ $(ECO_RESULTS)/7_2_eco_route.odb: $(ECO_RESULTS)/7_1_eco_grt.odb flow/eco/eco_ro
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/7_2_eco_route.odb flow/eco/eco_finish.tcl
 	$(ECO_STAGE_ENV) $(ORFS_ECO) eco-stage ECO_STAGE=eco_finish
-	cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	cp $(ECO_START)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ORFS_ECO) do-gds
@@ -100,9 +103,15 @@ eco-bench: eco-source
 
 # Checks of the ECO's layout that sign-off leaves to the project, as for release 1.0
 ECO_CHECK_VARS := FLOW_RESULTS=$(ECO_RESULTS) DESIGN=$(ECO_SOURCE)/design.json \
-  RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(ECO_NAME).txt
+  RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(ECO_NAME).txt \
+  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(abspath $(ECO_BUILD))/views
 ECO_PROJECT_CHECKS := eco-removed-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
-  xcheck-rtl eco-xcheck-synth xcheck-final power-sources
+  xcheck-rtl eco-xcheck-synth xcheck-final power-sources views-check
+
+# Hand-off views of the ECO's layout
+.PHONY: eco-views
+eco-views:
+	$(MAKE) views $(ECO_CHECK_VARS)
 
 .PHONY: eco-xcheck-synth
 eco-xcheck-synth:
