@@ -44,7 +44,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff signoff-base clean
+.PHONY: cycle20-paths all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff signoff-base clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
@@ -242,3 +242,9 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR)/$(TOP).v $(SYNTH_STAGES) $(BUILD)/testbench $(BUILD)/model $(BUILD)/signoff
+
+# Worst setup paths into cycle 20 of the output datapath, from a whole sign-off run
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
+cycle20-paths:
+	CONSTRAINTS_SDC=$(abspath $(SDC_FUNC)) SIGNOFF_RUN=$(abspath $(SIGNOFF_RUN)) \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/cycle20_paths.tcl
