@@ -13,6 +13,21 @@ layout. Figures will move slightly with the next run.
 .. image:: ../runs/floorplan.png
    :alt: floorplan of Sign-off 4, macro rows north and south, pins on all four edges
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0 and changes one result. With compare on,
+the synthesized position of a corner quad returns the fraction of the three fetched texels whose
+compare holds (0, 1/3, 2/3 or 1 as FP32), where release 1.0 returns the compare of the averaged
+texel (interface specification, Results). Nothing changes at the ports: the outline, the pins and
+their order, the clock tree, the scan chains, the reset lengths, the budgets and the latency are
+those of release 1.0, and the sign-off configuration of release 1.1 holds them with its frozen
+table. No register tells the two releases apart, so software that needs the 1.1 result must know
+which block it runs on. Take every view of release 1.1 from ``build/eco1/views/``: the netlists,
+SPEFs, Liberty models and GDS differ from release 1.0's inside the block, and the LEF differs only
+in its obstructions around the changed cells. The figures of these notes are release 1.0's unless a
+figure names release 1.1.
+
 Hand-off views
 --------------
 
@@ -28,9 +43,8 @@ and a half minutes together.
 
 To make the views of another layout, name its results folder in ``VIEWS_RESULTS`` and an output
 folder in ``VIEWS_DIR``. The results folder must contain ``6_final.def``, ``6_final.gds`` and
-``scan_chains.tsv``. For example,
-``make views views-check VIEWS_RESULTS=build/trial/results VIEWS_DIR=build/trial/views`` builds and
-reads back the views of that layout and leaves ``build/views/`` as it is.
+``scan_chains.tsv``. ``make eco-views`` does this for the layout of release 1.1 and writes its views
+into ``build/eco1/views/``, leaving ``build/views/`` (release 1.0) as it is.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and the modes are
 functional (``func``) and scan shift (``shift``).

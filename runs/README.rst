@@ -191,6 +191,42 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387
+   * - ECO 1, first try
+     - patched synthesis on release 1.0's layout
+     - detailed route, stopped
+     - +18.5 (changed registers, global routes)
+     -
+     - +9.1
+     - 425 tracks
+     - 722
+     - 7,428
+   * - ECO 2
+     - same
+     - GDS, frozen check failed (4 start cells moved)
+     - +55.9 (changed registers, global routes)
+     -
+     - +9.1
+     - 0
+     - 0
+     - 7,428
+   * - ECO 3
+     - same
+     - GDS, sign-off command without the testbench checks, all passed
+     - +26.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,428
+   * - Sign-off 6
+     - commit 87640b1, both releases
+     - whole sign-off with --record, SIGNOFF PASS for 1.0 and for 1.1
+     - +26.8 / +26.8
+     - 0
+     - +6.5 / +6.7
+     - 0
+     - 0
+     - 7,387 / 7,428
 
 The records in this folder:
 
@@ -201,6 +237,7 @@ The records in this folder:
 - Clock tree and routing (overflow at the SRAM pin edges and hold at the scan inputs).
 - Scan shift hold (the chains stitched along the clock tree, and the hold margins by path class).
 - Sign-off (the whole sign-off runs and what they left open).
+- Release 1.1 ECO (the cycle-20 path, the three ECO runs and the figures before and after).
 - Project checks seen to fail (each check of the project's own and its bad input).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside

@@ -14,3 +14,18 @@ cube_gather,setup_slack_ns,0.026767
 cube_gather,synth_cells,49149
 cube_gather,timed_endpoints,47072
 cube_gather,wire_length_um,514193
+cube_gather_eco1,bench_hit_latency_cycles,21
+cube_gather_eco1,bench_peak_gathers_per_kcycle,1000
+cube_gather_eco1,cell_area_um2,9041.29
+cube_gather_eco1,core_area_um2,29981.1
+cube_gather_eco1,die_area_um2,31539.5
+cube_gather_eco1,excepted_endpoints,312
+cube_gather_eco1,exceptions,14
+cube_gather_eco1,hold_slack_ns,0.006704
+cube_gather_eco1,max_delays_ns,0.937
+cube_gather_eco1,period_ns,0.937
+cube_gather_eco1,power_mw,64.971
+cube_gather_eco1,setup_slack_ns,0.026791
+cube_gather_eco1,synth_cells,49496
+cube_gather_eco1,timed_endpoints,47072
+cube_gather_eco1,wire_length_um,520204

@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Five whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+Six whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
 GDS on 6 threads and then running the sign-off command and the project's own checks. The release
 run of the sign-off command followed the fourth on the same build.
 
@@ -209,6 +209,25 @@ threads. It rebuilt the same layout, and every figure equals the record::
     SIGNOFF PASS cube_gather: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every project check passed, ``views-check`` among them.
+
+Sixth whole run (commit 87640b1)
+--------------------------------
+
+The first run of both releases. ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout with an
+empty build folder rebuilt release 1.0, signed it off, built the ECO of release 1.1 on its routed
+database and signed that off, in 86 minutes on 6 threads::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-base: release 1.0 signed off
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-checks: every project check of the ECO's layout passed
+    signoff: releases 1.0 and 1.1 signed off
+
+Release 1.0's figures equal the fourth run's. Release 1.1 reads setup +26.8 ps at SS and hold
++6.7 ps at FF, 64.97 mW, 9,041.3 um2 of cells, and in its frozen check 1,700 cells added, 1,079
+removed, none resized or moved and 3,241 nets rerouted, within the goals of its configuration.
+``runs/signoff.csv`` now holds the record of both configurations. The hand-off SDCs of both layouts
+were written as plain SDC and read back without the sign-off command's files.
 
 Worst paths
 -----------
