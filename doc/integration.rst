@@ -509,5 +509,7 @@ Status
 
 The RTL is frozen, and the block is signed off: Sign-off 4 passed every check of the sign-off
 command, and the project's own checks passed with it. In that run setup has +26.8 ps at SS and hold
-+6.5 ps at FF, in the functional and the shift mode. The README gives the commit that the figures
-come from.
++6.5 ps at FF, in the functional and the shift mode. Release 1.1 is signed off too: in sign-off run
+6 its configuration passed every check of the command with setup +26.8 ps at SS and hold +6.7 ps at
+FF, and the project's checks passed on its layout. The README gives the commit that the figures come
+from.
