@@ -227,6 +227,15 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387 / 7,428
+   * - Release 1.1
+     - commit 87640b1, build of sign-off 6
+     - sign-off with --release, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,428
 
 The records in this folder:
 

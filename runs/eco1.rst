@@ -152,10 +152,12 @@ and the read-back of its hand-off views.
      - +6.5
      - +6.7
 
-What was not run or not checked: the release bars of the ECO's configuration are listed in the
-README (run after this record was written, or not). The patched testbench is the release 1.0
+The release bars of the ECO's configuration (``--release`` on the same build) then gave
+``SIGNOFF PASS cube_gather_eco1: 30 passed``, the record check among them.
+
+What was not run or not checked: the patched testbench is the release 1.0
 bench with directed phases added. Its mutants were drawn by the sign-off command with its default
 seed; three other seeds, tried as a probe, left 5, 5 and 0 survivors, all in release 1.0 logic and
-listed in no test yet. The unit testbench of the output datapath was not run on the patched model.
+not yet aimed at by a test. The unit testbench of the output datapath was not run on the patched model.
 The ECO repairs only the new logic: the about 2,700 hold buffers of release 1.0 stay as they are.
 

@@ -229,6 +229,13 @@ removed, none resized or moved and 3,241 nets rerouted, within the goals of its 
 ``runs/signoff.csv`` now holds the record of both configurations. The hand-off SDCs of both layouts
 were written as plain SDC and read back without the sign-off command's files.
 
+``signoff run signoff/cube_gather_eco1.toml --release`` on the same build then passed the release
+bars of release 1.1 in 34 minutes::
+
+    SIGNOFF PASS cube_gather_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check, 17 of 17 figures within 2% of ``runs/signoff.csv``, among them.
+
 Worst paths
 -----------
 
