@@ -171,7 +171,7 @@ FINAL_NETLIST = $(FINAL_DEF:.def=.v)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv sim/fakeram_256x64.sv
 PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final \
-  mutant-proofs views-check
+  mutant-proofs views-check views-compare
 
 cell-count-final:
 	python3 scripts/cell_count.py $(FINAL_NETLIST) --liberty $(LIBERTY_SS) $(addprefix --macro ,$(MACROS)) \

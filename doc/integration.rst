@@ -34,12 +34,13 @@ Hand-off views
 The views are written from the block's final routed layout (the DEF and GDS of the flow's final
 stage, and its scan chain list) into ``build/views/``. Run ``make final`` first, then
 ``make views``, which stops if the final layout is missing, a tool session fails, or a view is not
-written or is empty. Each Liberty model and each SPEF is written in a session of its own with one
-corner loaded, and each SDC in a session of its own with all three corners loaded.
+written or is empty. Each Liberty model, SPEF and SDC is written in a session of its own with one
+corner loaded.
 ``make views-check`` reads every view back in the open tools and stops at the first failure. On the
 layout of Sign-off 4 both passed. With the stand-alone SDCs described below, both passed again on
 the layout of the fifth whole run (commit bab702e), which equals Sign-off 4's, and took about four
-and a half minutes together.
+and a half minutes together. With an SDC for each corner, ``make views views-check views-compare``
+passed on the final layouts of both releases (run record Sign-off, hand-off constraints by corner).
 
 To make the views of another layout, name its results folder in ``VIEWS_RESULTS`` and an output
 folder in ``VIEWS_DIR``. The results folder must contain ``6_final.def``, ``6_final.gds`` and
@@ -90,18 +91,20 @@ functional (``func``) and scan shift (``shift``).
      - Parasitics of the routed block, for flat timing of the cluster with ``cube_gather.v``
      - The kit has one set of RC rules, so the three files are equal and the corners differ only in
        the cell views. Add your own RC margin if your sign-off asks for one.
-   * - ``cube_gather_func.sdc``
-     - functional
-     - The block's functional constraints as the timer holds them on the final layout: propagated
-       clocks and their uncertainty, port budgets, driving cell and load, ``scan_en`` at 0, OCV
-       derate and the exceptions of the resets and of the crossings between the clocks. Plain SDC
-       in ps and fF, which sources no file.
-     - Each port budget counts from a register clock pin inside the block, so read the SDC with
-       ``cube_gather.v`` (section Hand-off constraints).
-   * - ``cube_gather_shift.sdc``
-     - scan shift
+   * - ``cube_gather_func_ss.sdc``, ``cube_gather_func_tt.sdc``, ``cube_gather_func_ff.sdc``
+     - SS, TT, FF, functional
+     - The block's functional constraints as the timer holds them on the final layout at that
+       corner: propagated clocks and their uncertainty, port budgets, driving cell and load,
+       ``scan_en`` at 0, OCV derate and the exceptions of the resets and of the crossings between
+       the clocks. Plain SDC in ps and fF, which sources no file.
+     - Each port budget counts from a register clock pin inside the block, and the register is
+       chosen at the file's own corner. Read each file with ``cube_gather.v`` at its own corner
+       only (section Hand-off constraints).
+   * - ``cube_gather_shift_ss.sdc``, ``cube_gather_shift_tt.sdc``, ``cube_gather_shift_ff.sdc``
+     - SS, TT, FF, scan shift
      - The scan shift constraints (section Scan), written in the same way
-     - The same reference registers. No capture mode is constrained.
+     - The same reference registers as the functional file of the corner. No capture mode is
+       constrained.
    * - ``cube_gather_scan_chains.tsv``
      - scan shift
      - The nine chains, each flop in shift order with its inversion, as the flow stitched them
@@ -112,15 +115,15 @@ the LEF, and fails if an M7 obstruction comes within 0.032 um of a reserved trac
 netlist and counts the 12 SRAMs, reads each Liberty model in two readers, and reads each SPEF onto
 the netlist, requiring every driver with a load to be annotated.
 
-Each SDC is read onto ``cube_gather.v`` at SS, TT and FF in a timer session in which the sign-off
+Each SDC is read onto ``cube_gather.v`` at its own corner in a timer session in which the sign-off
 command's SDC procedures are not defined and the ``source`` command is refused. The check fails if
-the file names ``/opt/signoff``, sources a file or calls one of those procedures, or if
-``read_sdc`` stops or reports a warning or an error. It then requires both clocks, propagated and
-with setup and hold uncertainty, a ``-min`` and a ``-max`` delay against a register on every input
-other than the clocks and resets and on every output, a driving cell on every input, a load on
-every output, ``scan_en`` held at 0 or 1 by mode, the bounds and hold exceptions, and the derates.
-Finally it writes the constraints out again and compares them command by command with the file, so
-a command that the reader drops or replaces fails the check.
+the file's title names another corner, if the file names ``/opt/signoff``, sources a file or calls
+one of those procedures, or if ``read_sdc`` stops or reports a warning or an error. It then requires
+both clocks, propagated and with setup and hold uncertainty, a ``-min`` and a ``-max`` delay against
+a register on every input other than the clocks and resets and on every output, a driving cell on
+every input, a load on every output, ``scan_en`` held at 0 or 1 by mode, the bounds and hold
+exceptions, and the derates. Finally it writes the constraints out again and compares them command
+by command with the file, so a command that the reader drops or replaces fails the check.
 
 M1 to M6 are covered whole, so you can route over the block only on M7, M8 and M9. The signal pins
 lie inside that cover and are reached from the block's edge. On M7, each column of three block
@@ -182,8 +185,8 @@ The models have these limits, and each needs its own step on your side:
 - The SRAM macros have typical views only. The SRAM paths lie inside the block and do not appear in
   the models, but the block's own figures for them are estimates (section Estimates from
   typical-only SRAM views).
-- Only functional mode is modelled. To time scan shift, use the netlist, a SPEF and
-  ``cube_gather_shift.sdc``.
+- Only functional mode is modelled. To time scan shift, use the netlist, a SPEF and the shift SDC
+  of the same corner (``cube_gather_shift_ss.sdc`` at SS).
 - The models were not compared with the block's own timing in Sign-off 4.
 
 Pin access under the M4 and M5 cover has not been tried in a cluster route.
@@ -194,27 +197,85 @@ Hand-off constraints
 The project's own constraints count the port budgets from the mean clock arrival at the block's
 registers, which the sign-off command's SDC procedures find on the routed layout, so those files
 cannot be read without the sign-off command installed. The hand-off SDCs are generated instead by
-``flow/views/constraints.tcl``. It reads the final layout with the SPEF views of SS, TT and FF,
-reads the project's SDC of the mode with the clock tree marked as built and the clocks propagated,
-and writes the constraints out with ``write_sdc``. Every value that the procedures worked out is
-then written as a plain number or pin name. Each file starts with ``set_units -time ps
--capacitance fF``, which matches the kit's Liberty, so a session whose first library is in ns
-warns about the units.
+``flow/views/constraints.tcl``, one for each mode and corner. Each session reads the final layout
+with the cells and the SPEF view of one corner, reads the project's SDC of the mode with the clock
+tree marked as built and the clocks propagated, and writes the constraints out with ``write_sdc``.
+Every value that the procedures worked out is then written as a plain number or pin name. Each file
+starts with ``set_units -time ps -capacitance fF``, which matches the kit's Liberty, so a session
+whose first library is in ns warns about the units. Its title line names the corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Corner
+     - Functional
+     - Scan shift
+     - Read with
+   * - SS
+     - ``cube_gather_func_ss.sdc``
+     - ``cube_gather_shift_ss.sdc``
+     - the SS cells and ``cube_gather_ss.spef``
+   * - TT
+     - ``cube_gather_func_tt.sdc``
+     - ``cube_gather_shift_tt.sdc``
+     - the TT cells and ``cube_gather_tt.spef``
+   * - FF
+     - ``cube_gather_func_ff.sdc``
+     - ``cube_gather_shift_ff.sdc``
+     - the FF cells and ``cube_gather_ff.spef``
 
 Each budget is an input or output delay with ``-reference_pin`` on the clock pin of the register
-nearest the mean arrival at all three corners. On the layout of the fifth whole run these are
-``u_cache.u_result_buffer.store_q[145]$_DFF_P_/CLK`` for tex_clk and
-``u_control.u_reg_port.held_wdata[13]$_DFF_P_/CLK`` for cfg_clk, in both modes. Their arrival lies
-within 0.07 ps of the tex_clk mean and within 0.41 ps of the cfg_clk mean at every corner.
+nearest the mean arrival at the file's corner. That is the register that the project's constraints
+pick in a session of the router's timer with the same corner loaded. The register differs from
+corner to corner, so a file read at another corner counts the budgets from the wrong register. Time
+each corner in a session of its own with its own file. The registers are the same in both modes:
 
-The sign-off command picks its register at each corner on its own, so its figures count from
-neighbouring registers. The slack of a port path also takes the credit for the clock tree that its
-register shares with the reference register, so a port slack timed with the hand-off SDC can differ
-from the block's own figure by several picoseconds. Timed on the layout of the fifth whole run with
-its SPEF views at SS, ``fill_data_ready`` has 111.6 ps of setup slack with the hand-off SDC and 122.6 ps with the
-project's, because the shared-tree credit falls from 19.2 to 9.2 ps. In the same comparison the
-worst setup and hold slacks of both modes at SS and FF were unchanged, except functional setup at
-FF, which moved from 196.3 to 195.6 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 27 27
+
+   * - Clock, release
+     - SS
+     - TT
+     - FF
+   * - tex_clk, 1.0
+     - ``u_cache.u_fill_list.tag_q[180]$_SDFF_PP0_/CLK``
+     - ``u_cache.u_fill_list.tag_q[99]$_SDFF_PP0_/CLK``
+     - ``u_front_end.u_projection.t_top_q7[2]$_DFF_P_/CLK``
+   * - tex_clk, 1.1
+     - ``u_cache.u_result_buffer.store_q[1029]$_DFF_P_/CLK``
+     - ``u_control.u_reg_target.captured_wdata[19]$_DFF_P_/CLK``
+     - ``u_cache.u_parked_queue.word_q[281]$_DFFE_PP_/CLK``
+   * - cfg_clk, both
+     - ``u_control.u_reg_port.held_wdata[8]$_DFF_P_/CLK``
+     - ``u_control.u_reg_port.held_wdata[13]$_DFF_P_/CLK``
+     - ``u_control.u_reg_port.held_wdata[14]$_DFF_P_/CLK``
+
+The slack of a port path also takes the credit for the clock tree that its register shares with the
+reference register. Two registers that both lie close to the mean can therefore give port slacks
+that differ by several picoseconds. The earlier hand-off SDCs, one for each mode written with all
+three corners loaded, counted from one register at every corner. Timed at one corner, their port
+slacks differed from those of the project's constraints by -17.0 to +14.1 ps on the layout of
+release 1.0 and by -13.4 to +11.4 ps on that of release 1.1. With a file for each corner, every port
+slack equals the project's to within 0.01 ps on both layouts, in both modes and at all three corners
+(run record Sign-off, hand-off constraints by corner).
+
+``make views-compare`` holds the files to this. For each mode and corner it times the final layout
+twice with the corner's SPEF view, once with the project's constraints and once with the hand-off
+SDC, each in a session of its own, and takes the worst setup and hold slack through every signal
+port. It writes a table by interface and check into ``logs/constraints_compare.txt`` of the views
+folder. It fails if a hand-off slack exceeds the project's at any port by more than 0.5 ps, or if
+the hand-off SDC leaves a port untimed that the project's constraints time. The 12 sessions of each
+layout take about one and a half minutes. Name another layout in ``VIEWS_RESULTS`` and ``VIEWS_DIR``
+as for ``make views``.
+
+The comparison runs in the router's timer, which also writes the files. Another timer or another
+extraction can pick other registers near the mean from the project's constraints. The sign-off
+command extracts its own parasitics and picks its own registers, and in the constraints as read by
+the last sign-off run of release 1.0 (``build/signoff/full/timing/``) these differed from the ones
+above at every corner. A port slack that you time with these files can therefore differ from the
+block's sign-off figure by several picoseconds in either direction.
 
 Clocks
 ------
@@ -457,7 +518,7 @@ with its flops in order.
      - 77
      - inverted
 
-The shift mode is constrained by ``cube_gather_shift.sdc``:
+The shift mode is constrained by the shift SDCs (``cube_gather_shift_ss.sdc``, ``_tt`` and ``_ff``):
 
 - Both clocks at 10 ns (100 MHz), with the functional uncertainty of 28 ps for setup and 10 ps for
   hold and the same 5% derate.

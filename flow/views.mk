@@ -21,7 +21,7 @@ VIEW_NETLIST := $(VIEWS_DIR)/cube_gather.v
 VIEW_PHYSICAL_NETLIST := $(VIEWS_DIR)/cube_gather_physical.v
 VIEW_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.lib)
 VIEW_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_%.spef)
-VIEW_SDCS := $(VIEWS_MODES:%=$(VIEWS_DIR)/cube_gather_%.sdc)
+VIEW_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_DIR)/cube_gather_$(mode)_%.sdc))
 VIEW_CHAINS := $(VIEWS_DIR)/cube_gather_scan_chains.tsv
 VIEWS := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL_NETLIST) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
   $(VIEW_CHAINS)
@@ -41,7 +41,7 @@ define view-session
 	@grep '^views:' $(VIEWS_LOGS)/$(3).log
 endef
 
-.PHONY: views views-check
+.PHONY: views views-check views-compare
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -82,11 +82,19 @@ $(VIEWS_DIR)/cube_gather_%.lib: $(VIEWS_DIR)/cube_gather_%.spef $(VIEWS_LOGS)/cu
 	$(call view-session,timing_model.tcl,CORNER=$(call corner_name,$*) MODEL_SDC=$(VIEWS_LOGS)/cube_gather_model.sdc VIEW_SPEF=$< VIEW_LIB=$@,timing_model_$*)
 	$(call view-written,$@)
 
-# Constraints of one mode, written by the timer from the project's own on the final layout
-$(VIEWS_DIR)/cube_gather_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_%.sdc $(VIEW_SPEFS) $(VIEWS_RESULTS)/6_final.def \
-  $(VIEWS_SCRIPTS)/constraints.tcl
-	$(call view-session,constraints.tcl,MODE=$* MODE_SDC=$< VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$@,constraints_$*)
+# Constraints of one mode and corner, written by the timer from the project's own on the final layout
+define view-constraints
+	$(call view-session,constraints.tcl,MODE=$(1) CORNER=$* MODE_SDC=$< VIEW_SPEF=$(word 2,$^) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$@,constraints_$(1)_$*)
 	$(call view-written,$@)
+endef
+
+$(VIEWS_DIR)/cube_gather_func_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_func.sdc $(VIEWS_DIR)/cube_gather_%.spef \
+  $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/constraints.tcl
+	$(call view-constraints,func)
+
+$(VIEWS_DIR)/cube_gather_shift_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_shift.sdc $(VIEWS_DIR)/cube_gather_%.spef \
+  $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/constraints.tcl
+	$(call view-constraints,shift)
 
 # Scan chains of the final netlist, in shift order
 $(VIEW_CHAINS): $(VIEWS_RESULTS)/scan_chains.tsv
@@ -124,3 +132,30 @@ views-check: $(VIEWS)
 	    grep '^views_check:' $$log; \
 	  done; \
 	done
+
+# Port slacks of each hand-off SDC against the project's constraints, at the SDC's own corner
+# Each set of constraints is timed in a session of its own with the same parasitics. A hand-off slack
+# above the project's by more than VIEWS_COMPARE_LIMIT (ps) fails, because the cluster would then
+# time that port more kindly than the block's own constraints do.
+VIEWS_COMPARE_DIR := $(VIEWS_LOGS)/compare
+VIEWS_COMPARE_TABLE := $(VIEWS_LOGS)/constraints_compare.txt
+VIEWS_COMPARE_LIMIT ?= 0.5
+
+views-compare: $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEWS_RESULTS)/6_final.def
+	mkdir -p $(VIEWS_COMPARE_DIR)
+	@for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    for source in project handoff; do \
+	      if [ $$source = project ]; then sdc=$(PROJECT_DIR)/constraints/cube_gather_$$mode.sdc; \
+	      else sdc=$(VIEWS_DIR)/cube_gather_$${mode}_$$corner.sdc; fi; \
+	      run=$(VIEWS_COMPARE_DIR)/$${source}_$${mode}_$$corner; \
+	      FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_DEF=$(VIEWS_RESULTS)/6_final.def MODE=$$mode CORNER=$$corner SOURCE=$$source \
+	        COMPARE_SDC=$$sdc VIEW_SPEF=$(VIEWS_DIR)/cube_gather_$$corner.spef COMPARE_TABLE=$$run.tsv \
+	        $(OPENROAD_EXE) -exit -no_splash $(VIEWS_SCRIPTS)/compare_constraints.tcl > $$run.log 2>&1 \
+	        || { grep '^views_compare:' $$run.log; tail -5 $$run.log; exit 1; }; \
+	      grep '^views_compare:' $$run.log; \
+	    done; \
+	  done; \
+	done
+	$(PYTHON) $(VIEWS_SCRIPTS)/compare_constraints.py $(VIEWS_COMPARE_DIR) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+	  --limit $(VIEWS_COMPARE_LIMIT) --out $(VIEWS_COMPARE_TABLE)

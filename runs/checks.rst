@@ -62,6 +62,17 @@ input and what the check printed. The sign-off command's own checks are not list
        the clock edge``, ``FAIL read_sdc reported: Warning 366 ... port 'req_dat[7]' not found``,
        ``FAIL ... does not hold scan_en at 0``, ``FAIL ... misses 1 port settings`` and ``FAIL ...
        1 lost and 0 changed or added``
+   * - Hand-off SDC read-back, corner (in ``make views-check``)
+     - the SS functional SDC of release 1.1 copied in as the TT file; the earlier single-reference
+       SDC copied in as the SS file
+     - ``FAIL cube_gather_func_tt.sdc does not name TT in its title, so it was written for another
+       corner`` and the same for SS, exit 1
+   * - Hand-off SDC comparison (``make views-compare``)
+     - the earlier hand-off SDCs of release 1.1, one for each mode written with all three corners
+       loaded, copied in under the names of every corner
+     - 56 of the 72 rows fail, among them ``FAIL func ss fill_data setup: hand-off slack 6.79 ps
+       above the project's at fill_data_ready`` and ``FAIL func ss scan setup: hand-off slack 11.37
+       ps above the project's at scan_out[1]``, exit 1
    * - Front-end model check
      - one seam-table entry or one seed-table entry perturbed
      - fails, exit 1

@@ -106,7 +106,7 @@ ECO_CHECK_VARS := FLOW_RESULTS=$(ECO_RESULTS) DESIGN=$(ECO_SOURCE)/design.json \
   RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(ECO_NAME).txt \
   VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(abspath $(ECO_BUILD))/views
 ECO_PROJECT_CHECKS := eco-removed-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
-  xcheck-rtl eco-xcheck-synth xcheck-final power-sources views-check
+  xcheck-rtl eco-xcheck-synth xcheck-final power-sources views-check views-compare
 
 # Hand-off views of the ECO's layout
 .PHONY: eco-views

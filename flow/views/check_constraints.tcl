@@ -1,8 +1,9 @@
-# Constraints read-back in one mode
+# Constraints read-back in one mode at one corner
 
 set platform $::env(FLOW_PLATFORM)
 set mode $::env(MODE)
-set ::sdc $::env(VIEWS_DIR)/cube_gather_${mode}.sdc
+set process [string toupper $::env(CORNER)]
+set ::sdc $::env(VIEWS_DIR)/cube_gather_${mode}_$::env(CORNER).sdc
 set name [file tail $::sdc]
 set failures {}
 
@@ -38,10 +39,12 @@ foreach line [split $text \n] {
     lappend failures "$name calls a sign-off procedure at line $number: [string trim $line]"
   }
 }
+if {![regexp "hand-off view at $process\$" [lindex [split $text \n] 0]]} {
+  lappend failures "$name does not name $process in its title, so it was written for another corner"
+}
 puts "views_check: $name screened, [llength $failures] faults"
 
-# Read the kit's cells at one corner and the netlist
-set process [string toupper $::env(CORNER)]
+# Read the kit's cells at the file's own corner and the netlist
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${process}_nldm_{211120,220122,220123}.lib*]] {
   read_liberty $library
 }
