@@ -52,6 +52,7 @@ all: synth place equiv final views
 include flow/flow.mk
 include flow/views.mk
 include flow/eco/eco.mk
+include flow/recovery/recovery.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -197,16 +198,18 @@ xcheck-final:
 	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
 	  --work $(BUILD)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
 
-# Whole sign-off of both releases: release 1.0 from the RTL to GDS, then the ECO of release 1.1 on its
-# routed layout, each signed off by the command and the project's own checks
+# Whole sign-off of every release: release 1.0 from the RTL to GDS, then the ECO of release 1.1 on its
+# routed layout and the recovery of release 1.2 on that, each signed off by the command and the
+# project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-base || failed="release-1.0"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory recovery-signoff || failed="$$failed release-1.2"; \
 	test -z "$$failed" || { echo "signoff: not signed off, failed: $$failed"; exit 1; }; \
-	echo "signoff: releases 1.0 and 1.1 signed off"
+	echo "signoff: releases 1.0, 1.1 and 1.2 signed off"
 
 # Every check runs even after a failure, so that one run lists all the work that is left.
 signoff-base:
