@@ -236,6 +236,42 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,428
+   * - Recovery 1
+     - release 1.1's layout
+     - GDS, stopped by the stage's check (51 hold ends under their guard, -15.5 ps)
+     - +20.6 (stage)
+     - 0
+     - -15.5 (stage)
+     - 0
+     - 0
+     - 7,428
+   * - Recovery 3
+     - same
+     - GDS, sign-off command, electrical failed (two drivers over their load limit), stopped
+     - met (not read)
+     - 0
+     - met (not read)
+     - 0
+     - 0
+     - 7,428
+   * - Recovery 6
+     - same
+     - GDS, stopped by the stage's check (shift worst 733.19 ps), 14,603 nets rerouted
+     - +20.6 (stage)
+     - 0
+     - +6.3 (stage)
+     - 0
+     - 0
+     - 7,428
+   * - Recovery 7
+     - same
+     - GDS, sign-off command, all passed but the record (no row yet)
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,428
 
 The records in this folder:
 
@@ -247,6 +283,8 @@ The records in this folder:
 - Scan shift hold (the chains stitched along the clock tree, and the hold margins by path class).
 - Sign-off (the whole sign-off runs and what they left open).
 - Release 1.1 ECO (the cycle-20 path, the three ECO runs and the figures before and after).
+- Release 1.2 recovery (the diagnosis of power and hold buffers, the guards, the recovery runs and
+  the figures before and after).
 - Project checks seen to fail (each check of the project's own and its bad input).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside

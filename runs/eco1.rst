@@ -33,10 +33,10 @@ What the ECO changes
 --------------------
 
 The synthesized netlist of the patched copy (same synthesis script and settings) was compared with
-release 1.0's register by register (``tools/eqcheck/changed_registers.sh``). 80 registers have a new
-next state: 19 result bits in each of the four gather positions (bits 23 to 29 and the twelve
-fraction bits that are 1 in 0x2AAAAB) and the four average flags. The other 13 result bits of each
-position keep their old function. Their fan-in cones in the patched netlist hold 1,598 cells, from
+release 1.0's register by register by the equivalence checker, in the changed-register step that
+``tools/`` holds. 80 registers have a new next state: 19 result bits in each of the four gather
+positions (bits 23 to 29 and the twelve fraction bits that are 1 in 0x2AAAAB) and the four average
+flags. The other 13 result bits of each position keep their old function. Their fan-in cones in the patched netlist hold 1,598 cells, from
 234 leaf registers and no port. In the start layout the old cones of those registers hold 1,439 cells.
 
 ECO run 1: cones at their mean places

@@ -236,6 +236,82 @@ bars of release 1.1 in 34 minutes::
 
 with the record check, 17 of 17 figures within 2% of ``runs/signoff.csv``, among them.
 
+Hand-off constraints by corner
+------------------------------
+
+The project's constraints count every port budget from the register nearest the mean clock arrival
+at the corner that the session has loaded. The hand-off SDCs were written once per mode with SS, TT
+and FF loaded together, so they counted from one register chosen across the three corners, and a
+port slack also takes the reconvergence credit of the tree that its register shares with that
+reference. ``make views-compare`` times every port of a layout under the project's SDC and under the
+hand-off SDC, one corner to a session with the same SPEF, and gives the largest amount by which the
+hand-off file reads better (positive is optimistic, in ps, both modes alike):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 14 10
+
+   * - Interface, release 1.1
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - request
+     - +6.79
+     - +6.62
+     - +4.82
+     - +4.79
+     - +3.20
+     - +3.26
+   * - result
+     - +6.79
+     - +1.80
+     - +4.82
+     - +0.91
+     - +3.20
+     - -0.12
+   * - fill address
+     - +6.80
+     - +6.63
+     - +4.82
+     - +4.80
+     - +3.20
+     - +3.26
+   * - fill data
+     - +6.79
+     - +1.81
+     - +4.82
+     - +0.92
+     - +3.20
+     - -0.11
+   * - register
+     - +0.37
+     - +0.37
+     - 0.00
+     - 0.00
+     - +0.30
+     - +0.30
+   * - scan
+     - +11.37
+     - +11.20
+     - +8.22
+     - +8.19
+     - +5.95
+     - +6.01
+
+On release 1.0 the differences ran from -17.0 to +14.1 ps, and fill_data_ready setup at SS read
+111.6 ps in the hand-off file against 122.6 ps in the project's, so the old file erred both ways,
+by port and by release. Each mode's hand-off SDC is now written once for each corner
+(``cube_gather_func_ss.sdc`` and so on) in a session with that corner alone, so it counts from the
+register that the project's constraints choose there. After the change every port of both releases
+differs by less than 0.005 ps, and ``views-compare`` fails where a hand-off slack reads more than
+0.5 ps better than the project's (seen failing on the old files, 56 of 72 rows). The comparison is
+made in the router's timer, which writes the files. The sign-off command picks its reference
+registers in its own sessions, so its port slacks can still differ from the hand-off files by a few
+picoseconds.
+
 Worst paths
 -----------
 
