@@ -50,7 +50,7 @@ RECOVERY_SESSION = FLOW_PLATFORM=$(FLOW_PLATFORM) $(OPENROAD_EXE) -no_splash -ex
 define recovery-tables
 	mkdir -p $(2)
 	@pids=""; for mode in func shift; do for corner in slow fast; do \
-	  spef=$(3); test $$corner = fast && spef=$(4); \
+	  spef=$(strip $(3)); test $$corner = fast && spef=$(strip $(4)); \
 	  CORNER=$$corner MODE=$$mode LAYOUT_ODB=$(1)/6_final.odb LAYOUT_SPEF=$$spef \
 	  MODE_SDC=$(PROJECT_DIR)/constraints/$(TOP)_$$mode.sdc SLACK_TABLE=$(2)/pins_$${mode}_$$corner.tsv \
 	  HOLD_PATHS=$(2)/hold_$${mode}_$$corner.tsv LIMITS_TABLE=$(2)/limits_$${mode}_$$corner.tsv \
