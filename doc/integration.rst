@@ -28,6 +28,50 @@ SPEFs, Liberty models and GDS differ from release 1.0's inside the block, and th
 in its obstructions around the changed cells. The figures of these notes are release 1.0's unless a
 figure names release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 recovers area and power on the routed layout of release 1.1. It removes 1,631 hold
+buffers whose paths keep their hold guard without them and moves 8,291 cells to a higher threshold
+voltage where their paths keep the setup floor. Its ports, results, outline, pins, clock tree, clock
+gates, scan chains, SRAMs, budgets and latency are those of release 1.1, so what these notes say
+about the ports and results of release 1.1 holds for it. Take its views from ``build/eco2/views/``
+(``make recovery-views``). The timing and power figures below change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Worst setup at SS, functional / scan shift
+     - +26.8 / +733.9 ps
+     - +26.8 / +733.9 ps
+   * - Worst hold at FF
+     - +6.7 ps
+     - +6.6 ps
+   * - Setup endpoints within 50 ps at SS
+     - 111
+     - 362
+   * - Standard cells, cell area
+     - 57,581, 9,041.3 um2
+     - 55,950, 8,919.0 um2
+   * - SLVT share of cells
+     - 11.5%
+     - 6.1%
+   * - Workload power at TT (57.0 mW on the SRAMs, an estimate)
+     - 64.97 mW
+     - 64.81 mW
+   * - Static IR drop, VDD
+     - 1.46%
+     - 1.28%
+
+The figures come from the sign-off run of release 1.2 (run record Release 1.2 recovery). The
+latency and the tex_clk insertion delay (303.1 ps) are unchanged. More paths now lie within 50 ps
+of the period, so a top that times the block flat sees less slack on paths that were far from
+critical in release 1.1.
+
 Hand-off views
 --------------
 
@@ -572,5 +616,6 @@ The RTL is frozen, and the block is signed off: Sign-off 4 passed every check of
 command, and the project's own checks passed with it. In that run setup has +26.8 ps at SS and hold
 +6.5 ps at FF, in the functional and the shift mode. Release 1.1 is signed off too: in sign-off run
 6 its configuration passed every check of the command with setup +26.8 ps at SS and hold +6.7 ps at
-FF, and the project's checks passed on its layout. The README gives the commit that the figures come
+FF, and the project's checks passed on its layout. Release 1.2 is signed off in the same way, with
+setup +26.8 ps at SS and hold +6.6 ps at FF. The README gives the commit that the figures come
 from.

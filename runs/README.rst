@@ -272,6 +272,15 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,428
+   * - Sign-off 7
+     - commit 53c3ae6 for 1.0 and 1.1, b7c3021 for 1.2
+     - whole sign-off with --record, SIGNOFF PASS for 1.0, 1.1 and 1.2 (1.2 after a fix, same build)
+     - +26.8 / +26.8 / +26.8
+     - 0
+     - +6.5 / +6.7 / +6.6
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428
 
 The records in this folder:
 

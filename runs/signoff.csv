@@ -29,3 +29,18 @@ cube_gather_eco1,setup_slack_ns,0.026791
 cube_gather_eco1,synth_cells,49496
 cube_gather_eco1,timed_endpoints,47072
 cube_gather_eco1,wire_length_um,520204
+cube_gather_eco2,bench_hit_latency_cycles,21
+cube_gather_eco2,bench_peak_gathers_per_kcycle,1000
+cube_gather_eco2,cell_area_um2,8919.04
+cube_gather_eco2,core_area_um2,29981.1
+cube_gather_eco2,die_area_um2,31539.5
+cube_gather_eco2,excepted_endpoints,312
+cube_gather_eco2,exceptions,14
+cube_gather_eco2,hold_slack_ns,0.006635
+cube_gather_eco2,max_delays_ns,0.937
+cube_gather_eco2,period_ns,0.937
+cube_gather_eco2,power_mw,64.8085
+cube_gather_eco2,setup_slack_ns,0.026802
+cube_gather_eco2,synth_cells,49496
+cube_gather_eco2,timed_endpoints,47072
+cube_gather_eco2,wire_length_um,519390

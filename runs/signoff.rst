@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Six whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+Seven whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
 GDS on 6 threads and then running the sign-off command and the project's own checks. The release
 run of the sign-off command followed the fourth on the same build.
 
@@ -235,6 +235,37 @@ bars of release 1.1 in 34 minutes::
     SIGNOFF PASS cube_gather_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with the record check, 17 of 17 figures within 2% of ``runs/signoff.csv``, among them.
+
+Seventh whole run (commit 53c3ae6) and release 1.2 (commit b7c3021)
+--------------------------------------------------------------------
+
+The first run of all three releases. ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+53c3ae6 with an empty build folder rebuilt and signed off releases 1.0 and 1.1 in 96 minutes on 6
+threads, with every project check passing and every figure equal to the sixth run's::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-base: release 1.0 signed off
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-signoff: release 1.1 signed off
+
+It then stopped at the start of release 1.2: the call that makes the recovery's start tables broke
+its last argument onto a second line, and the shell ran the SPEF path as a command
+(``6_final.spef: Permission denied``). The working build had made those tables before that line was
+split. Commit b7c3021 strips the arguments. In the same checkout, updated to b7c3021, with the build
+of releases 1.0 and 1.1 from this run, ``make recovery-signoff SIGNOFF_FLAGS=--record`` then built
+and signed off release 1.2::
+
+    SIGNOFF PASS cube_gather_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    recovery-checks: every project check of the recovered layout passed
+    recovery-signoff: release 1.2 signed off
+
+in 44 minutes. Its figures equal those of recovery run 7 (``runs/eco2.rst``): setup +26.802 ps at SS
+(+733.868 in scan shift), hold +6.635 ps at FF, 64.81 mW, 8,919.0 um2 of cells, 1,631 cells removed,
+8,291 resized and 2,952 nets rerouted. ``runs/signoff.csv`` now holds the record of all three
+configurations.
+
+A whole ``make signoff`` of b7c3021 from an empty build folder was not run in the session; the
+change between the two commits touches only the recovery's table call.
 
 Hand-off constraints by corner
 ------------------------------
