@@ -281,6 +281,15 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387 / 7,428 / 7,428
+   * - Release 1.2
+     - commit b7c3021, build of sign-off 7
+     - sign-off with --release, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,428
 
 The records in this folder:
 

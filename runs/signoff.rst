@@ -264,6 +264,11 @@ in 44 minutes. Its figures equal those of recovery run 7 (``runs/eco2.rst``): se
 8,291 resized and 2,952 nets rerouted. ``runs/signoff.csv`` now holds the record of all three
 configurations.
 
+``signoff run signoff/cube_gather_eco2.toml --release`` on the same build then passed the release
+bars of release 1.2 in 27 minutes, with the record check, 17 of 17 figures within 2%, among them::
+
+    SIGNOFF PASS cube_gather_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 A whole ``make signoff`` of b7c3021 from an empty build folder was not run in the session; the
 change between the two commits touches only the recovery's table call.
 
