@@ -53,6 +53,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/eco/eco.mk
 include flow/recovery/recovery.mk
+include flow/spare/spare.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)

@@ -14,6 +14,7 @@ parser.add_argument("--tracks", required=True, help="the kit's own make_tracks.t
 parser.add_argument("--clocks", nargs="+", default=["tex_clk", "cfg_clk"])
 parser.add_argument("--report", help="file that gets every violation")
 parser.add_argument("--show", type=int, default=10, help="violations printed for each rule")
+parser.add_argument("--spare-prefix", help="name prefix of spare cells, counted apart among the padded cells")
 args = parser.parse_args()
 
 TRUNK_LAYERS = {"M5", "M6", "V5"}
@@ -342,6 +343,10 @@ for row in rows.values():
                         f"{name} ({cells[name]['master']}): {other_name} ({cells[other_name]['master']}) "
                         f"{gap:.3f} um to the {side}, less than {PADDING_SITES} site ({site_width} um)")
 print(f"check_rules: {padded_count} padded cells of {len(padded)} listed masters", flush=True)
+if args.spare_prefix:
+    spares = sorted(n for n, c in cells.items() if n.startswith(args.spare_prefix) and c["master"] in padded)
+    kinds = sorted({cells[n]["master"] for n in spares})
+    print(f"check_rules: {len(spares)} of the padded cells are spares ({', '.join(kinds) or 'none'})", flush=True)
 
 # Report
 rules = [("clock layers", f"clock nets above the leaves on M5 and M6, stubs within {STUB} um of their own cells"),

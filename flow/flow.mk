@@ -143,7 +143,7 @@ rules-check:
 	  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
-	  --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+	  --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(if $(RULES_SPARES),--spare-prefix $(RULES_SPARES))
 
 # Measure the tex_clk insertion delay at the slow corner on the final layout
 INSERTION_LIMIT ?= 350
