@@ -44,7 +44,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-.PHONY: cycle20-paths all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff signoff-base clean
+.PHONY: cycle20-paths all synth bench bench-sim model model-mutants mutant-proofs place equiv equiv-synth early quick ci power-sources power-sources-update worst-paths cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final signoff signoff-base signoff-base-layout signoff-base-judge clean
 .DELETE_ON_ERROR:
 
 all: synth place equiv final views
@@ -199,30 +199,77 @@ xcheck-final:
 	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
 	  --work $(BUILD)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
 
-# Whole sign-off of every release: release 1.0 from the RTL to GDS, then the ECO of release 1.1 on its
-# routed layout and the recovery of release 1.2 on that, each signed off by the command and the
-# project's own checks
+# Whole sign-off of every release
+# Release 1.0 is built from the RTL to GDS, release 1.1 (the ECO) on its routed layout, release 1.2
+# (the recovery) on that, and release 1.3 (the spare cells) on that, so the layouts run in turn. A
+# release's judgement, the command and the project's own checks, needs only its own layout, so it
+# runs beside the next release's layout. Judgements run one at a time on THREADS threads each, next to
+# a layout on the flow's six, and every one runs even after a failure, so that one run lists all the
+# work that is left.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="release-1.0"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
-	$(MAKE) --no-print-directory recovery-signoff || failed="$$failed release-1.2"; \
-	test -z "$$failed" || { echo "signoff: not signed off, failed: $$failed"; exit 1; }; \
-	echo "signoff: releases 1.0, 1.1 and 1.2 signed off"
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+RELEASES := 1.0 1.1 1.2 1.3
 
-# Every check runs even after a failure, so that one run lists all the work that is left.
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@start=$$(date +%s); \
+	$(MAKE) -j2 -k --no-print-directory judge-1.3 || true; \
+	failed=""; \
+	for release in $(RELEASES); do \
+	  grep -qx pass $(SIGNOFF_STATUS)/$$release 2>/dev/null || failed="$$failed $$release"; \
+	done; \
+	echo "signoff: whole run took $$(( ($$(date +%s) - start) / 60 )) min"; \
+	test -z "$$failed" || { echo "signoff: not signed off, releases failed:$$failed"; exit 1; }; \
+	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off"
+
+# Layouts, each from the one before
+# Each calls the next release's stages alone, because the release targets would go back over the
+# earlier layouts while a judgement reads them.
+.PHONY: layout-1.0 layout-1.1 layout-1.2 layout-1.3 judge-1.0 judge-1.1 judge-1.2 judge-1.3
+layout-1.0:
+	$(MAKE) -j1 --no-print-directory signoff-base-layout
+layout-1.1: layout-1.0
+	$(MAKE) -j1 --no-print-directory eco-layout
+layout-1.2: layout-1.1
+	$(MAKE) -j1 --no-print-directory recovery-gds
+	$(MAKE) -j1 --no-print-directory recovery-check
+layout-1.3: layout-1.2
+	$(MAKE) -j1 --no-print-directory spare-gds
+	$(MAKE) -j1 --no-print-directory spare-check
+
+# Judgements, one at a time, each leaving its verdict for the summary above
+define judge-release
+	@echo "signoff: judging release $(1)"
+	@if $(MAKE) -j1 --no-print-directory $(2); then echo pass > $(SIGNOFF_STATUS)/$(1); \
+	  else echo fail > $(SIGNOFF_STATUS)/$(1); fi
+endef
+judge-1.0: layout-1.0
+	$(call judge-release,1.0,signoff-base-judge)
+judge-1.1: layout-1.1 judge-1.0
+	$(call judge-release,1.1,eco-judge)
+judge-1.2: layout-1.2 judge-1.1
+	$(call judge-release,1.2,recovery-judge)
+judge-1.3: layout-1.3 judge-1.2
+	$(call judge-release,1.3,spare-judge)
+
+# Release 1.0 alone: its layout, the command and the project's own checks
 signoff-base:
+	$(MAKE) signoff-base-layout
+	$(MAKE) signoff-base-judge
+
+signoff-base-layout:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) final
-	$(MAKE) power-sources
+
+signoff-base-judge:
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
+	$(MAKE) --no-print-directory power-sources || failed="power-sources"; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full | tee $(BUILD)/signoff/full.log || true; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log || failed="sign-off"; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log || failed="$$failed sign-off"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

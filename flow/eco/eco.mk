@@ -129,14 +129,18 @@ eco-checks:
 # Whole sign-off of the ECO: its layout, the command, then the project's own checks
 eco-signoff:
 	$(MAKE) eco-layout
+	$(MAKE) eco-judge
+
+.PHONY: eco-judge
+eco-judge:
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_NAME) \
 	  | tee $(BUILD)/signoff/$(ECO_NAME).log || true; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(ECO_NAME).log || failed="sign-off"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed project-checks"; \
-	test -z "$$failed" || { echo "eco-signoff: release 1.1 not signed off, failed: $$failed"; exit 1; }; \
-	echo "eco-signoff: release 1.1 signed off"
+	test -z "$$failed" || { echo "eco-judge: release 1.1 not signed off, failed: $$failed"; exit 1; }; \
+	echo "eco-judge: release 1.1 signed off"
 
 # Picture of the ECO's layout with its cells marked
 .PHONY: eco-image

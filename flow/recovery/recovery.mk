@@ -71,12 +71,12 @@ $(RECOVERY_BUILD)/start/pins_func_slow.tsv: $(RECOVERY_START)/6_final.def $(RECO
 recovery-tables: $(RECOVERY_BUILD)/start/pins_func_slow.tsv
 
 # Hold buffers to remove and cells that could change threshold voltage
-# The summary gives the hold buffers' power where release 1.1's sign-off run has been made.
-RECOVERY_START_POWER := $(wildcard $(BUILD)/signoff/$(ECO_NAME)/power/instances.tsv)
+# The hold buffers' power is left to the diagnosis, since release 1.1's sign-off run may be under
+# way beside this stage.
 $(RECOVERY_BUILD)/removals.tsv: $(RECOVERY_BUILD)/start/pins_func_slow.tsv $(RECOVERY_DIR)/plan.py $(RECOVERY_DIR)/recovery.mk
 	python3 $(RECOVERY_DIR)/plan.py --tables $(RECOVERY_BUILD)/start $(RECOVERY_PLAN_ARGS) \
 	  --removals $@ --candidates $(RECOVERY_BUILD)/candidates.tsv --summary $(RECOVERY_BUILD)/summary.tsv \
-	  --endpoints $(RECOVERY_BUILD)/endpoints.tsv $(addprefix --power ,$(RECOVERY_START_POWER))
+	  --endpoints $(RECOVERY_BUILD)/endpoints.tsv
 
 # Threshold voltage changes, chosen at SS in the functional mode
 $(RECOVERY_BUILD)/swaps.tsv: $(RECOVERY_BUILD)/removals.tsv $(RECOVERY_DIR)/threshold.tcl
@@ -193,14 +193,18 @@ recovery-checks:
 # Whole sign-off of the recovery: its layout, the command, then the project's own checks
 recovery-signoff:
 	$(MAKE) recovery-layout
+	$(MAKE) recovery-judge
+
+.PHONY: recovery-judge
+recovery-judge:
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	$(SIGNOFF) run $(RECOVERY_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RECOVERY_NAME) \
 	  | tee $(BUILD)/signoff/$(RECOVERY_NAME).log || true; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(RECOVERY_NAME).log || failed="sign-off"; \
 	$(MAKE) --no-print-directory recovery-checks || failed="$$failed project-checks"; \
-	test -z "$$failed" || { echo "recovery-signoff: release 1.2 not signed off, failed: $$failed"; exit 1; }; \
-	echo "recovery-signoff: release 1.2 signed off"
+	test -z "$$failed" || { echo "recovery-judge: release 1.2 not signed off, failed: $$failed"; exit 1; }; \
+	echo "recovery-judge: release 1.2 signed off"
 
 # Picture of the recovered layout with the removed and changed cells marked
 recovery-image:
