@@ -429,7 +429,10 @@ The recovery spends setup slack where it was not needed: 251 more functional end
 
 The picture (``make recovery-image``) marks the 8,291 cells that moved to a higher threshold voltage
 and the places of the 1,631 removed hold buffers. The removed buffers lie in the channels between
-the SRAMs, along the west edge at the request inputs and at the east end of the band.
+the SRAMs, along the west edge at the request inputs and at the east end of the band. It was drawn
+from the build of sign-off run 7 (the clean checkout of commit b7c3021), whose lists match the run
+record and the sign-off. The copy first committed with this record came from the lists of an earlier
+trial run and stated 8,289 moved cells and 1,910 removed buffers.
 
 What failed or went unchecked
 -----------------------------
