@@ -337,7 +337,7 @@ def main():
                         f"(wire {delay - beside:.1f}), endpoints with room {100 * share_all:.1f}% "
                         f"(likely to change {100 * share_focus:.1f}%)"))
 
-    # Owners of the registers in each tile
+    # Count the registers of each tile, and those of the logic likely to change
     pitch = args.pitch
     core_x1 = min(r["x"] for r in rows) / scale
     core_y1 = min(r["y"] for r in rows) / scale
@@ -500,7 +500,7 @@ def main():
     ties = sum(1 for m in group_cells for d in masters[m]["pins"].values() if d == "input")
     summary.append(("tie loads per group", ties))
 
-    # Nearest group of each register
+    # Measure the distance from each register to its nearest group
     group_points = collections.defaultdict(list)
     for name, master, x, y, orient, group, kind, tie in placement:
         group_points[group].append((x / scale, y / scale))

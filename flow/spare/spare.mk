@@ -142,3 +142,12 @@ spare-image: $(SPARE_LIST)
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) STAGE_DEF=$(SPARE_RESULTS)/6_final.def \
 	  SPARE_LIST=$(abspath $(SPARE_LIST)) IMAGE_WIDTH=800 IMAGE=$(abspath $(SPARE_BUILD))/cube_gather_eco3.png \
 	  $(IMAGE_EXE) -gui -no_splash -exit $(SPARE_DIR)/spare_image.tcl
+
+# Clock probe of the spare flops for the run record
+.PHONY: spare-clock-probe
+spare-clock-probe: $(SPARE_LIST)
+	FLOW_PLATFORM=$(FLOW_PLATFORM) LAYOUT_ODB=$(SPARE_RESULTS)/6_final.odb MODE_SDC=$(abspath $(SDC_FUNC)) \
+	  SPARE_LIST=$(abspath $(SPARE_LIST)) PROBE_TABLE=$(abspath $(SPARE_BUILD))/clock_probe.tsv \
+	  $(OPENROAD_EXE) -no_splash -exit -threads 2 $(SPARE_DIR)/clock_probe.tcl > $(SPARE_BUILD)/clock_probe.log 2>&1 \
+	  || { tail -20 $(SPARE_BUILD)/clock_probe.log; exit 1; }
+	@grep '^clock_probe:' $(SPARE_BUILD)/clock_probe.log

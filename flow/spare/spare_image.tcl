@@ -22,10 +22,19 @@ set kinds {
 }
 set colours {0 "#00ff00" 1 "#ffff00" 2 "#00ffff" 3 "#ff00ff"}
 set counts [dict create 0 0 1 0 2 0 3 0]
+set rows {}
 set list [open $::env(SPARE_LIST)]
 gets $list
 while {[gets $list line] >= 0} {
-  lassign [split $line "\t"] name group master
+  lappend rows [split $line "\t"]
+}
+close $list
+
+# Draw the flops last, so that the other kinds of their group do not hide them
+set flops [lsearch -all -inline -index 2 -glob $rows SDF*]
+set others [lsearch -all -inline -index 2 -not -glob $rows SDF*]
+foreach row [concat $others $flops] {
+  lassign $row name group master
   set inst [$block findInst $name]
   if {$inst == "NULL"} { error "spare_image: $name is not in the layout" }
   set found 0
@@ -42,7 +51,6 @@ while {[gets $list line] >= 0} {
   }
   if {!$found} { error "spare_image: no kind for $master" }
 }
-close $list
 puts "spare_image: [join [dict values $counts] {, }] spares marked"
 
 # Outline the macros by name
