@@ -130,7 +130,7 @@ def main():
     in_chain = sorted(set(chained) & spares)
     unknown = sorted(set(chained) - scan_flops)
     check(not missing and not in_chain and not unknown and len(chained) == len(set(chained)), "scan coverage",
-          f"{len(set(chained))} of {len(scan_flops - spares)} scan flops on a chain, spare flops left out "
+          f"{len(set(chained) - spares)} of {len(scan_flops - spares)} scan flops on a chain, spare flops left out "
           f"({len(scan_flops & spares)}, since they hold no state of the design until a change uses them), "
           f"{len(in_chain)} spares in a chain, {len(unknown)} chain members not in the layout"
           + (f", first missing {missing[0]}" if missing else "") + (f", first spare {in_chain[0]}" if in_chain else ""))
