@@ -72,6 +72,97 @@ latency and the tex_clk insertion delay (303.1 ps) are unchanged. More paths now
 of the period, so a top that times the block flat sees less slack on paths that were far from
 critical in release 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 adds 1,008 spare cells to the routed layout of release 1.2, so that a later functional
+change of a few tens of gates and a few flops can be made in metal alone. Nothing else changes: the
+ports, results, outline, pins, clock tree, clock gates, scan chains, SRAMs and every cell of release
+1.2 with its place are kept, so what these notes say about release 1.2 holds for it. Take its views
+from ``build/eco3/views/`` (``make spare-views``), which hold the spare list
+``cube_gather_spares.tsv`` beside the other views.
+
+The spares stand in 84 groups. Each group holds two inverters (INVx1), NAND2x1, NOR2x1, AND2x2,
+OR2x2, AO22x1, AO21x1, XOR2x2, BUFx2 and one scan flop (SDFHx1), all of the regular threshold
+voltage, and one tie cell (TIELOx1) that holds every input of the group low. Their outputs are open.
+The groups sit one in every tile of about 22 um under rows and two where the output datapath, the
+cache control or the register port own most of the registers, and never within 5 um of an SRAM pin
+edge. Half of the registers have a group within 9 um and 95% within 18 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Worst setup at SS, functional / scan shift
+     - +26.8 / +733.9 ps
+     - +26.8 / +733.9 ps
+   * - Worst hold at FF
+     - +6.6 ps
+     - +6.6 ps
+   * - Standard cells, cell area
+     - 55,950, 8,919.0 um2
+     - 56,958, 9,028.0 um2
+   * - Workload power at TT (57.0 mW on the SRAMs, an estimate)
+     - 64.81 mW
+     - 64.81 mW
+   * - tex_clk insertion delay at SS
+     - 303.1 ps
+     - 303.1 ps
+
+The figures come from sign-off run 8 (run record Release 1.3 spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Column of the spare list
+     - Content
+   * - ``name``, ``group``, ``cell``
+     - instance, its group and its cell; the group's tie cell is ``<group>_tie``
+   * - ``x_um``, ``y_um``, ``orientation``
+     - lower-left corner of the cell in the block's coordinates, and its orientation
+   * - ``inputs_tied_to``
+     - the group's tie net, ``<group>_tie_low``, which every input of the spare is on
+   * - ``clock``
+     - for a spare flop, ``none, CLK tied low``
+   * - ``tex_clk_leaf``, ``tex_clk_um``
+     - the nearest leaf net of the free-running tex_clk tree, and the distance to its nearest
+       register clock pin
+   * - ``tex_clk_gated_leaf``, ``tex_clk_gated_um``
+     - the same for the nearest leaf behind a clock gate
+   * - ``cfg_clk_leaf``, ``cfg_clk_um``
+     - the same for the cfg_clk tree
+
+Using a spare
+~~~~~~~~~~~~~
+
+A change that uses spares is a script on the routed database of release 1.3, as the stage of
+``flow/spare/`` is. The spares carry the database's do-not-touch flag so that no repair removes
+them, so clear it first on each spare that the change takes. Then move each input that the function
+needs from the tie net to its new net, and connect the output to its loads. Inputs that the function
+does not use stay on the tie net, so that an AO22x1 serves as a two-input AND with its second pair
+low. Unused spares and the tie cells stay as they are.
+
+A spare flop needs a clock. Its clock pin is tied low in release 1.3, so the tree has no spare
+sinks. The change moves the clock pin to a leaf net of the clock that the new register belongs to.
+Almost every tex_clk register sits behind a clock gate, so the nearest gated leaf is within 1 um of
+most spare flops (8.4 um at most), while the nearest free-running leaf is 18 um away at the median
+and 86 um at most. A flop on a gated leaf is clocked only while that gate is open, so choose the
+leaf of the pipeline group that the new register joins. Joined to its nearest gated leaf, a spare
+flop changed the clock arrival of that leaf's registers by 0.42 ps at the median and 1.50 ps at
+most, and its own arrival lay within 2.6 ps of the leaf's mean. Joined to the nearest free-running
+leaf, it changed the leaf's arrivals by up to 11.3 ps and arrived up to 20.8 ps after the leaf's
+mean (``make spare-clock-probe``, at SS with placement estimates, on the build of sign-off run 8). Leave its scan enable and scan input tied, and the new register stays out of the chains, or
+break a hop of the nearest chain to take it in and write the chain list again.
+
+The change's sign-off configuration then keeps ``base_layers`` in its ``[frozen]`` table, with the
+spare flops that it joined to the tree named under ``except`` for the clock tree, since the
+comparison counts every added sink. Route only the changed nets, with the incremental global route
+ahead of the detailed route, as the stages of ``flow/eco/`` do.
+
 Hand-off views
 --------------
 
@@ -617,5 +708,6 @@ command, and the project's own checks passed with it. In that run setup has +26.
 +6.5 ps at FF, in the functional and the shift mode. Release 1.1 is signed off too: in sign-off run
 6 its configuration passed every check of the command with setup +26.8 ps at SS and hold +6.7 ps at
 FF, and the project's checks passed on its layout. Release 1.2 is signed off in the same way, with
-setup +26.8 ps at SS and hold +6.6 ps at FF. The README gives the commit that the figures come
-from.
+setup +26.8 ps at SS and hold +6.6 ps at FF. Release 1.3 adds the spare cells to release 1.2 with
+the same worst slacks and is signed off in sign-off run 8. The README gives the commit that the
+figures come from.

@@ -290,6 +290,61 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,428
+   * - Spare 1
+     - release 1.2's layout, no keep-out at critical cells
+     - GDS, the stage's check passed at 6 fs from its bar (worst setup -0.494 ps, coupling)
+     - +20.1 (stage)
+     - 0
+     - +6.3 (stage)
+     - 0
+     - 0
+     - 7,428
+   * - Spare 2
+     - same, 4 um keep-out at cells within 15 ps of the worst
+     - GDS, the stage's check passed, every worst slack unchanged
+     - +20.6 (stage)
+     - 0
+     - +6.3 (stage)
+     - 0
+     - 0
+     - 7,428
+   * - Spare sign-off 1
+     - layout of spare 2, working build
+     - sign-off command, frozen failed (84 spare flops counted as tree changes), LVS failed (GDS
+       older than the DEF)
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,428
+   * - Spare sign-off 2
+     - same, spare flops excepted for the clock tree, GDS written again
+     - sign-off command, all passed but the record (no row yet)
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,428
+   * - Sign-off 8
+     - commit 78dd09e
+     - whole sign-off with --record, SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3, 169 minutes
+     - +26.8 / +26.8 / +26.8 / +26.8
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428
+   * - Release 1.3
+     - commit 78dd09e, build of sign-off 8
+     - sign-off with --release, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,428
 
 The records in this folder:
 
@@ -303,6 +358,8 @@ The records in this folder:
 - Release 1.1 ECO (the cycle-20 path, the three ECO runs and the figures before and after).
 - Release 1.2 recovery (the diagnosis of power and hold buffers, the guards, the recovery runs and
   the figures before and after).
+- Release 1.3 spare cells (the plan with its derivations, the stage and sign-off runs and the
+  figures before and after).
 - Project checks seen to fail (each check of the project's own and its bad input).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside

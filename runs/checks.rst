@@ -73,6 +73,17 @@ input and what the check printed. The sign-off command's own checks are not list
      - 56 of the 72 rows fail, among them ``FAIL func ss fill_data setup: hand-off slack 6.79 ps
        above the project's at fill_data_ready`` and ``FAIL func ss scan setup: hand-off slack 11.37
        ps above the project's at scan_out[1]``, exit 1
+   * - Spare stage check (``make spare-check``, release 1.3)
+     - on the working build of release 1.3: a chain list without one flop; a chain list that names
+       spare flop ``spare_010_sdfh0`` in that flop's place; a plan with one spare moved by a site and
+       a tie bound of 20 inputs; a spare list with one spare moved by a site; final slack tables with
+       the worst functional endpoint at 20.000 ps
+     - ``FAIL scan coverage: 11256 of 11257 scan flops on a chain ... first missing
+       u_output_path.first_texel[3]$_DFF_P_``; the same with ``1 spares in a chain ... first spare
+       spare_010_sdfh0``; ``FAIL plan: ... 1 missing or elsewhere`` and ``FAIL ties: ... 84 faults,
+       first spare_000_tie_low drives 24 inputs, over 20``; ``FAIL spare list: 1008 rows, 1 unlike
+       the layout``; ``FAIL worst setup at SS in func: 20.632 -> 20.000 ps (-0.632, bar -0.5)``;
+       exit 1 each
    * - Front-end model check
      - one seam-table entry or one seed-table entry perturbed
      - fails, exit 1

@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Seven whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+Eight whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
 GDS on 6 threads and then running the sign-off command and the project's own checks. The release
 run of the sign-off command followed the fourth on the same build.
 
@@ -271,6 +271,39 @@ bars of release 1.2 in 27 minutes, with the record check, 17 of 17 figures withi
 
 A whole ``make signoff`` of b7c3021 from an empty build folder was not run in the session; the
 change between the two commits touches only the recovery's table call.
+
+Eighth whole run (commit 78dd09e)
+---------------------------------
+
+The first run of all four releases, and the first in which each release is judged beside the next
+release's layout. ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on a clean checkout of 78dd09e
+with an empty build folder built the four layouts in about half an hour and signed every release
+off in 169 minutes in all. The judgements took about 40 minutes each, one at a time, and the run
+ended with::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-base: release 1.0 signed off
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-judge: release 1.1 signed off
+    SIGNOFF PASS cube_gather_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    recovery-judge: release 1.2 signed off
+    SIGNOFF PASS cube_gather_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    spare-checks: every project check of the layout with spares passed
+    spare-judge: release 1.3 signed off
+    signoff: whole run took 169 min
+    signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off
+
+Releases 1.0 to 1.2 read the figures of the seventh run. Release 1.3 reads setup +26.802 ps at SS
+(+733.868 in scan shift), hold +6.635 ps at FF, 64.809 mW, 9,028.0 um2 of cells, 1,008 cells added,
+none removed, resized or moved, and 142 nets rerouted (run record Release 1.3 spare cells). Its final
+DEF equals that of the working build byte for byte. ``runs/signoff.csv`` now holds the record of
+all four configurations. Later commits change the wording of one line of the spare check and
+documents.
+
+``signoff run signoff/cube_gather_eco3.toml --release`` on the same build then passed the release
+bars of release 1.3 in 31 minutes, with the record check, 17 of 17 figures within 2%, among them::
+
+    SIGNOFF PASS cube_gather_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Hand-off constraints by corner
 ------------------------------
