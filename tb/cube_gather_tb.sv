@@ -23,6 +23,11 @@ module cube_gather_tb;
   localparam real TEX_RESET_MIN_NS = 20.0;
   localparam real CFG_RESET_MIN_NS = 5.0;
 
+  // req_ready rises at tex_clk edge 260 after a tex reset, the edge that first samples tex_rst_n
+  // high being edge 1, and no cfg_clk edge up to the sixth after cfg_rst_n rises raises reg_ack
+  localparam int READY_EDGE = 260;
+  localparam int ACK_EDGE = 6;
+
   // whole cycles that cover the minimum reset lengths
   localparam int TEX_RESET_CYCLES = 22;
   localparam int CFG_RESET_CYCLES = 2;
@@ -346,6 +351,7 @@ module cube_gather_tb;
   logic [137:0] res_last;
   bit fill_addr_pending;
   logic [39:0] fill_addr_last;
+  bit fill_data_last = 1'b0;
 
   // reset tracking
   bit tex_reset_seen = 1'b0;
@@ -386,6 +392,7 @@ module cube_gather_tb;
     fill_taken = 1'b0;
     res_pending = 1'b0;
     fill_addr_pending = 1'b0;
+    fill_data_last = 1'b0;
   endtask
 
   always @(negedge tex_rst_n) begin
@@ -554,13 +561,16 @@ module cube_gather_tb;
         check_tex_quiet($sformatf("rising tex_clk edge %0d after tex_rst_n rose", tex_rise_edges));
       end
       if (tex_reset_edges > 0) begin
-        tex_release_cycle = cycle;
+        tex_release_cycle = cycle - (tex_rise_edges - 1);
         tex_released = 1'b1;
       end
       tex_reset_edges = 0;
-      if (tex_released && req_ready && cycle - tex_release_cycle < CLEAR_CYCLES) begin
-        fail($sformatf("req_ready high %0d cycles after tex reset, before the tag clear can end",
-                       cycle - tex_release_cycle));
+
+      // req_ready rises at edge READY_EDGE at the earliest, counting the edge that first samples
+      // tex_rst_n high as edge 1, so edge READY_EDGE + 1 is the first that may see it high.
+      if (tex_released && req_ready && cycle - tex_release_cycle + 1 <= READY_EDGE) begin
+        fail($sformatf("req_ready high at edge %0d from the one that first sampled tex_rst_n high, expected from edge %0d",
+                       cycle - tex_release_cycle + 1, READY_EDGE + 1));
       end
     end
 
@@ -605,6 +615,18 @@ module cube_gather_tb;
       end
       res_pending = res_valid && !res_ready;
       res_last = res_data;
+
+      // fill_data_ready only with an address awaiting its data, and low after each fill
+      if ($isunknown(fill_data_ready)) begin
+        fail("fill_data_ready unknown");
+      end
+      if (fill_data_ready && fill_queue_addr.size() == 0) begin
+        fail("fill_data_ready high with no fill address awaiting its data");
+      end
+      if (fill_data_ready && fill_data_last) begin
+        fail("fill_data_ready high in the cycle after a fill transfer");
+      end
+      fill_data_last = fill_data_valid && fill_data_ready;
 
       // fill address port
       if (fill_addr_pending && (!fill_addr_valid || fill_addr !== fill_addr_last)) begin
@@ -787,7 +809,9 @@ module cube_gather_tb;
     end else begin
       cfg_reset_edges = 0;
       cfg_rise_edges++;
-      if (cfg_rise_edges <= 2 && reset_applied && reg_ack !== 1'b0) begin
+      // The first two edges are in reset and an access taken at the third is acknowledged at
+      // its third edge, so no edge up to ACK_EDGE can raise reg_ack.
+      if (cfg_rise_edges <= ACK_EDGE && reset_applied && reg_ack !== 1'b0) begin
         fail($sformatf("reg_ack high at cfg_clk edge %0d after cfg_rst_n rose", cfg_rise_edges));
       end
     end
@@ -799,6 +823,9 @@ module cube_gather_tb;
       end
       if (reg_ack && !ack_sampled && !req_sampled) begin
         fail("reg_ack rose while reg_req was low");
+      end
+      if (reg_ack && ack_sampled && !req_sampled) begin
+        fail("reg_ack still high at the edge after the one that sampled reg_req low");
       end
       if (!reg_ack && ack_sampled && req_sampled) begin
         fail("reg_ack fell while reg_req was high");
