@@ -287,13 +287,16 @@ class Run:
         self.tables = tables
         self.records = []
 
-    def add(self, request, table, generation, phase, flags=0, latency=0, alt_table=None):
+    def add(self, request, table, generation, phase, flags=0, latency=0, alt_table=None,
+            alt_generation=None):
         descriptors = self.tables.tables[table]
         expected, record = model.gather(request, descriptors, generation)
-        if alt_table is None:
+        if alt_table is None and alt_generation is None:
             alternate, alt_record = expected, record
         else:
-            alternate, alt_record = model.gather(request, self.tables.tables[alt_table], generation)
+            alternate, alt_record = model.gather(
+                request, self.tables.tables[table if alt_table is None else alt_table],
+                generation if alt_generation is None else alt_generation)
         if model.is_corner(record):
             flags |= CORNER
         elif model.read_slots(record) > 1:
@@ -587,6 +590,88 @@ def warm_request(gen, descriptors, index, record, block):
     return request
 
 
+def compare_request(gen, descriptors, index):
+    """Quad that is not a corner, with depth_ref at a texel's R value or one unit beside it, at
+    a zero, NaN, infinity or the least subnormal, or random.
+
+    A corner is left out because the two releases differ there with compare on.
+    """
+    while True:
+        request = gen.random_request(descriptors, [index], 0.3)
+        record = model.front_end_record(request, descriptors)
+        if model.is_corner(record):
+            continue
+        roll = gen.rng.random()
+        if roll < 0.5:
+            return gen.matched_depth(request, descriptors, 0)
+        if roll < 0.7:
+            value = gen.rng.choice([0x00000000, 0x80000000, 0x7FC00000, 0xFFC00001, 0x7F800000,
+                                    0xFF800000, 0x00000001, 0x80000001])
+            return (request & ~(model.MASK32 << 96)) | (value << 96)
+        return request
+
+
+def truncated_sum(a, b):
+    """a + b rounded toward zero, and whether that differs from the rounded sum only because
+    of the sticky bit: guard 1, round 0, the bits below not all 0 and the last kept bit 0."""
+    if any(op.is_nan(w) or op.is_inf(w) for w in (a, b)):
+        return None, False
+    a_sign, a_significand, a_exponent = op.operand(a)
+    b_sign, b_significand, b_exponent = op.operand(b)
+    if a_significand == 0 or b_significand == 0:
+        return None, False
+    low = min(a_exponent, b_exponent)
+    total = (-1 if a_sign else 1) * (a_significand << (a_exponent - low)) \
+        + (-1 if b_sign else 1) * (b_significand << (b_exponent - low))
+    magnitude = abs(total)
+    shift = magnitude.bit_length() - 24
+    if shift < 3:
+        return None, False
+    kept = magnitude >> shift
+    rest = magnitude & ((1 << shift) - 1)
+    guard = rest >> (shift - 1) & 1
+    round_bit = rest >> (shift - 2) & 1
+    sticky = rest & ((1 << (shift - 2)) - 1)
+    biased = low + shift + 23 + 127
+    if not 0 < biased < 0xFF:
+        return None, False
+    word = ((1 if total < 0 else 0) << 31) | (biased << 23) | (kept & 0x7FFFFF)
+    return word, bool(guard and not round_bit and sticky and not kept & 1)
+
+
+def sticky_decides(a, b, c, which):
+    """True when the first or second sum of an R32F average rounds up on its sticky bit alone,
+    and rounding it down would change the average."""
+    if which == "first":
+        low, decided = truncated_sum(a, b)
+        return decided and op.fp32_mul(op.fp32_add(low, c), op.THIRD) != op.corner_average(a, b, c, 2)
+    low, decided = truncated_sum(op.fp32_add(a, b), c)
+    return decided and op.fp32_mul(low, op.THIRD) != op.corner_average(a, b, c, 2)
+
+
+def sticky_corners(gen, log2_size, index, which):
+    """R32F descriptor and up to four corner quads whose average depends on a sticky bit."""
+    rng = gen.rng
+    size = 1 << log2_size
+    probe = [model.Descriptor(0, log2_size, 2)] * 16
+    places = []
+    for face in range(6):
+        for u in (-0.25, size - 0.75):
+            for v in (-0.25, size - 0.75):
+                request = gen.request(face, u, v, log2_size, index, 2, select=0)
+                record = model.front_end_record(request, probe)
+                places.append((request, [(record["block"][k], record["word"][k])
+                                         for k in range(4) if record["fetch"][k]]))
+    while True:
+        base = gen.base()
+        found = [request for request, fetched in places
+                 if sticky_decides(*[model.texel_word(((base >> 4) + block) & model.MASK36, word, 0)
+                                     for block, word in fetched], which)]
+        if found:
+            rng.shuffle(found)
+            return model.Descriptor(base, log2_size, 2), found[:4]
+
+
 def run_split(gen, runs):
     tables = Tables()
     descriptors = random_table(gen)
@@ -614,6 +699,33 @@ def run_split(gen, runs):
             tracker.clear()
             run.add(request, 0, 0, 3, 0)
             run.add(request, 0, 0, 3, 0)
+
+    # every descriptor entry at formats 0 to 2, then every compare function at formats 0 to 2,
+    # then R32F corners whose sums are rounded on their sticky bit, one table and phase each
+    phase = 4
+    for turn in range(3):
+        descriptors = [gen.descriptor(None, (n + turn) % 3, False) for n in range(16)]
+        table = tables.add(descriptors)
+        for n in range(64):
+            run.add(gen.random_request(descriptors, [n % 16]), table, 0, phase)
+        phase += 1
+    for turn in range(2):
+        descriptors = [model.Descriptor(gen.base(), gen.rng.choice(SIZES), (n // 8 + 2 * turn) % 3,
+                                        1, n % 8) for n in range(16)]
+        table = tables.add(descriptors)
+        for n in range(96):
+            run.add(compare_request(gen, descriptors, n % 16), table, 0, phase)
+        phase += 1
+    descriptors = list(tables.tables[0])
+    requests = []
+    for index in range(6, 16):
+        descriptors[index], found = sticky_corners(gen, gen.rng.randint(1, 6), index,
+                                                   "first" if index < 11 else "second")
+        requests += found
+    table = tables.add(descriptors)
+    for request in requests:
+        run.add(request, table, 0, phase)
+        run.add(request, table, 0, phase)
     runs.append(run)
 
 
@@ -671,6 +783,27 @@ def run_replace(gen, runs):
     for generation in (2, 3):
         for request in burst:
             run.add(request, 0, generation, generation)
+
+    # Quads that back up behind a held result port while an invalidation waits: phase 4 warms
+    # them, phase 5 sends them twice over, with the words of generation 4 if they transfer
+    # before the invalidation and those of generation 5 after it, and phase 6 reads them again.
+    descriptors = tables.tables[0]
+    descriptors[8] = model.Descriptor(gen.base(), 8, 0)
+    taken = {}
+    held = [gen.plain_request(descriptors, 8, taken) for _ in range(24)]
+    for request in held:
+        run.add(request, 0, 4, 4)
+    for request in held * 2:
+        run.add(request, 0, 4, 5, alt_generation=5)
+    for request in held:
+        run.add(request, 0, 5, 6)
+
+    # Short bursts sent as an invalidation starts on an idle unit, phases 7 to 22: each burst
+    # reads the generation from before the acknowledge or the one after it.
+    for phase in range(7, 23):
+        for _ in range(4):
+            run.add(gen.plain_request(descriptors, 8, {}), 0, phase - 2, phase,
+                    alt_generation=phase - 1)
     runs.append(run)
 
 

@@ -1274,10 +1274,21 @@ module cube_gather_tb;
     fill_delay_min = 2;
     fill_delay_max = 12;
     for (int n = 1; n <= record_count; n++) begin
-      send(n);
+      if (record_phase(n) <= 3) begin
+        send(n);
+      end
     end
     drain(100000);
     progress($sformatf("%0d latency checks, worst %0d", latency_checks, max_checked_latency));
+
+    // Load each further table and send its phase: descriptor entries at every format, every
+    // compare function off the corners, and R32F corners rounded on their sticky bit.
+    for (int table_index = 1; table_index < table_count; table_index++) begin
+      load_table(table_index);
+      send_phase(3 + table_index);
+      drain();
+      progress($sformatf("table %0d done", table_index));
+    end
   endtask
 
   // Replacement and aliasing one request at a time, an invalidation between
@@ -1311,6 +1322,71 @@ module cube_gather_tb;
     send_phase(3);
     drain();
     progress("generation 3 done");
+
+    // Invalidate while the result port is held and requests wait in the front end. Every
+    // request that transferred before the acknowledge must finish with the words from before
+    // the clear, so the memory changes at the acknowledge, and the same quads read after it
+    // fetch anew.
+    invalidate();
+    set_generation(4);
+    send_phase(4);
+    drain();
+    res_stall = 1'b1;
+    send_phase(5);
+    begin
+      int low;
+      low = 0;
+      while (low < 8) begin
+        @(posedge tex_clk);
+        low = req_ready ? 0 : low + 1;
+      end
+    end
+    reg_begin(1'b1, CONTROL, 32'd1);
+    switch_at_ack(5, 400);
+    drain();
+    send_phase(6);
+    drain();
+    progress("invalidation behind a held result port done");
+
+    // Start an invalidation on an idle unit and send a short burst 0 to 15 tex_clk cycles after
+    // reg_req rises, so that some requests transfer just before req_ready falls and are still
+    // in the front end while the cache is empty.
+    for (int offset = 0; offset < 16; offset++) begin
+      reg_begin(1'b1, CONTROL, 32'd1);
+      while (!reg_req) @(posedge tex_clk);
+      tex_cycles(offset);
+      send_phase(7 + offset);
+      switch_at_ack(7 + offset, 0);
+      drain();
+    end
+    progress("bursts at the start of an invalidation done");
+  endtask
+
+  // Wait for the acknowledge of the access in progress, releasing a held result port after
+  // the given cycles, and change the memory to the next generation at once. A request of the
+  // phase must read the old generation if it transferred before the acknowledge and the new
+  // one after it.
+  task automatic switch_at_ack(int phase, int release_cycles);
+    logic [31:0] rdata;
+    bit ok;
+    for (int n = 0; !reg_ack; n++) begin
+      @(posedge tex_clk);
+      if (n == release_cycles) begin
+        res_stall = 1'b0;
+      end
+      if (n == STALL_LIMIT) begin
+        fail("invalidation not acknowledged");
+        break;
+      end
+    end
+    set_generation(generation + 1);
+    window_start[phase] = reg_ack_rise;
+    window_end[phase] = reg_ack_rise;
+    res_stall = 1'b0;
+    reg_end(rdata, ok);
+    if (!ok) begin
+      fail("invalidation aborted");
+    end
   endtask
 
   // Hold m misses parked with their fills withheld and measure the hit rate.
@@ -1383,6 +1459,61 @@ module cube_gather_tb;
       drain();
       progress("fill list drained");
     end
+
+    // A hit stream with gaps against a ready result port takes and returns a result credit at
+    // the same edge at every count of free credits. Each round then holds the result port, and
+    // the unit must hold exactly as many requests as it takes from empty.
+    begin
+      int capacity;
+      int held;
+      send_phase(0);
+      drain();
+      for (int n = 0; n < 200; n++) begin
+        send(first + n % hits);
+      end
+      hold_results(capacity);
+      res_stall = 1'b0;
+      drain();
+      progress($sformatf("%0d requests held with the result port stalled", capacity));
+      for (int round = 0; round < 16; round++) begin
+        req_gap_percent = 5 * (round % 8);
+        res_ready_percent = (round < 8) ? 100 : 85;
+        for (int n = 0; n < 250; n++) begin
+          send(first + (n + round) % hits);
+        end
+        tex_cycles(200);
+        hold_results(held);
+        if (held != capacity) begin
+          fail($sformatf("%0d requests held with the result port stalled after round %0d, %0d from empty",
+                         held, round, capacity));
+        end
+        res_stall = 1'b0;
+      end
+      req_gap_percent = 0;
+      res_ready_percent = 100;
+      drain();
+      progress("result credit rounds done");
+    end
+  endtask
+
+  // Hold the result port until req_ready has stayed low for 30 edges, and give the count of
+  // requests that the unit then holds. A gap in the requests stays in the front end as a
+  // bubble, so a gapless stream against a ready result port first clears the bubbles out.
+  task automatic hold_results(output int held);
+    int low;
+    req_gap_percent = 0;
+    res_ready_percent = 100;
+    tex_cycles(30);
+    res_stall = 1'b1;
+    low = 0;
+    while (low < 30) begin
+      @(posedge tex_clk);
+      low = req_ready ? 0 : low + 1;
+    end
+    if (send_queue.size() == 0) begin
+      fail("request stream ran out before the unit was full");
+    end
+    held = outstanding;
   endtask
 
   // Rewrite descriptor 3 under traffic that names it.
