@@ -827,6 +827,10 @@ def run_parked(gen, runs):
     # identifier of the fill captured before the phase.
     for _ in range(4):
         run.add(gen.plain_request(descriptors, 0, taken, four_blocks=True), 0, 0, 11)
+
+    # Three more, each parked in the entry that the oldest of phase 11 leaves
+    for _ in range(3):
+        run.add(gen.plain_request(descriptors, 0, taken, four_blocks=True), 0, 0, 12)
     runs.append(run)
 
 

@@ -309,6 +309,7 @@ module cube_gather_tb;
   int fill_delay_max;
   int fill_gap_percent;
   bit fill_hold;
+  longint fill_release;
 
   // ---------------------------------------------------------------------------
   // scoreboard
@@ -730,7 +731,8 @@ module cube_gather_tb;
       // fill data source
       if (!fill_data_valid_q || fill_taken) begin
         fill_data_valid_q = 1'b0;
-        if (fill_queue_addr.size() > 0 && !fill_hold && cycle >= fill_queue_due[0]
+        if (fill_queue_addr.size() > 0 && (!fill_hold || fill_data_count < fill_release)
+            && cycle >= fill_queue_due[0]
             && !chance(fill_gap_percent)) begin
           fill_data_q = block_data(fill_queue_addr[0][39:4], generation[7:0]);
           fill_data_valid_q = 1'b1;
@@ -1097,6 +1099,7 @@ module cube_gather_tb;
     fill_delay_max = 8;
     fill_gap_percent = 0;
     fill_hold = 1'b0;
+    fill_release = 0;
   endtask
 
   // Assert tex_rst_n just after a falling edge and release it just after a
@@ -1455,6 +1458,34 @@ module cube_gather_tb;
       end
       tex_cycles(50);
       progress($sformatf("fill list full: %0d fills held", fill_queue_addr.size()));
+
+      // Return the four fills of the oldest parked request, so that its entry frees, and park
+      // one more request on four cold blocks there. Its last fill again takes the identifier
+      // of the fill still in the fill write register, now in entries 0, 1 and 2.
+      for (int n = 0; n < PARKED_DEPTH - 1; n++) begin
+        longint results_before;
+        results_before = result_count;
+        fill_release = fill_data_count + 4;
+        waited = 0;
+        while (result_count == results_before && waited < 500) begin
+          @(posedge tex_clk);
+          waited++;
+        end
+        fills_before = fill_addr_count;
+        send(first_of_phase(12) + n);
+        wait_sent(2000);
+        waited = 0;
+        while (fill_addr_count - fills_before < 4 && waited < 500) begin
+          @(posedge tex_clk);
+          waited++;
+        end
+        if (result_count != results_before + 1 || fill_addr_count - fills_before != 4) begin
+          fail($sformatf("%0d results after four fills returned, %0d fill addresses for a miss on four blocks",
+                         result_count - results_before, fill_addr_count - fills_before));
+        end
+        tex_cycles(50);
+      end
+      progress($sformatf("fill list full again in each entry: %0d fills held", fill_queue_addr.size()));
       fill_hold = 1'b0;
       drain();
       progress("fill list drained");
