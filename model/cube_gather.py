@@ -38,6 +38,9 @@ def texel_word(block, word, generation):
     x = (x + y * 0x27D4EB2F) & MASK32
     x = (x * 0x165667B1) & MASK32
     x ^= x >> 16
+    # Generations 128 and up hold words with one bit set and a sign, the values next to zero
+    if generation & 0x80:
+        return (x & 0x80000000) | (1 << (x % 31))
     if (x >> 24) & 0xF == 0:
         return SPECIAL_WORDS[x >> 28]
     return x

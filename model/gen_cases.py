@@ -726,6 +726,29 @@ def run_split(gen, runs):
     for request in requests:
         run.add(request, table, 0, phase)
         run.add(request, table, 0, phase)
+    phase += 1
+
+    # R32F compares of both zeros against words with one bit set, from generation 128, on
+    # blocks that no earlier phase read
+    seen = set()
+    for word in run.records:
+        request = word & ((1 << 144) - 1)
+        record_phase = (word >> 416) & 0xFF
+        record_table = 0 if record_phase <= 3 else record_phase - 3
+        record = model.front_end_record(request, tables.tables[record_table])
+        seen.update(block for _, block in model.blocks_of(record))
+    functions = (op.EQUAL, op.NOTEQUAL, op.LESS, op.LEQUAL, op.GREATER, op.GEQUAL)
+    descriptors = [model.Descriptor(gen.base(), gen.rng.choice(SIZES), 2, 1, functions[n % 6])
+                   for n in range(16)]
+    table = tables.add(descriptors)
+    for n in range(128):
+        while True:
+            request = gen.random_request(descriptors, [n % 16], 0.3)
+            record = model.front_end_record(request, descriptors)
+            if not model.is_corner(record) and not seen & {b for _, b in model.blocks_of(record)}:
+                break
+        zero = gen.rng.choice([0x00000000, 0x80000000])
+        run.add((request & ~(model.MASK32 << 96)) | (zero << 96), table, 128, phase)
     runs.append(run)
 
 

@@ -153,6 +153,9 @@ module cube_gather_tb;
     x = x + y * 32'h27D4EB2F;
     x = x * 32'h165667B1;
     x = x ^ (x >> 16);
+    if (gen[7]) begin
+      return {x[31], 31'd1 << (x % 32'd31)};
+    end
     if (x[27:24] == 4'd0) begin
       x = special_word(x[31:28]);
     end
@@ -1285,9 +1288,11 @@ module cube_gather_tb;
     progress($sformatf("%0d latency checks, worst %0d", latency_checks, max_checked_latency));
 
     // Load each further table and send its phase: descriptor entries at every format, every
-    // compare function off the corners, and R32F corners rounded on their sticky bit.
+    // compare function off the corners, R32F corners rounded on their sticky bit, and compares
+    // of zero against words next to it.
     for (int table_index = 1; table_index < table_count; table_index++) begin
       load_table(table_index);
+      set_generation(record_generation(first_of_phase(3 + table_index)));
       send_phase(3 + table_index);
       drain();
       progress($sformatf("table %0d done", table_index));
