@@ -136,6 +136,31 @@ PROOFS = [
         ],
     },
     {
+        "name": "face_key",
+        "mutant": "14 of seed 3, 'dir_z[30:23] == 8'd0' stuck at 0 in u_front_end.u_face_select.key_z",
+        "mutated": [
+            ("cg_face_select.sv", "cg_face_select_mutated",
+             "assign key_z = (dir_z[30:23] == 8'd0) ? 31'd0 : dir_z[30:0];",
+             "assign key_z = 1'b0 ? 31'd0 : dir_z[30:0];"),
+        ],
+        "broken": [
+            ("cg_face_select.sv", "cg_face_select_mutated",
+             "assign key_y = (dir_y[30:23] == 8'd0) ? 31'd0 : dir_y[30:0];",
+             "assign key_y = 1'b0 ? 31'd0 : dir_y[30:0];"),
+        ],
+    },
+    {
+        "name": "same_bank",
+        "mutant": "106 of seed 3, banks of fetched texels in one block for u_cache.u_issue.same_block",
+        "mutated": [
+            ("cg_block_address.sv", "cg_block_address_checked", None, None),
+        ],
+        "broken": [
+            ("cg_block_address.sv", "cg_block_address_checked",
+             "((29'(texel_face[k]) << (2 * h)) | (29'(by) << h))", "(29'(by) << h)"),
+        ],
+    },
+    {
         "name": "result_word",
         "mutant": "13 and 92, results offered by the result buffer",
         "mutated": [
@@ -191,12 +216,14 @@ def run_task(proof, task, out, limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--limit", type=int, default=1800, help="seconds for each proof")
+    parser.add_argument("--only", nargs="*", help="names of the proofs to run")
     arguments = parser.parse_args()
 
     out = OUT
     os.makedirs(out, exist_ok=True)
     missed = []
-    for proof in PROOFS:
+    proofs = [proof for proof in PROOFS if not arguments.only or proof["name"] in arguments.only]
+    for proof in proofs:
         write_variant(out, "mutated", proof["mutated"])
         write_variant(out, "broken", proof["broken"])
         for task, wanted in (("proof", "PASS"), ("check", "FAIL")):
@@ -209,9 +236,9 @@ def main():
                 missed.append("%s %s" % (proof["name"], task))
     if missed:
         print("proofs: not as wanted: %s" % ", ".join(missed))
-        print("proofs: %d passed, %d failed" % (2 * len(PROOFS) - len(missed), len(missed)))
+        print("proofs: %d passed, %d failed" % (2 * len(proofs) - len(missed), len(missed)))
         return 1
-    print("proofs: %d passed, 0 failed" % (2 * len(PROOFS)))
+    print("proofs: %d passed, 0 failed" % (2 * len(proofs)))
     return 0
 
 
