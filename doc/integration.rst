@@ -608,8 +608,8 @@ both at power-on            20 ns, together
 tex_rst_n belongs to the texture processor's reset domain. The request source, the result sink and
 the L1 fill port must be reset with it, because the block drops every request and every outstanding
 miss and expects no fill for an address sent before the reset. After tex_rst_n rises the block
-clears its cache tags for 256 cycles, and req_ready rises at the 260th tex_clk edge after the edge
-that first samples tex_rst_n high. The descriptors are cleared too, so the register master must
+clears its cache tags for 256 cycles, and req_ready rises at the 260th tex_clk edge, counting the
+edge that first samples tex_rst_n high as the first. The descriptors are cleared too, so the register master must
 write them again before the first request that needs them.
 
 cfg_rst_n resets only the cfg_clk side of the register port and can be asserted on its own at any

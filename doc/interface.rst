@@ -416,8 +416,9 @@ the register master with cfg_rst_n.
      - Behaviour
    * - req_ready
      - 0 from the fall of tex_rst_n. After the release it stays 0 during the tag clear and rises
-       at the 260th tex_clk edge after the edge that first samples tex_rst_n high (one edge later
-       when the synchronizer resolves late), so the first request can transfer at the 261st.
+       at the 260th tex_clk edge, counting the edge that first samples tex_rst_n high as the
+       first (one edge later when the synchronizer resolves late), so the first request can
+       transfer at the 261st.
    * - res_valid, fill_addr_valid, fill_data_ready
      - 0 from the fall of tex_rst_n, and 0 after the release until new requests produce results
        and misses
