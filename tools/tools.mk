@@ -17,5 +17,9 @@ SIMULATE = poppy sim
 # Registers whose next state differs between two netlists, for an ECO
 CHANGED_REGISTERS = tools/eqcheck/changed_registers.sh
 
+# Equivalence of two netlists, register by register, such as a metal-only change against its
+# resynthesized RTL
+EQUAL_NETLISTS = tools/eqcheck/equal_netlists.sh
+
 # Sign-off
 SIGNOFF = signoff
