@@ -148,15 +148,26 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF"; exit 1; }
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
+# Work folder of the project's own checks of a layout
+# Each later release's *_CHECK_VARS point it at a folder of that release, so that the checks of two
+# releases can run side by side. Release 1.0's checks write straight into the build folder.
+CHECK_WORK := $(BUILD)
+
+# Design whose RTL the checks read
+# A later release names its patched copy here and not in DESIGN, which also feeds release 1.0's
+# synthesis: a copy written after that synthesis would otherwise start it again, and the layouts
+# after it, while other judgements read them.
+CHECK_DESIGN = $(DESIGN)
+
 # Supply feed points where the cluster's M8 straps cross the block's M7 straps
 # The committed file is the one that signed off, so a regenerated file that differs stops the run.
 # After a deliberate change of the grid or the offsets, make power-sources-update writes it anew.
 POWER_STRAP_FIRST ?= --first VDD 3.2 --first VSS 9.6
 POWER_SOURCES := signoff/$(TOP).power.toml
-POWER_SOURCES_NEW := $(BUILD)/signoff/$(TOP).power.toml
+POWER_SOURCES_NEW := $(CHECK_WORK)/signoff/$(TOP).power.toml
 
 power-sources:
-	mkdir -p $(BUILD)/signoff
+	mkdir -p $(dir $(POWER_SOURCES_NEW))
 	python3 scripts/power_sources.py $(FINAL_DEF) $(POWER_STRAP_FIRST) --out $(POWER_SOURCES_NEW)
 	@cmp -s $(POWER_SOURCES) $(POWER_SOURCES_NEW) || { \
 	  diff -u $(POWER_SOURCES) $(POWER_SOURCES_NEW) | head -12 || true; \
@@ -181,23 +192,23 @@ cell-count-final:
 
 scan-sim:
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.tsv \
-	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(BUILD)/scan/sim --simulator "$(SCAN_SIMULATE)"
+	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(CHECK_WORK)/scan/sim --simulator "$(SCAN_SIMULATE)"
 
 scan-reset-sim:
-	python3 scripts/scan_reset_sim.py --netlist $(FINAL_NETLIST) --design $(DESIGN) --chains $(FLOW_RESULTS)/scan_chains.tsv \
-	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(BUILD)/scan/reset --simulator "$(SCAN_RESET_SIMULATE)"
+	python3 scripts/scan_reset_sim.py --netlist $(FINAL_NETLIST) --design $(CHECK_DESIGN) --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --cell-library $(CELL_MODELS) --models $(SIM_MODELS) --work $(CHECK_WORK)/scan/reset --simulator "$(SCAN_RESET_SIMULATE)"
 
 xcheck-rtl:
-	python3 scripts/reset_xcheck.py --design $(DESIGN) --models $(SIM_MODELS) \
-	  --work $(BUILD)/xcheck/rtl --simulator "$(XCHECK_SIMULATE)"
+	python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --models $(SIM_MODELS) \
+	  --work $(CHECK_WORK)/xcheck/rtl --simulator "$(XCHECK_SIMULATE)"
 
 xcheck-synth: $(SYNTH_NETLIST)
 	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
-	  --work $(BUILD)/xcheck/synth --simulator "$(XCHECK_SIMULATE)"
+	  --work $(CHECK_WORK)/xcheck/synth --simulator "$(XCHECK_SIMULATE)"
 
 xcheck-final:
 	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
-	  --work $(BUILD)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
+	  --work $(CHECK_WORK)/xcheck/final --simulator "$(XCHECK_SIMULATE)"
 
 # Whole sign-off of every release
 # Release 1.0 is built from the RTL to GDS, release 1.1 (the ECO) on its routed layout, release 1.2

@@ -146,13 +146,15 @@ rules-check:
 	  --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(if $(RULES_SPARES),--spare-prefix $(RULES_SPARES))
 
 # Measure the tex_clk insertion delay at the slow corner on the final layout
+# The log goes below the checks' work folder, which is the build folder for release 1.0.
 INSERTION_LIMIT ?= 350
+INSERTION_LOG = $(CHECK_WORK)/flow/logs/clock_insertion.log
 clock-insertion:
-	mkdir -p $(FLOW_BUILD)/logs
+	mkdir -p $(dir $(INSERTION_LOG))
 	status=0; FLOW_PLATFORM=$(FLOW_PLATFORM) CLOCK=tex_clk LIMIT_PS=$(INSERTION_LIMIT) \
 	  STAGE_DEF=$(FINAL_DEF) STAGE_SPEF=$(FINAL_DEF:.def=.spef) CONSTRAINTS_SDC=$(abspath $(SDC_FUNC)) \
-	  $(OPENROAD_EXE) -exit -no_splash $(PROJECT_DIR)/scripts/clock_insertion.tcl > $(FLOW_BUILD)/logs/clock_insertion.log 2>&1 \
-	  || status=$$?; grep clock_insertion: $(FLOW_BUILD)/logs/clock_insertion.log || true; exit $$status
+	  $(OPENROAD_EXE) -exit -no_splash $(PROJECT_DIR)/scripts/clock_insertion.tcl > $(INSERTION_LOG) 2>&1 \
+	  || status=$$?; grep clock_insertion: $(INSERTION_LOG) || true; exit $$status
 
 # Time the final layout in each mode and at each corner, in a session of its own as at sign-off
 SDC_SHIFT ?= $(PROJECT_DIR)/constraints/cube_gather_shift.sdc

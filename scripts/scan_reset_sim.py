@@ -17,9 +17,18 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 TESTBENCH = PROJECT / "tests" / "scan_reset" / "scan_reset_tb.sv"
 
+
+
+def model_folder():
+    """Reference model of the design that --design names, since a patched copy carries its own."""
+    if "--design" in sys.argv[:-1]:
+        return Path(sys.argv[sys.argv.index("--design") + 1]).resolve().parent / "model"
+    return PROJECT / "model"
+
+
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-sys.path.insert(0, str(PROJECT / "model"))
+sys.path.insert(0, str(model_folder()))
 import scan_shift_sim  # noqa: E402
 import cube_gather as model  # noqa: E402
 import gen_cases  # noqa: E402

@@ -102,9 +102,9 @@ eco-bench: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
 
 # Checks of the ECO's layout that sign-off leaves to the project, as for release 1.0
-ECO_CHECK_VARS := FLOW_RESULTS=$(ECO_RESULTS) DESIGN=$(ECO_SOURCE)/design.json \
+ECO_CHECK_VARS := FLOW_RESULTS=$(ECO_RESULTS) CHECK_DESIGN=$(ECO_SOURCE)/design.json \
   RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(ECO_NAME).txt \
-  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(abspath $(ECO_BUILD))/views
+  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(abspath $(ECO_BUILD))/views CHECK_WORK=$(ECO_BUILD)/checks
 ECO_PROJECT_CHECKS := eco-removed-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
   xcheck-rtl eco-xcheck-synth xcheck-final power-sources views-check views-compare
 
@@ -116,7 +116,7 @@ eco-views:
 .PHONY: eco-xcheck-synth
 eco-xcheck-synth:
 	python3 scripts/reset_xcheck.py --netlist $(ECO_SYNTH) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
-	  --work $(ECO_BUILD)/xcheck/synth --simulator "$(XCHECK_SIMULATE)"
+	  --work $(CHECK_WORK)/xcheck/synth --simulator "$(XCHECK_SIMULATE)"
 
 eco-checks:
 	@failed=""; \

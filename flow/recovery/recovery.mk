@@ -172,9 +172,9 @@ recovery-removed-update:
 
 # Checks of the recovered layout that sign-off leaves to the project, as for release 1.1
 # The RTL and the synthesized netlist are release 1.1's.
-RECOVERY_CHECK_VARS := FLOW_RESULTS=$(RECOVERY_RESULTS) DESIGN=$(ECO_SOURCE)/design.json \
+RECOVERY_CHECK_VARS := FLOW_RESULTS=$(RECOVERY_RESULTS) CHECK_DESIGN=$(ECO_SOURCE)/design.json \
   RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(RECOVERY_NAME).txt \
-  VIEWS_RESULTS=$(RECOVERY_RESULTS) VIEWS_DIR=$(abspath $(RECOVERY_BUILD))/views
+  VIEWS_RESULTS=$(RECOVERY_RESULTS) VIEWS_DIR=$(abspath $(RECOVERY_BUILD))/views CHECK_WORK=$(RECOVERY_BUILD)/checks
 RECOVERY_PROJECT_CHECKS := recovery-check recovery-removed-check rules-check clock-insertion cell-count-final \
   scan-sim scan-reset-sim xcheck-rtl eco-xcheck-synth xcheck-final power-sources views-check views-compare
 

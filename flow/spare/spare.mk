@@ -103,9 +103,9 @@ spare-layout: recovery-layout
 
 # Checks of the layout with spares that sign-off leaves to the project, as for release 1.2
 # The RTL and the synthesized netlist are release 1.1's.
-SPARE_CHECK_VARS := FLOW_RESULTS=$(SPARE_RESULTS) DESIGN=$(ECO_SOURCE)/design.json \
+SPARE_CHECK_VARS := FLOW_RESULTS=$(SPARE_RESULTS) CHECK_DESIGN=$(ECO_SOURCE)/design.json \
   RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(SPARE_NAME).txt RULES_SPARES=spare_ \
-  VIEWS_RESULTS=$(SPARE_RESULTS) VIEWS_DIR=$(abspath $(SPARE_BUILD))/views
+  VIEWS_RESULTS=$(SPARE_RESULTS) VIEWS_DIR=$(abspath $(SPARE_BUILD))/views CHECK_WORK=$(SPARE_BUILD)/checks
 SPARE_PROJECT_CHECKS := spare-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
   xcheck-rtl eco-xcheck-synth xcheck-final power-sources views-check views-compare
 
