@@ -13,17 +13,22 @@ CLASSES = [
     "SRAMs",
     "clock gates",
     "registers",
+    "unclocked registers",
     "clock tree buffers",
     "hold buffers",
     "other buffers",
     "logic",
+    "spares",
 ]
+# Classes that are listed only where a layout has such cells
+OPTIONAL_CLASSES = ("unclocked registers", "spares")
 REGISTER_PREFIXES = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 BUFFER_PREFIXES = ("BUF", "HB", "INV", "CKINV")
 PHYSICAL_KINDS = [("TAPCELL", "taps"), ("FILLER", "fillers"), ("DECAP", "decaps")]
 VT_SUFFIXES = [("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")]
 CLOCK_TREE_UNIT = "clock tree"
 OUTPUTS_UNIT = "outputs"
+SPARES_UNIT = "spares"
 COMPONENTS = ("internal", "switching", "leakage", "total")
 
 
@@ -347,6 +352,7 @@ def parse_args():
     parser.add_argument("--lef", required=True, nargs="+", help="cell and SRAM LEFs")
     parser.add_argument("--clock", action="append", help="clock input port (default tex_clk and cfg_clk)")
     parser.add_argument("--label", default="", help="text added to the table titles, for example the release")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, which form a class and a unit of their own")
     parser.add_argument("--out-rst", required=True)
     parser.add_argument("--out-tsv", required=True)
     return parser.parse_args()
@@ -419,6 +425,15 @@ def main():
         if net not in driver:
             fail(f"net {net} has loads but no driver")
 
+    # Pick out the spare cells by name
+    spares = set()
+    if args.spare_prefix:
+        spares = {instance for instance in instances if instance.startswith(args.spare_prefix)}
+        if not spares:
+            fail(f"no instance of the netlist starts with the spare prefix {args.spare_prefix}")
+        spare_flops = sum(1 for instance in spares if kinds[instance] == "registers")
+        progress(f"{len(spares)} spare cells named {args.spare_prefix}*, {spare_flops} of them registers")
+
     # Trace the clock tree from the clock ports
     for clock in clocks:
         if ports.get(clock) != "input":
@@ -444,19 +459,34 @@ def main():
                 if net_out not in seen_nets:
                     seen_nets.add(net_out)
                     queue.append(net_out)
+
+    # A register that no clock reaches, such as a spare flop with its clock pin tied, is counted
+    # apart. A clock gate or SRAM without a clock still stops the run.
+    unclocked = set()
     for instance, (cell, pins) in instances.items():
         if kinds[instance] in ("clock gates", "registers", "SRAMs"):
             for pin in clock_pins(lef[cell]):
-                if not pins.get(pin) or any(net not in seen_nets for net in pins[pin]):
+                if pins.get(pin) and all(net in seen_nets for net in pins[pin]):
+                    continue
+                if kinds[instance] != "registers":
                     fail(f"clock pin {pin} of {instance} is not reached from {', '.join(clocks)}")
+                if instance not in spares and "." not in instance:
+                    fail(f"register {instance} has no clock and carries no unit in its name "
+                         f"(name the prefix of spare cells with --spare-prefix)")
+                unclocked.add(instance)
         if instance.startswith(("clkbuf_", "clkload")) and instance not in clock_tree:
             fail(f"{instance} is named as a clock buffer but is not on the clock tree")
     progress(f"{len(clock_tree)} buffers on the clock tree of {', '.join(clocks)}")
+    progress(f"{len(unclocked)} registers reached by no clock, {len(unclocked - spares)} of them outside the spares")
 
     # Settle the class of each instance
     klass = {}
     for instance, kind in kinds.items():
-        if kind != "buffers":
+        if instance in spares:
+            klass[instance] = "spares"
+        elif instance in unclocked:
+            klass[instance] = "unclocked registers"
+        elif kind != "buffers":
             klass[instance] = kind
         elif instance in clock_tree:
             klass[instance] = "clock tree buffers"
@@ -472,13 +502,15 @@ def main():
             fail(f"{instance} is named as a hold buffer but is {kind}")
 
     # Name the unit of registers, clock gates and SRAMs
-    endpoint_classes = ("SRAMs", "clock gates", "registers")
+    endpoint_classes = ("SRAMs", "clock gates", "registers", "unclocked registers")
     unit = {}
     for instance, kind in klass.items():
         if kind in endpoint_classes:
             unit[instance] = hierarchy_unit(instance)
         elif kind == "clock tree buffers":
             unit[instance] = CLOCK_TREE_UNIT
+        elif kind == "spares":
+            unit[instance] = SPARES_UNIT
 
     # List the logic and buffers that drive each cell's inputs
     combinational = {instance for instance, kind in klass.items()
@@ -579,6 +611,8 @@ def main():
         handle.write("\t".join(fields) + "\n")
         for table, rows in groups:
             for name, row in rows.items():
+                if table == "class" and name in OPTIONAL_CLASSES and not row["cells"]:
+                    continue
                 values = [str(row["cells"]), repr(row["area"])] + [repr(row[component]) for component in COMPONENTS]
                 handle.write("\t".join([table, name] + values) + "\n")
     progress(f"wrote {args.out_tsv}")
@@ -601,7 +635,7 @@ def main():
         return [f"{row['internal']:.3f}", f"{row['switching']:.3f}", f"{row['leakage']:.4f}", f"{row['total']:.3f}"]
 
     def unit_order(name):
-        return (name in (CLOCK_TREE_UNIT, OUTPUTS_UNIT), name)
+        return (name in (CLOCK_TREE_UNIT, OUTPUTS_UNIT, SPARES_UNIT), name)
 
     sections = [f".. Generated by flow/recovery/power_breakdown.py from {args.power}\n"
                 f"   and {args.netlist}. Power is in mW and area in um2.\n"]
@@ -609,6 +643,8 @@ def main():
     rows = []
     for name in CLASSES:
         row = by_class[name]
+        if name in OPTIONAL_CLASSES and not row["cells"]:
+            continue
         rows.append([name, row["cells"], f"{row['area']:.1f}"] + power_cells(row)
                     + [share(row["total"], standard["total"]) if name != "SRAMs" else "n/a"])
     rows.append(["**standard cells**", standard["cells"], f"{standard['area']:.1f}"]
