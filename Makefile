@@ -54,6 +54,7 @@ include flow/views.mk
 include flow/eco/eco.mk
 include flow/recovery/recovery.mk
 include flow/spare/spare.mk
+include flow/metal/metal.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -212,32 +213,38 @@ xcheck-final:
 
 # Whole sign-off of every release
 # Release 1.0 is built from the RTL to GDS, release 1.1 (the ECO) on its routed layout, release 1.2
-# (the recovery) on that, and release 1.3 (the spare cells) on that, so the layouts run in turn. A
-# release's judgement, the command and the project's own checks, needs only its own layout, so it
-# runs beside the next release's layout. Judgements run one at a time on THREADS threads each, next to
-# a layout on the flow's six, and every one runs even after a failure, so that one run lists all the
-# work that is left.
+# (the recovery) on that, release 1.3 (the spare cells) on that and release 1.4 (the metal-only
+# change) on that, so the layouts run in turn. A release's judgement, the command and the project's
+# own checks, needs only its own layout and writes only its own folders, so judgements run side by
+# side as their layouts come out: up to SIGNOFF_JOBS jobs at once (the layouts count as one), each
+# judgement on THREADS threads next to a layout on the flow's six. Every judgement runs even after a
+# failure, so that one run lists all the work that is left.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 3
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3 1.4
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	@start=$$(date +%s); \
-	$(MAKE) -j2 -k --no-print-directory judge-1.3 || true; \
+	$(MAKE) -j$(SIGNOFF_JOBS) -k --no-print-directory $(addprefix judge-,$(RELEASES)) || true; \
 	failed=""; \
 	for release in $(RELEASES); do \
 	  grep -qx pass $(SIGNOFF_STATUS)/$$release 2>/dev/null || failed="$$failed $$release"; \
 	done; \
 	echo "signoff: whole run took $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test -z "$$failed" || { echo "signoff: not signed off, releases failed:$$failed"; exit 1; }; \
-	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off"
+	if grep -q '^SIGNOFF OPEN' $(BUILD)/signoff/$(METAL_NAME).log; then \
+	  echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off, release 1.4 open on signoff/pending"; \
+	else \
+	  echo "signoff: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off"; \
+	fi
 
 # Layouts, each from the one before
 # Each calls the next release's stages alone, because the release targets would go back over the
 # earlier layouts while a judgement reads them.
-.PHONY: layout-1.0 layout-1.1 layout-1.2 layout-1.3 judge-1.0 judge-1.1 judge-1.2 judge-1.3
+.PHONY: layout-1.0 layout-1.1 layout-1.2 layout-1.3 layout-1.4 judge-1.0 judge-1.1 judge-1.2 judge-1.3 judge-1.4
 layout-1.0:
 	$(MAKE) -j1 --no-print-directory signoff-base-layout
 layout-1.1: layout-1.0
@@ -248,8 +255,13 @@ layout-1.2: layout-1.1
 layout-1.3: layout-1.2
 	$(MAKE) -j1 --no-print-directory spare-gds
 	$(MAKE) -j1 --no-print-directory spare-check
+layout-1.4: layout-1.3
+	$(MAKE) -j1 --no-print-directory metal-synth
+	$(MAKE) -j1 --no-print-directory metal-plan
+	$(MAKE) -j1 --no-print-directory metal-gds
+	$(MAKE) -j1 --no-print-directory metal-check
 
-# Judgements, one at a time, each leaving its verdict for the summary above
+# Judgements, each leaving its verdict for the summary above
 define judge-release
 	@echo "signoff: judging release $(1)"
 	@if $(MAKE) -j1 --no-print-directory $(2); then echo pass > $(SIGNOFF_STATUS)/$(1); \
@@ -257,12 +269,14 @@ define judge-release
 endef
 judge-1.0: layout-1.0
 	$(call judge-release,1.0,signoff-base-judge)
-judge-1.1: layout-1.1 judge-1.0
+judge-1.1: layout-1.1
 	$(call judge-release,1.1,eco-judge)
-judge-1.2: layout-1.2 judge-1.1
+judge-1.2: layout-1.2
 	$(call judge-release,1.2,recovery-judge)
-judge-1.3: layout-1.3 judge-1.2
+judge-1.3: layout-1.3
 	$(call judge-release,1.3,spare-judge)
+judge-1.4: layout-1.4
+	$(call judge-release,1.4,metal-judge)
 
 # Release 1.0 alone: its layout, the command and the project's own checks
 signoff-base:

@@ -163,6 +163,57 @@ spare flops that it joined to the tree named under ``except`` for the clock tree
 comparison counts every added sink. Route only the changed nets, with the incremental global route
 ahead of the detailed route, as the stages of ``flow/eco/`` do.
 
+Release 1.4
+-----------
+
+Release 1.4 makes texel format 3 read as BGRA8 (B in bits 7:0, G in 15:8, R in 23:16, A in 31:24,
+UNORM) instead of R32F. It is a metal-only change on the routed layout of release 1.3: every cell
+keeps its master and place, the fill included, and the change is built from seven spares and new
+wires on M1 to M7. Ports, pins, outline, clock tree, scan chains, SRAMs and the power grid stay as
+they are, so what these notes say about release 1.3 holds for it except for format 3. Write format
+2 for R32F textures, which every release reads alike (interface specification, Format 3 before
+release 1.4). Take its views from ``build/eco4/views/`` (``make metal-views``).
+
+The change has two parts. The descriptor read no longer folds format 3 into format 2: 22 input
+pins in the read's cone, the places where bit 5 of each descriptor's settings entered that fold,
+are tied to constants (16 low to spare tie nets, 6 high to one spare inverter whose input stays on
+its tie net). The output datapath's first stage then turns format 3 into RGBA8 with red and blue
+exchanged, from five spare gates (NAND2, two AND2, NOR2, XOR2), and one spare AO22 takes over the
+term that decides when the corner fraction replaces the compare. No spare flop is used.
+
+The spare list ``cube_gather_spares.tsv`` of release 1.4 has one more column, ``use``, which reads
+``free`` or ``release 1.4:`` and the gate that the spare now is. A used spare's ``inputs_tied_to``
+reads ``-`` unless its input stays on the tie net as a constant source.
+
+Using a spare, from this change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal/change.tsv`` writes the change as a list of gates by function and the existing nets
+that they join, named by register pins and by stepping from a register pin to an input of the cell
+that drives it, never by generated net names or coordinates. ``flow/metal/resolve.py`` finds those
+nets in the final netlist of release 1.3 and takes the free spare of each function that lies
+nearest to the pins that its gate joins. The stage script clears the spare's do-not-touch flag,
+moves its inputs off the tie net, connects its output, takes up the wires of every net whose pins
+changed, so that no old wire still touches a pin that left it, and routes those nets again with the
+incremental global route ahead of the detailed route. It adds, removes and moves no cell and does not
+touch the fill, so the router reaches the spares' pins through the fill as in release 1.3.
+
+What the change taught:
+
+- A function that synthesis folded into a shared multiplexer can often be undone without gates.
+  Holding an input at a constant inside one register's cone (the descriptor read here) needs only
+  the tie nets of nearby groups, provided every gate that the constant reaches feeds that register
+  alone, which the resolver checks.
+- A tie net can serve as a constant source for design pins. Keep the number it takes beyond its own
+  group small (12 here) and take constant-high from a spare inverter left on its tie net.
+- Place the new logic at a stage with slack. The first stage of the output datapath had over
+  540 ps of setup slack at SS, so two or three spare gates up to 14 um away cost nothing that
+  mattered, and the hold buffers on that stage's inputs were kept in the path.
+- A gate that drives a net shared by several registers (the AO22 here) is best given that whole net
+  rather than one new gate per register, so that one spare does the work.
+- The router took up no neighbouring wire: the 36 nets whose pins changed were the only ones routed
+  again.
+
 Hand-off views
 --------------
 

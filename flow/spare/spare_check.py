@@ -74,7 +74,24 @@ def main():
     parser.add_argument("--start-tables", required=True)
     parser.add_argument("--final-tables", required=True)
     parser.add_argument("--worst-change", type=float, required=True, help="ps that a worst slack may lose")
+    parser.add_argument("--edits", help="edits of a metal-only change that took spares")
     args = parser.parse_args()
+
+    # Spares that a change took, and the pins that it tied to a group's tie net
+    used = {}
+    kept_tied = set()
+    joined = set()
+    if args.edits:
+        with open(args.edits) as edits:
+            for line in edits:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "use":
+                    used[fields[1]] = fields[2]
+                elif fields[0] == "keep_tied":
+                    kept_tied.add(fields[1])
+                elif fields[0] == "connect":
+                    joined.add((fields[1], fields[2], fields[3]))
+        print(f"{TOOL}: {len(used)} spares used by the change", flush=True)
 
     # Read the layout, the plan and the views
     print(f"{TOOL}: reading {args.def_path}", flush=True)
@@ -108,19 +125,31 @@ def main():
             if name == row["tie"]:
                 if direction == "output" and net != tie_net:
                     faults.append(f"{name}/{pin} drives {net}, not {tie_net}")
+            elif name in used:
+                # A used spare drives loads, and only a constant source keeps its input on the tie
+                if direction == "output" and (net is None or len(nets.get(net, [])) < 2):
+                    faults.append(f"{name}/{pin}, used as {used[name]}, drives nothing")
+                elif direction == "input" and (net == tie_net) != (name in kept_tied):
+                    faults.append(f"{name}/{pin}, used as {used[name]}, is on {net}")
             elif direction == "input" and net != tie_net:
                 faults.append(f"{name}/{pin} is on {net}, not {tie_net}")
             elif direction == "output" and net is not None:
                 faults.append(f"{name}/{pin} drives {net}")
         loads[tie_net] = nets.get(tie_net, [])
+    constants = 0
     for net, connections in loads.items():
-        strangers = [i for i, _ in connections if not i.startswith(net.rsplit("_tie_low", 1)[0] + "_")]
-        if strangers:
-            faults.append(f"{net} reaches {strangers[0]} outside its group")
-        if len(connections) - 1 > args.tie_loads:
-            faults.append(f"{net} drives {len(connections) - 1} inputs, over {args.tie_loads}")
+        group = net.rsplit("_tie_low", 1)[0] + "_"
+        strangers = [(i, p) for i, p in connections if not i.startswith(group)]
+        unlisted = [f"{i}/{p}" for i, p in strangers if (i, p, net) not in joined]
+        constants += len(strangers) - len(unlisted)
+        if unlisted:
+            faults.append(f"{net} reaches {unlisted[0]} outside its group, which no edit of the change ties")
+        if len(connections) - 1 - len(strangers) > args.tie_loads:
+            faults.append(f"{net} drives {len(connections) - 1 - len(strangers)} spare inputs, over {args.tie_loads}")
     most = max((len(c) - 1 for c in loads.values()), default=0)
-    check(not faults, "ties", f"{len(loads)} tie nets, at most {most} inputs each, outputs open, {len(faults)} faults"
+    check(not faults, "ties", f"{len(loads)} tie nets, at most {most} inputs each, "
+          f"{len(used)} spares used by the change and the rest with outputs open, "
+          f"{constants} design pins tied by the change, {len(faults)} faults"
           + (f", first {faults[0]}" if faults else ""))
 
     # Hold every scan flop but the spares to the chains
@@ -135,12 +164,19 @@ def main():
           f"{len(in_chain)} spares in a chain, {len(unknown)} chain members not in the layout"
           + (f", first missing {missing[0]}" if missing else "") + (f", first spare {in_chain[0]}" if in_chain else ""))
 
+    # Name the used spare flops that stay outside the chains
+    for name in sorted(used):
+        if cells.get(name, {}).get("master", "").startswith("SDF") and name not in chained:
+            print(f"NOTE {name}, used as {used[name]}, is outside the scan chains: the change joined it after "
+                  "the chains were stitched, so its state is not scan-tested", flush=True)
+
     # Read the spare list back
     scale = float(units)
     mismatched = [row["name"] for row in listed
                   if row["name"] not in cells or cells[row["name"]]["master"] != row["cell"]
                   or abs(cells[row["name"]]["x"] / scale - float(row["x_um"])) > 0.0005
-                  or abs(cells[row["name"]]["y"] / scale - float(row["y_um"])) > 0.0005]
+                  or abs(cells[row["name"]]["y"] / scale - float(row["y_um"])) > 0.0005
+                  or ("use" in row and (row["use"] == "free") == (row["name"] in used))]
     check(not mismatched and {row["name"] for row in listed} == spares, "spare list",
           f"{len(listed)} rows, {len(mismatched)} unlike the layout, {len(spares)} spares in the layout")
 

@@ -36,8 +36,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--placement", required=True)
+    parser.add_argument("--edits", help="edits of a metal-only change, whose used spares are marked")
+    parser.add_argument("--release", default="", help="release that the edits belong to")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # Spares that a change has taken, by the gate that each now is
+    used = {}
+    kept_tied = set()
+    if args.edits:
+        with open(args.edits) as edits:
+            for line in edits:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "use":
+                    used[fields[1]] = fields[2]
+                elif fields[0] == "keep_tied":
+                    kept_tied.add(fields[1])
+        print(f"{TOOL}: {len(used)} spares used by release {args.release}", flush=True)
 
     # Read the layout and the plan
     print(f"{TOOL}: reading {args.def_path}", flush=True)
@@ -72,7 +87,7 @@ def main():
     counts = collections.Counter()
     with open(args.out, "w") as out:
         out.write("name\tgroup\tcell\tx_um\ty_um\torientation\tinputs_tied_to\tclock\t"
-                  "tex_clk_leaf\ttex_clk_um\ttex_clk_gated_leaf\ttex_clk_gated_um\tcfg_clk_leaf\tcfg_clk_um\n")
+                  "tex_clk_leaf\ttex_clk_um\ttex_clk_gated_leaf\ttex_clk_gated_um\tcfg_clk_leaf\tcfg_clk_um\tuse\n")
         for row in plan:
             name = row["name"]
             cell = cells.get(name)
@@ -82,13 +97,14 @@ def main():
             is_tie = name == row["tie"]
             is_flop = cell["master"].startswith("SDF")
             fields = [name, row["group"], cell["master"], f"{x:.3f}", f"{y:.3f}", cell["orient"],
-                      "-" if is_tie else f"{row['tie']}_low", "none, CLK tied low" if is_flop else "-"]
+                      "-" if is_tie or (name in used and name not in kept_tied) else f"{row['tie']}_low", "none, CLK tied low" if is_flop else "-"]
             if is_flop:
                 for clock, gated in (("tex_clk", False), ("tex_clk", True), ("cfg_clk", False)):
                     found = nearest(clock, x, y, gated)
                     fields += [found[1], f"{found[0]:.1f}"] if found else ["-", "-"]
             else:
                 fields += ["-"] * 6
+            fields.append(f"release {args.release}: {used[name]}" if name in used else "free")
             out.write("\t".join(fields) + "\n")
             counts[cell["master"]] += 1
     print(f"{TOOL}: {sum(counts.values())} spare cells written to {args.out}", flush=True)
