@@ -309,6 +309,7 @@ worst-paths:
 ci:
 	$(MAKE) quick
 	$(MAKE) eco-bench
+	$(MAKE) metal-bench
 	$(MAKE) mutant-proofs
 	$(MAKE) synth
 	$(MAKE) place

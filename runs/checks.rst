@@ -84,6 +84,23 @@ input and what the check printed. The sign-off command's own checks are not list
        first spare_000_tie_low drives 24 inputs, over 20``; ``FAIL spare list: 1008 rows, 1 unlike
        the layout``; ``FAIL worst setup at SS in func: 20.632 -> 20.000 ps (-0.632, bar -0.5)``;
        exit 1 each
+   * - Spare check of a metal-only change (``make metal-check``, release 1.4)
+     - on the working build of release 1.4: the change's edits without the tie of ``_079527_/B``,
+       which the layout has; the edits with spare ``spare_010_and20`` listed as used though the
+       layout leaves it tied
+     - ``FAIL ties: ... 1 faults, first spare_008_tie_low reaches _079527_/B outside its group,
+       which no edit of the change ties``; ``FAIL ties: ... 3 faults, first spare_010_and20/A, used
+       as phantom, is on spare_010_tie_low`` and ``FAIL spare list: 1008 rows, 1 unlike the
+       layout``; exit 1 each
+   * - Netlist equivalence (``make metal-equiv``, release 1.4)
+     - release 1.1's synthesized netlist against release 1.4's, whose eight changed registers
+       differ
+     - ``Verdict: NOT-EQUIVALENT (exit 1)`` and ``eqcheck: FAIL not proved equal``, exit 1
+   * - Scan reset check with the release's own model (``make scan-reset-sim``, release 1.4)
+     - the release 1.4 layout checked against release 1.0's model, which reads format 3 as R32F
+       (the script before it took the model of the design that it is given)
+     - ``scan_reset: ERROR case 3 (both resets): result 19700000000000000000000000000000000, the
+       model gives 197000000003f8000003f80000000000000``, exit 1
    * - Front-end model check
      - one seam-table entry or one seed-table entry perturbed
      - fails, exit 1

@@ -171,3 +171,32 @@ metal-judge:
 metal-signoff:
 	$(MAKE) metal-layout
 	$(MAKE) metal-judge
+
+# Worst paths into the changed registers, before and after the change, for the run record
+# Release 1.3's layout and release 1.4's are timed alike, one session for each mode and corner.
+.PHONY: metal-paths
+metal-paths: $(METAL_CHANGED)
+	@for release in $(SPARE_NAME) $(METAL_NAME); do \
+	  results=$(FLOW_BUILD)/results/asap7/$(TOP)/$$release; out=$(METAL_BUILD)/paths/$$release; \
+	  mkdir -p $$out; rm -f $$out/detail_*.txt; pids=""; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    CORNER=$$corner MODE=$$mode LAYOUT_ODB=$$results/6_final.odb LAYOUT_SPEF=$$results/6_final.spef \
+	    MODE_SDC=$(PROJECT_DIR)/constraints/$(TOP)_$$mode.sdc CHANGED_REGISTERS=$(abspath $(METAL_CHANGED)) \
+	    PATH_REPORT=$$out/paths_$${mode}_$$corner.tsv PATH_DETAIL=$$out/detail_$${mode}_$$corner.txt \
+	    $(RECOVERY_SESSION) $(METAL_DIR)/changed_paths.tcl > $$out/paths_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  grep -h '^metal:' $$out/paths_*.log; \
+	  test $$failed = 0 || { echo "metal: FAIL a path session failed, logs in $$out"; exit 1; }; \
+	done
+
+# Power by class of releases 1.3 and 1.4, from their sign-off runs' power tables
+# The spares form a class of their own, and the spares that release 1.4 uses count as logic.
+.PHONY: metal-power-breakdown
+metal-power-breakdown:
+	python3 $(RECOVERY_DIR)/power_breakdown.py --power $(BUILD)/signoff/$(SPARE_NAME)/power/instances.tsv \
+	  --netlist $(SPARE_RESULTS)/6_final.v --lef $(SPARE_LEFS) --label "release 1.3" --spare-prefix spare_ \
+	  --out-rst $(SPARE_BUILD)/power_breakdown.rst --out-tsv $(SPARE_BUILD)/power_breakdown.tsv
+	python3 $(RECOVERY_DIR)/power_breakdown.py --power $(BUILD)/signoff/$(METAL_NAME)/power/instances.tsv \
+	  --netlist $(METAL_RESULTS)/6_final.v --lef $(SPARE_LEFS) --label "release 1.4" --spare-prefix spare_ \
+	  --used-spares $(METAL_EDITS) --out-rst $(METAL_BUILD)/power_breakdown.rst --out-tsv $(METAL_BUILD)/power_breakdown.tsv

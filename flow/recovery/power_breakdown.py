@@ -353,6 +353,7 @@ def parse_args():
     parser.add_argument("--clock", action="append", help="clock input port (default tex_clk and cfg_clk)")
     parser.add_argument("--label", default="", help="text added to the table titles, for example the release")
     parser.add_argument("--spare-prefix", help="name prefix of spare cells, which form a class and a unit of their own")
+    parser.add_argument("--used-spares", help="edits of a metal-only change, whose used spares count as logic")
     parser.add_argument("--out-rst", required=True)
     parser.add_argument("--out-tsv", required=True)
     return parser.parse_args()
@@ -431,6 +432,13 @@ def main():
         spares = {instance for instance in instances if instance.startswith(args.spare_prefix)}
         if not spares:
             fail(f"no instance of the netlist starts with the spare prefix {args.spare_prefix}")
+        if args.used_spares:
+            with open(args.used_spares) as edits:
+                used = {line.split("\t")[1] for line in edits if line.startswith("use\t")}
+            if not used <= spares:
+                fail(f"{len(used - spares)} used spares are not spare cells of the netlist")
+            spares -= used
+            progress(f"{len(used)} spares used by a change count as logic")
         spare_flops = sum(1 for instance in spares if kinds[instance] == "registers")
         progress(f"{len(spares)} spare cells named {args.spare_prefix}*, {spare_flops} of them registers")
 
