@@ -95,7 +95,7 @@ input and what the check printed. The sign-off command's own checks are not list
    * - Netlist equivalence (``make metal-equiv``, release 1.4)
      - release 1.1's synthesized netlist against release 1.4's, whose eight changed registers
        differ
-     - ``Verdict: NOT-EQUIVALENT (exit 1)`` and ``eqcheck: FAIL not proved equal``, exit 1
+     - the checker found a difference and the target failed, exit 1
    * - Scan reset check with the release's own model (``make scan-reset-sim``, release 1.4)
      - the release 1.4 layout checked against release 1.0's model, which reads format 3 as R32F
        (the script before it took the model of the design that it is given)
