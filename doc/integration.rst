@@ -181,6 +181,33 @@ its tie net). The output datapath's first stage then turns format 3 into RGBA8 w
 exchanged, from five spare gates (NAND2, two AND2, NOR2, XOR2), and one spare AO22 takes over the
 term that decides when the corner fraction replaces the compare. No spare flop is used.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Worst setup at SS, functional / scan shift
+     - +26.8 / +733.9 ps
+     - +26.8 / +734.0 ps
+   * - Worst hold at FF
+     - +6.6 ps
+     - +6.6 ps
+   * - Standard cells, cell area
+     - 56,958, 9,028.0 um2
+     - 56,958, 9,028.0 um2
+   * - Workload power at TT (57.0 mW on the SRAMs, an estimate)
+     - 64.81 mW
+     - 64.81 mW
+   * - tex_clk insertion delay at SS
+     - 303.1 ps
+     - 303.1 ps
+
+The figures come from sign-off runs 8 and 9 (run record Release 1.4 metal-only change). Release
+1.4 is not signed off: one equivalence item of the sign-off command stays open, and the project's
+own proof that the routed netlist equals the patched RTL's synthesized netlist stands in its place.
+
 The spare list ``cube_gather_spares.tsv`` of release 1.4 has one more column, ``use``, which reads
 ``free`` or ``release 1.4:`` and the gate that the spare now is. A used spare's ``inputs_tied_to``
 reads ``-`` unless its input stays on the tie net as a constant source.

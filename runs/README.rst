@@ -345,6 +345,46 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,428
+   * - Metal 1
+     - layout of release 1.3, working build; the change as committed in 55048fa
+     - metal-only stage, routed, GDS; spare check passed
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,462
+   * - Metal sign-off 1
+     - layout of metal 1, working build
+     - sign-off command without the testbench groups: 9 checks passed, frozen among them (36 nets
+       rerouted); equivalence run apart: 47 reciprocal registers undecided, also with patience 4;
+       the project's netlist proof passed
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,462
+   * - Sign-off 9
+     - commit 55048fa
+     - whole sign-off with --record, judgements side by side, 122 minutes: SIGNOFF PASS for 1.0, 1.2
+       and 1.3, OPEN for 1.4 (equivalence, pending), 1.1's sign-off run killed for memory and
+       passed when repeated alone on the same build
+     - +26.8 (all five)
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6 / +6.6
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428 / 7,462
+   * - Release 1.4
+     - commit 55048fa, build of sign-off 9
+     - sign-off with --release, SIGNOFF FAIL on the pending equivalence item alone
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,462
 
 The records in this folder:
 
@@ -360,6 +400,8 @@ The records in this folder:
   the figures before and after).
 - Release 1.3 spare cells (the plan with its derivations, the stage and sign-off runs and the
   figures before and after).
+- Release 1.4 metal-only change (the plan, the gates on spares, the stage, equivalence and
+  sign-off runs, and the paths into the changed registers before and after).
 - Project checks seen to fail (each check of the project's own and its bad input).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside

@@ -305,6 +305,59 @@ bars of release 1.3 in 31 minutes, with the record check, 17 of 17 figures withi
 
     SIGNOFF PASS cube_gather_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Ninth whole run (commit 55048fa)
+--------------------------------
+
+The first run of all five releases, with release 1.4 (the metal-only change) and the testbench of
+the new mutant tests, and the first in which judgements run side by side, each release's project
+checks in their own folders. ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout
+of 55048fa with an empty build folder built the five layouts in turn, judged up to three releases
+at a time as their layouts came out, and ended after 122 minutes with::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-base: release 1.0 signed off
+    eco-judge: release 1.1 not signed off, failed: sign-off
+    SIGNOFF PASS cube_gather_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    recovery-judge: release 1.2 signed off
+    SIGNOFF PASS cube_gather_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    spare-judge: release 1.3 signed off
+    SIGNOFF OPEN cube_gather_eco4 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    metal-judge: release 1.4 open, every miss is listed in signoff/pending and every project check passed
+    signoff: whole run took 122 min
+    signoff: not signed off, releases failed: 1.1
+
+Release 1.1's sign-off run stopped after its frozen check with no verdict: the kernel killed it for
+memory (``Out of memory: Killed process ... anon-rss:8407360kB``) while three judgements, a fourth
+sign-off run of the working build and CI shared the machine. Its project checks passed. Repeated alone on the same build (``make eco-judge SIGNOFF_FLAGS=--record THREADS=4``,
+48 minutes, beside the other judgements), it passed::
+
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco-checks: every project check of the ECO's layout passed
+    eco-judge: release 1.1 signed off
+
+Once the fourth run was stopped, three judgements with CI beside them still used 46.97 GB, and
+three judgements with the repeated one but no CI at most 40.4 GB (sampled every 20 s). The whole
+run therefore did not itself give all five verdicts, and it was not repeated before this record.
+
+Every figure of releases 1.0 to 1.3 equals that of the eighth run, and ``runs/signoff.csv`` kept
+their rows; it gained the rows of release 1.4. Each release's testbench, now with the new mutant
+tests, reached 99.7% of lines and 99.5% of branches and caught 28 of 30 and 19 of 20 mutants. Release
+1.4 reads setup +26.802 ps at SS (+733.987 in scan shift), hold +6.635 ps at FF, 64.810 mW, 9,028.0
+um2 of cells, no cell added, removed, resized or moved, and 36 nets rerouted; its goals (11 of 11)
+pass. Its only open item is the equivalence check, whose proof leaves 47 registers of the reciprocal
+undecided against the patched copy's resynthesized netlist (run record Release 1.4 metal-only
+change); the project's netlist proof, one of its project checks, passed. Its final DEF equals that
+of the working build byte for byte.
+
+``signoff run signoff/cube_gather_eco4.toml --release --out build/signoff/eco4_release`` on the
+same build then took 38 minutes. Nothing may be open at a release, so the pending equivalence item
+fails there, and every other bar passes, the record check with 17 of 17 figures within 2% among
+them::
+
+    ERROR equiv        5 of 6 items passed, 1068 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL cube_gather_eco4 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off constraints by corner
 ------------------------------
 
