@@ -9,7 +9,8 @@ from collections import defaultdict
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True)
 parser.add_argument("--def", dest="def_path", required=True)
-parser.add_argument("--config", required=True)
+parser.add_argument("--config", required=True, action="append",
+                    help="flow settings; a later file overrides an earlier one")
 parser.add_argument("--require-scan", action="store_true")
 args = parser.parse_args()
 
@@ -56,7 +57,7 @@ def need(path):
 print(f"check_floorplan: {args.def_path}", flush=True)
 platform = os.path.join(args.build, "platform", "asap7")
 text = need(args.def_path)
-config = need(args.config)
+config = "\n".join(need(path) for path in args.config)
 
 # Read the DEF
 dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

@@ -31,8 +31,12 @@ PLACED_NETLIST = $(LATEST_DEF:.def=.v)
 # so that repair can resize them.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# Settings of the design, named from the flow folder. A grade's settings include the base file.
+FLOW_CONFIG ?= config.mk
+FLOW_CONFIGS := $(sort $(FLOW_DIR)/config.mk $(FLOW_DIR)/$(FLOW_CONFIG))
+
 ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(FLOW_CONFIG) FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) \
   WORK_HOME=$(FLOW_BUILD) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -67,7 +71,8 @@ $(FLOW_FLOORPLAN)/floorplan.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/floorpla
 # two, so a new netlist or SDC must clear its first database by hand. The copies get the time of
 # copying, so that the floorplan follows a netlist restored with an older date. A change to the
 # flow's own settings or scripts starts it again from the netlist, since the flow does not track them.
-FLOW_SCRIPTS := $(FLOW_DIR)/config.mk $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/hooks/*.tcl $(FLOW_DIR)/scan/*.tcl)
+FLOW_SCRIPTS := $(FLOW_CONFIGS) $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/hooks/*.tcl $(FLOW_DIR)/scan/*.tcl) \
+  $(if $(filter-out config.mk,$(FLOW_CONFIG)),$(wildcard $(dir $(FLOW_DIR)/$(FLOW_CONFIG))*.tcl))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)
@@ -197,7 +202,7 @@ place-congestion:
 
 # Hold the placement to the floorplan
 floorplan-check:
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(FLOW_BUILD) --def $(LATEST_DEF) --config $(FLOW_DIR)/config.mk --require-scan
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(FLOW_BUILD) --def $(LATEST_DEF) $(addprefix --config ,$(FLOW_DIR)/config.mk $(filter-out $(FLOW_DIR)/config.mk,$(FLOW_CONFIGS))) --require-scan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

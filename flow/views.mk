@@ -88,11 +88,11 @@ define view-constraints
 	$(call view-written,$@)
 endef
 
-$(VIEWS_DIR)/cube_gather_func_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_func.sdc $(VIEWS_DIR)/cube_gather_%.spef \
+$(VIEWS_DIR)/cube_gather_func_%.sdc: $(abspath $(SDC_FUNC)) $(VIEWS_DIR)/cube_gather_%.spef \
   $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/constraints.tcl
 	$(call view-constraints,func)
 
-$(VIEWS_DIR)/cube_gather_shift_%.sdc: $(PROJECT_DIR)/constraints/cube_gather_shift.sdc $(VIEWS_DIR)/cube_gather_%.spef \
+$(VIEWS_DIR)/cube_gather_shift_%.sdc: $(abspath $(SDC_SHIFT)) $(VIEWS_DIR)/cube_gather_%.spef \
   $(VIEWS_RESULTS)/6_final.def $(VIEWS_SCRIPTS)/constraints.tcl
 	$(call view-constraints,shift)
 
@@ -146,7 +146,7 @@ views-compare: $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEWS_RESULTS)/6_final.def
 	@for mode in $(VIEWS_MODES); do \
 	  for corner in $(VIEWS_CORNERS); do \
 	    for source in project handoff; do \
-	      if [ $$source = project ]; then sdc=$(PROJECT_DIR)/constraints/cube_gather_$$mode.sdc; \
+	      if [ $$source = project ]; then sdc=$(abspath $(SDC_FUNC)); test $$mode = shift && sdc=$(abspath $(SDC_SHIFT)); \
 	      else sdc=$(VIEWS_DIR)/cube_gather_$${mode}_$$corner.sdc; fi; \
 	      run=$(VIEWS_COMPARE_DIR)/$${source}_$${mode}_$$corner; \
 	      FLOW_PLATFORM=$(FLOW_PLATFORM) FINAL_DEF=$(VIEWS_RESULTS)/6_final.def MODE=$$mode CORNER=$$corner SOURCE=$$source \

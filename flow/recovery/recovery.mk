@@ -51,8 +51,9 @@ define recovery-tables
 	mkdir -p $(2)
 	@pids=""; for mode in func shift; do for corner in slow fast; do \
 	  spef=$(strip $(3)); test $$corner = fast && spef=$(strip $(4)); \
+	  sdc=$(abspath $(SDC_FUNC)); test $$mode = shift && sdc=$(abspath $(SDC_SHIFT)); \
 	  CORNER=$$corner MODE=$$mode LAYOUT_ODB=$(1)/6_final.odb LAYOUT_SPEF=$$spef \
-	  MODE_SDC=$(PROJECT_DIR)/constraints/$(TOP)_$$mode.sdc SLACK_TABLE=$(2)/pins_$${mode}_$$corner.tsv \
+	  MODE_SDC=$$sdc SLACK_TABLE=$(2)/pins_$${mode}_$$corner.tsv \
 	  HOLD_PATHS=$(2)/hold_$${mode}_$$corner.tsv LIMITS_TABLE=$(2)/limits_$${mode}_$$corner.tsv \
 	  $(RECOVERY_SESSION) $(RECOVERY_DIR)/slack_table.tcl \
 	    > $(2)/slack_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \

@@ -1,0 +1,366 @@
+diff --git a/Makefile b/Makefile
+index 5e224e0..5898d37 100644
+--- a/Makefile
++++ b/Makefile
+@@ -107,7 +107,7 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
+ # Each mutant breaks one rule of the specification and must make its model fail.
+ MODEL_MUTANTS := \
+   regport:recover_acknowledges:s/RECOVER_EXECUTES:\ true/RECOVER_EXECUTES:\ false/ \
+-  regport:short_tex_reset:s/TEX_RESET_EDGES:\ 18/TEX_RESET_EDGES:\ 12/ \
++  regport:short_tex_reset:s/TEX_RESET_EDGES:\ 20/TEX_RESET_EDGES:\ 12/ \
+   regport:no_busy_guard:s/\ \&\ !ack_second\ \&\ !busy_second;/\ \&\ !ack_second;/ \
+   cache_pipeline:no_tag_clear:s/issue.kind\ :=\ slot_clear;/issue.kind\ :=\ slot_idle;/ \
+   cache_pipeline:no_fill_bypass:s/if\ s2.fill\ \&\ s2.fill_index\ =\ list_slot(n)\ then/if\ false\ then/
+diff --git a/design.json b/design.json
+index 9d37844..2bd0edb 100644
+--- a/design.json
++++ b/design.json
+@@ -46,8 +46,8 @@
+   "clocks": [
+     {
+       "port": "tex_clk",
+-      "period_ns": 0.937,
+-      "target_ns": 0.937
++      "period_ns": 0.833,
++      "target_ns": 0.833
+     },
+     {
+       "port": "cfg_clk",
+@@ -82,18 +82,18 @@
+     "timescale": "1ns/1ps",
+     "seconds": 30,
+     "plusargs": [
+-      "+test=workload",
+-      "+test=corners",
+-      "+test=split",
+-      "+test=replace",
+-      "+test=parked",
+-      "+test=rewrite",
+-      "+test=reset_transfer",
+-      "+test=reset_traffic",
+-      "+test=reset_min",
+-      "+test=backpressure",
+-      "+test=corner_park",
+-      "+test=random +seed=1"
++      "+test=workload +period_ns=0.833",
++      "+test=corners +period_ns=0.833",
++      "+test=split +period_ns=0.833",
++      "+test=replace +period_ns=0.833",
++      "+test=parked +period_ns=0.833",
++      "+test=rewrite +period_ns=0.833",
++      "+test=reset_transfer +period_ns=0.833",
++      "+test=reset_traffic +period_ns=0.833",
++      "+test=reset_min +period_ns=0.833",
++      "+test=backpressure +period_ns=0.833",
++      "+test=corner_park +period_ns=0.833",
++      "+test=random +seed=1 +period_ns=0.833"
+     ]
+   },
+   "spec": "doc/specification.rst",
+@@ -104,9 +104,9 @@
+   ],
+   "platform": "asap7",
+   "flow": {
+-    "config": "flow/config.mk",
++    "config": "flow/grade/config.mk",
+     "sdc": [
+-      "constraints/cube_gather_func.sdc"
++      "constraints/cube_gather_1200_func.sdc"
+     ]
+   },
+   "goal": {
+diff --git a/doc/design_review.rst b/doc/design_review.rst
+index d6b6be1..3471113 100644
+--- a/doc/design_review.rst
++++ b/doc/design_review.rst
+@@ -10,7 +10,9 @@ DR-20 to DR-24 come from a review of the release 1.1 change (depth compare at a
+ requirements, the specification and the change alone, before the patch was written. Rows DR-25 to
+ DR-30 come from a review of the release 1.4 change (format 3 becomes BGRA8) from the requirements,
+ the change's specification and its RTL, by working each select, compare function, corner case,
+-format mix, descriptor rewrite and reset through them.
++format mix, descriptor rewrite and reset through them. Rows DR-31 to DR-33 come from working the
++1.2 GHz grade's clock change (tex_clk from 937 ps to 833 ps, cfg_clk unchanged) through the
++register-port model and the specification's derivations.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -277,3 +279,39 @@ format mix, descriptor rewrite and reset through them.
+        into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
+      - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
+        the patched RTL
++   * - DR-31
++     - At 833 ps a cfg_clk period holds 6 or 7 tex_clk edges, where the register-port model had
++       checked 5 or 6. A read is acknowledged one tex_clk edge before a tex_rst_n of 12 tex_clk
++       cycles, the acknowledge synchronizer resolves late and a period of seven edges follows. The
++       recovering tex_clk side serves the read again and reloads the read data in the cfg_clk
++       period in which the cfg_clk side captures it. At 5 or 6 edges the model passes from 11
++       cycles.
++     - minor
++     - None in the RTL. The model's constants are 6 to 7 edges and a tex_rst_n of 18 cycles (15 ns
++       at 833 ps). The model passes from 13 cycles (10.8 ns), well inside the specified 20 ns.
++     - Register-port protocol model at 6, at 7 and at 6 or 7 edges per cfg_clk period (fails at 12
++       cycles, passes from 13), mutant with a 10-cycle reset; testbench run ``reset_min`` at
++       20 ns. A synchronizer that resolves late is not driven in simulation
++   * - DR-32
++     - The testbench counts every tex_rst_n pulse outside ``reset_min`` in tex_clk cycles. Its
++       shortest pulse, from 50 ps after a falling edge to 50 ps after the 22nd rising edge, is
++       21.5 periods, 20.1 ns at 937 ps and 17.9 ns at 833 ps, below the 20 ns minimum. The
++       specification's 22 tex_clk periods for 20 ns no longer held.
++     - minor
++     - The specification gives 20 ns as 24.0 tex_clk periods at 833 ps and states that only
++       ``reset_min`` holds exactly 20 ns. The testbench stays as in release 1.4, because 17.9 ns
++       is above the 15 ns that the handshake needs and the 10.8 ns from which the model passes.
++     - Testbench runs ``reset_transfer`` and ``reset_traffic`` (pulses of 17.9 ns and longer at
++       833 ps) and ``reset_min`` (exactly 20 ns)
++   * - DR-33
++     - The held words are captured at least two tex_clk edges after the first request
++       synchronizer stage samples the request. That window falls from 1.9 ns at 937 ps to 1.7 ns
++       at 833 ps, and the specification still gave 5.3 edges per cfg_clk period and a crossing
++       bound of 937 ps.
++     - minor
++     - None needed in the RTL. The grade's constraints bound every crossing and reset path to one
++       tex_clk period (833 ps), half the window, and 6 or 7 edges per cfg_clk period keep the rule
++       of at least five. The specification and the interface specification give the 833 ps
++       figures.
++     - Register-port protocol model at 6 or 7 edges per cfg_clk period; timing of the grade's
++       layout against its constraints
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 094bb8e..72c704f 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -23,7 +23,7 @@ Ports
+      - in
+      - 1
+      -
+-     - unit clock, 937 ps (1.067 GHz)
++     - unit clock, 833 ps (1.2 GHz)
+    * - tex_rst_n
+      - in
+      - 1
+@@ -540,5 +540,5 @@ Minimum lengths
+      - both clocks running
+ 
+ The derivation is in the specification, section Resets. The register port is correct only while
+-tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do
+-with 5.3 edges.
++tex_clk gives at least five rising edges in every cfg_clk period. The specified clocks give
++5.0 / 0.833 = 6.0 edges, so every cfg_clk period holds 6 or 7.
+diff --git a/doc/specification.rst b/doc/specification.rst
+index b61b148..e838f25 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -919,7 +919,7 @@ Minimum lengths
+ ~~~~~~~~~~~~~~~
+ 
+ The minimum low times are 20 ns for ``tex_rst_n`` and 5 ns for ``cfg_rst_n``, with
+-T\ :sub:`tex` = 0.937 ns and T\ :sub:`cfg` = 5.0 ns. They follow from the handshake between the
++T\ :sub:`tex` = 0.833 ns and T\ :sub:`cfg` = 5.0 ns. They follow from the handshake between the
+ clocks, because every register of a domain is cleared by its second edge in reset and no pipeline
+ needs longer.
+ 
+@@ -929,10 +929,14 @@ reach the ``cfg_clk`` side, which then freezes its held words and forwards nothi
+ ``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a late
+ synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still take
+ up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
+-reloaded. Both need 3 T\ :sub:`cfg` = 15 ns, and four ``cfg_clk`` periods (20 ns, 22 ``tex_clk``
+-periods) are specified for margin. The register-port model passes from 12 ``tex_clk`` cycles of
+-reset and fails at 10 (design review, row DR-16), and the control unit testbench fails at 8 ns and
+-passes at 12 ns.
++reloaded. Both need 3 T\ :sub:`cfg` = 15 ns. The ``tex_clk`` terms cancel, because busy rises at
++most two periods after the pin falls and the recovering side acts at least two periods after it
++rises, so 15 ns is needed at 833 ps as at 937 ps. Four ``cfg_clk`` periods (20 ns) are specified
++for margin. At 833 ps that is 20 / 0.833 = 24.0 ``tex_clk`` periods, and 25 whole periods cover
++it. With 6 or 7 ``tex_clk`` edges in a ``cfg_clk`` period the register-port model fails at 12
++``tex_clk`` cycles of reset and passes from 13, which is 10.8 ns (design review, row DR-31). The
++control unit testbench, which runs ``tex_clk`` at 937 ps, fails at 8 ns and passes at 12 ns. It has
++not been run at 833 ps.
+ 
+ For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
+ until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that
+@@ -940,13 +944,20 @@ the ``tex_clk`` side needs to see it fall. One ``cfg_clk`` period makes sure tha
+ pin low. The register-port model passes with any ``cfg_rst_n`` of two edges.
+ 
+ At power-on, both pins are held low together for 20 ns with both clocks running, which also covers
+-the time for the handshake levels to reach each other's synchronizers. The reset_min run holds both
+-resets at these lengths, alone and together, in traffic.
++the time for the handshake levels to reach each other's synchronizers.
++
++Only the reset_min run holds exactly these lengths, timed in nanoseconds, for both resets alone and
++together, in traffic. Every other ``tex_rst_n`` pulse of the testbench is counted in ``tex_clk``
++cycles, 22 or more. The pin falls 50 ps after a falling edge and rises 50 ps after the 22nd rising
++edge, so the shortest pulse is 21.5 periods (22 whole periods would be 18.3 ns). That was 20.1 ns at
++937 ps and is 17.9 ns at 833 ps, below the 20 ns minimum. It is still above the 15 ns that the
++handshake needs and the 10.8 ns from which the register-port model passes (design review, row
++DR-32).
+ 
+ Clocks, crossings, clock gates and scan
+ ---------------------------------------
+ 
+-``tex_clk`` (937 ps) clocks everything except the ``cfg_clk`` half of the register port, which has 77
++``tex_clk`` (833 ps) clocks everything except the ``cfg_clk`` half of the register port, which has 77
+ flops on ``cfg_clk`` (5.0 ns, asynchronous). The ``tex_clk`` tree has its root at the middle of the
+ south edge and its trunk on M5 and M6 only, to the middle of the die, and its insertion delay must
+ not exceed 350 ps at SS. The tree is built of BUFx12 with a skew target of 30 ps. The SRAM clock
+@@ -960,8 +971,10 @@ SRAM clock arrivals rest on typical-only views and are estimates.
+ 
+ The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
+ level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
+-specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported. The
+-register-port model fails with three edges and passes with four to six (design review, row DR-16).
++specified clocks give 5.0 / 0.833 = 6.0, so every ``cfg_clk`` period holds 6 or 7 edges. A faster
++``cfg_clk`` or a slower ``tex_clk`` is not supported. The register-port model fails with three edges
++and passes with four to six (design review, row DR-16), and it passes with 6 or 7 (design review,
++row DR-31).
+ 
+ Five groups of signals cross between the clocks, and no other signal does. Each level crosses
+ through its own two-flop synchronizer, and each multi-bit word is held stable by the handshake and
+@@ -991,14 +1004,15 @@ captured by a register whose clock gate is enabled by a synchronized level.
+      - word, captured when the synchronized acknowledge is first high for a read
+ 
+ The held words leave at the same ``cfg_clk`` edge as the request and are captured at least two
+-``tex_clk`` edges after the first stage samples the request, so they have about 1.9 ns. The read word
+-is loaded no later than the acknowledge and is captured at least two ``cfg_clk`` edges after the first
+-stage samples it. Each crossing is bounded to one ``tex_clk`` period (937 ps, data path only) to keep
+-the wires short and both margins large, and has no hold check. The held, captured and read-data words
+-have no reset and their clock gates are not opened by a reset, so a reset in either domain never
+-changes a word that the other side may be capturing (design review, row DR-07). The reset pins reach
+-only the asynchronous clear of their own synchronizers, whose paths are bounded to one ``tex_clk``
+-period as well.
++``tex_clk`` edges after the first stage samples the request, so they have at least two ``tex_clk``
++periods, 2 x 833 ps = 1.7 ns (design review, row DR-33). The read word is loaded no later than the
++acknowledge and is captured at least two ``cfg_clk`` edges after the first stage samples it. Each
++crossing is bounded to one ``tex_clk`` period (833 ps, data path only) to keep the wires short and
++both margins large, and has no hold check. The held, captured and read-data words have no reset and
++their clock gates are not opened by a reset, so a reset in either domain never changes a word that
++the other side may be capturing (design review, row DR-07). The reset pins reach only the
++asynchronous clear of their own synchronizers, whose paths are bounded to one ``tex_clk`` period as
++well.
+ 
+ Each clock gate is an ICG cell behind the project's clock-gate wrapper, whose enable is ORed with
+ the domain's reset and whose test enable is ``scan_en``. The front end has one gate per stage, the
+@@ -1205,13 +1219,15 @@ Two Murphi models check the protocol of the register port and of the cache pipel
+ smallest sizes at which requests collide. Both step their clocks edge by edge, and each register of
+ the protocol is a variable of the model. Each checks ownership, data, order and deadlock (from every
+ reachable state, all transfers or requests can still complete). ``make model`` builds and runs both,
+-outside CI, with a limit of five minutes each. The figures below come from one run of it on two
+-threads, and both models reported no error.
++outside CI, with a limit of five minutes each. The figures below come from runs on two threads, and
++both models reported no error. The register-port row is the model with its 833 ps constants, built
++and run with the commands of ``make model``. The cache pipeline row is a run of ``make model``
++itself, and that model has no clock ratio.
+ 
+ =================  ===========  ==========  ========  ======
+ Model              States       Rules       Time      Result
+ =================  ===========  ==========  ========  ======
+-Register port      5,972,202    26,623,856  151 s     pass
++Register port      6,979,268    31,060,530  160 s     pass
+ Cache pipeline     1,500,686    16,744,349  161 s     pass
+ =================  ===========  ==========  ========  ======
+ 
+@@ -1219,21 +1235,43 @@ Register-port model
+ ~~~~~~~~~~~~~~~~~~~
+ 
+ The model holds the ``cfg_clk`` side, the ``tex_clk`` side and a master that runs the four-phase
+-handshake, with 5 or 6 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
++handshake, with 6 or 7 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
+ flops without reset whose first stage can take the old value at the first edge after its input
+ changed. The held, captured and read-data words and the staging register have no reset, as in the
+ RTL. The master issues three transfers, each a DESC_BASE write, a DESC_FORMAT write, an invalidation
+ or a read. A commit waits for the front end and an invalidation for the cache, both for any number
+ of edges. Each reset is asserted twice, between any two edges of its clock, and ``tex_rst_n`` is
+-held for 16 cycles or more. The model fails on a wrong handshake at the port, a transfer
+-acknowledged twice or without effect, a staged base, descriptor or read word that does not match
+-the transfer, a transfer executed twice or out of order, held words captured while they may change,
+-read data changing while it is captured, and deadlock. The content checks of a transfer that a
+-``tex_rst_n`` overlaps are skipped, because the reset may clear what it wrote.
++held for 18 cycles or more, the 15 ns of section Resets at 833 ps. The model fails on a wrong
++handshake at the port, a transfer acknowledged twice or without effect, a staged base, descriptor or
++read word that does not match the transfer, a transfer executed twice or out of order, held words
++captured while they may change, read data changing while it is captured, and deadlock. The content
++checks of a transfer that a ``tex_rst_n`` overlaps are skipped, because the reset may clear what it
++wrote.
+ 
+ The model leaves out the register decode beyond the four kinds of access, the descriptor fields,
+ scan, and the cache, whose drain and tag clear take a free number of edges. Its synchronizers
+-resolve late by at most one edge, and it covers only clock ratios of 5 or 6 edges in the runs above.
++resolve late by at most one edge, and it covers only the clock ratios of the runs below.
++
++Copies of the model with other constants, built and run with the same commands, give the reset
++lengths below. The reset is counted in ``tex_clk`` cycles, two edges fewer than the model's
++``TEX_RESET_EDGES``. Five or six edges a period is the ratio at 937 ps, and six or seven at 833 ps.
++Every failing copy stopped at the same error (read data changes as the ``cfg_clk`` side captures it),
++so its state count is only where the search ended.
++
++================  ===========  ==========  ==========  ======  ======
++Edges a period    Reset        States      Rules       Time    Result
++================  ===========  ==========  ==========  ======  ======
++5 or 6            10 cycles    66,085      284,301     0.5 s   fail
++5 or 6            11 cycles    6,201,696   27,907,953  133 s   pass
++5 or 6            16 cycles    5,972,202   26,623,856  123 s   pass
++6                 10 cycles    53,137      227,064     0.5 s   fail
++6                 11 cycles    5,955,789   25,469,781  145 s   pass
++7                 12 cycles    58,780      249,786     0.4 s   fail
++7                 13 cycles    7,173,789   30,799,349  173 s   pass
++6 or 7            12 cycles    71,728      313,011     0.6 s   fail
++6 or 7            13 cycles    7,234,266   32,484,367  168 s   pass
++6 or 7            18 cycles    6,979,268   31,060,530  160 s   pass
++================  ===========  ==========  ==========  ======  ======
+ 
+ The model found two faults and two conditions, each now in the design (design review, rows DR-14 to
+ DR-16):
+@@ -1243,10 +1281,13 @@ DR-16):
+ * With that fix alone, the held words could change while the recovering ``tex_clk`` side captured
+   them, after a ``cfg_rst_n`` that followed the ``tex_rst_n``. The held-word gate now waits for the
+   synchronized busy and acknowledge to be low.
+-* Short ``tex_rst_n`` pulses broke both rules. The model fails at 10 ``tex_clk`` cycles of reset and
+-  passes from 12, and the 20 ns of section Resets covers this.
+-* The model fails with 3 ``tex_clk`` edges in a ``cfg_clk`` period and passes with 4 to 6. Section
+-  Clocks, crossings, clock gates and scan asks for five.
++* Short ``tex_rst_n`` pulses broke both rules. With 5 or 6 edges in a ``cfg_clk`` period the model
++  fails at 10 ``tex_clk`` cycles of reset and passes from 11 (10.3 ns at 937 ps). With 6 or 7 edges
++  it fails at 12 and passes from 13 (10.8 ns at 833 ps), because a period of seven edges leaves a
++  late acknowledge from before the reset more ``tex_clk`` cycles to be taken in. The 20 ns of section
++  Resets covers both.
++* The model fails with 3 ``tex_clk`` edges in a ``cfg_clk`` period and passes with 4 to 6, and with
++  6 or 7. Section Clocks, crossings, clock gates and scan asks for five.
+ 
+ It also confirmed the design review's rows DR-06 and DR-07. The busy guard on forwarding alone
+ closes DR-06, and the model passes without the stayed-high guard, which is kept as a second guard.
+@@ -1317,13 +1358,14 @@ the fill source is reset with ``tex_rst_n``, and a missing block is matched by i
+ never by its bank (design review, row DR-17).
+ 
+ ``make model-mutants`` removes one rule at a time from a copy of a model and requires that model to
+-fail. Each of the seven mutants below failed.
++fail. Each of the seven mutants below failed. With the 833 ps constants the four register-port
++mutants were run again and failed with the same errors.
+ 
+ ==========================================  ===============  ===================================================
+ Rule removed                                Model            Failure
+ ==========================================  ===============  ===================================================
+ Recovery serves a request still high        register port    read acknowledged before any read was executed
+-``tex_rst_n`` of 16 cycles (cut to 10)      register port    read data changes as it is captured
++``tex_rst_n`` of 18 cycles (cut to 10)      register port    read data changes as it is captured
+ Busy guard on forwarding                    register port    words captured that no transfer presented
+ No reset on the read data                   register port    read data changes as it is captured
+ Tag clear after reset                       cache pipeline   hit returned the data of another block
+diff --git a/model/regport.m b/model/regport.m
+index 5c9a0f7..12e1d5b 100644
+--- a/model/regport.m
++++ b/model/regport.m
+@@ -3,12 +3,12 @@
+ const
+   TRANSFERS: 3;
+ 
+-  -- tex_clk edges in one cfg_clk period (937 ps against 5.0 ns)
+-  TEX_EDGES_MIN: 5;
+-  TEX_EDGES_MAX: 6;
++  -- tex_clk edges in one cfg_clk period (833 ps against 5.0 ns)
++  TEX_EDGES_MIN: 6;
++  TEX_EDGES_MAX: 7;
+ 
+   -- Edges at which the synchronized reset is high: the assertion plus the two-edge release.
+-  TEX_RESET_EDGES: 18;
++  TEX_RESET_EDGES: 20;
+   CFG_RESET_EDGES: 2;
+   TEX_RESETS: 2;
+   CFG_RESETS: 2;
