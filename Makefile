@@ -55,6 +55,7 @@ include flow/eco/eco.mk
 include flow/recovery/recovery.mk
 include flow/spare/spare.mk
 include flow/metal/metal.mk
+include flow/grade/grade.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -213,17 +214,25 @@ xcheck-final:
 
 # Whole sign-off of every release
 # Release 1.0 is built from the RTL to GDS, release 1.1 (the ECO) on its routed layout, release 1.2
-# (the recovery) on that, release 1.3 (the spare cells) on that and release 1.4 (the metal-only
-# change) on that, so the layouts run in turn. A release's judgement, the command and the project's
-# own checks, needs only its own layout and writes only its own folders, so judgements run side by
-# side as their layouts come out: up to SIGNOFF_JOBS jobs at once (the layouts count as one), each
-# judgement on THREADS threads next to a layout on the flow's six. Every judgement runs even after a
-# failure, so that one run lists all the work that is left.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# (the recovery) on that, release 1.3 (the spare cells) on that, release 1.4 (the metal-only change)
+# on that and release 1.5 (the 1.2 GHz grade) after it, so the layouts run in turn. A release's
+# judgement, the command and the project's own checks, needs only its own layout and writes only its
+# own folders, so judgements run side by side as their layouts come out. Cores bound them: up to
+# SIGNOFF_JOBS jobs at once (the layouts count as one), each judgement on THREADS threads next to a
+# layout on the flow's six. Memory bounds them too: a judgement starts only when the machine's
+# available memory, less what the judgements already started may still add, holds its peak in
+# JUDGE_MEMORY plus SIGNOFF_MEMORY_RESERVE GB, because the machine is shared with other runs and
+# the kernel kills a judgement that runs out. Every judgement runs even after a failure, so that
+# one run lists all the work that is left.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and make signoff-memory-update then copies each
+# judgement's measured peak into JUDGE_MEMORY. Both are then committed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
+SIGNOFF_MEMORY_RESERVE ?= 4
 SIGNOFF_STATUS := $(BUILD)/signoff/status
-RELEASES := 1.0 1.1 1.2 1.3 1.4
+JUDGE_MEMORY := signoff/judge_memory.tsv
+MEMORY_GATE := python3 scripts/memory_gate.py
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
@@ -231,20 +240,24 @@ signoff:
 	$(MAKE) -j$(SIGNOFF_JOBS) -k --no-print-directory $(addprefix judge-,$(RELEASES)) || true; \
 	failed=""; \
 	for release in $(RELEASES); do \
-	  grep -qx pass $(SIGNOFF_STATUS)/$$release 2>/dev/null || failed="$$failed $$release"; \
+	  case $$(cat $(SIGNOFF_STATUS)/$$release 2>/dev/null || echo none) in \
+	    pass) echo "signoff: release $$release signed off";; \
+	    open) echo "signoff: release $$release open on signoff/pending";; \
+	    fail) echo "signoff: release $$release failed"; failed="$$failed $$release";; \
+	    *) echo "signoff: release $$release failed, its layout or an earlier one did not finish"; failed="$$failed $$release";; \
+	  esac; \
 	done; \
 	echo "signoff: whole run took $$(( ($$(date +%s) - start) / 60 )) min"; \
-	test -z "$$failed" || { echo "signoff: not signed off, releases failed:$$failed"; exit 1; }; \
-	if grep -q '^SIGNOFF OPEN' $(BUILD)/signoff/$(METAL_NAME).log; then \
-	  echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 signed off, release 1.4 open on signoff/pending"; \
-	else \
-	  echo "signoff: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off"; \
-	fi
+	test -z "$$failed" || { echo "signoff: not signed off, releases failed:$$failed"; exit 1; }
+
+.PHONY: signoff-memory-update
+signoff-memory-update:
+	$(MEMORY_GATE) update --table $(JUDGE_MEMORY) --status $(SIGNOFF_STATUS)
 
 # Layouts, each from the one before
 # Each calls the next release's stages alone, because the release targets would go back over the
 # earlier layouts while a judgement reads them.
-.PHONY: layout-1.0 layout-1.1 layout-1.2 layout-1.3 layout-1.4 judge-1.0 judge-1.1 judge-1.2 judge-1.3 judge-1.4
+.PHONY: $(addprefix layout-,$(RELEASES)) $(addprefix judge-,$(RELEASES))
 layout-1.0:
 	$(MAKE) -j1 --no-print-directory signoff-base-layout
 layout-1.1: layout-1.0
@@ -260,23 +273,31 @@ layout-1.4: layout-1.3
 	$(MAKE) -j1 --no-print-directory metal-plan
 	$(MAKE) -j1 --no-print-directory metal-gds
 	$(MAKE) -j1 --no-print-directory metal-check
+layout-1.5: layout-1.4
+	$(MAKE) -j1 --no-print-directory grade-signoff-layout
 
-# Judgements, each leaving its verdict for the summary above
+# Judgements, each behind the memory gate and leaving its verdict for the summary above
+# The third argument names the judgement's log of the command, whose OPEN verdict marks the release
+# as open on signoff/pending.
 define judge-release
 	@echo "signoff: judging release $(1)"
-	@if $(MAKE) -j1 --no-print-directory $(2); then echo pass > $(SIGNOFF_STATUS)/$(1); \
+	@if $(MEMORY_GATE) run --table $(JUDGE_MEMORY) --status $(SIGNOFF_STATUS) --reserve $(SIGNOFF_MEMORY_RESERVE) \
+	  --release $(1) --judgement $(2) -- $(MAKE) -j1 --no-print-directory $(2); then \
+	  if grep -q '^SIGNOFF OPEN' $(BUILD)/signoff/$(3).log; then echo open; else echo pass; fi > $(SIGNOFF_STATUS)/$(1); \
 	  else echo fail > $(SIGNOFF_STATUS)/$(1); fi
 endef
 judge-1.0: layout-1.0
-	$(call judge-release,1.0,signoff-base-judge)
+	$(call judge-release,1.0,signoff-base-judge,full)
 judge-1.1: layout-1.1
-	$(call judge-release,1.1,eco-judge)
+	$(call judge-release,1.1,eco-judge,$(ECO_NAME))
 judge-1.2: layout-1.2
-	$(call judge-release,1.2,recovery-judge)
+	$(call judge-release,1.2,recovery-judge,$(RECOVERY_NAME))
 judge-1.3: layout-1.3
-	$(call judge-release,1.3,spare-judge)
+	$(call judge-release,1.3,spare-judge,$(SPARE_NAME))
 judge-1.4: layout-1.4
-	$(call judge-release,1.4,metal-judge)
+	$(call judge-release,1.4,metal-judge,$(METAL_NAME))
+judge-1.5: layout-1.5
+	$(call judge-release,1.5,grade-judge,$(GRADE_NAME))
 
 # Release 1.0 alone: its layout, the command and the project's own checks
 signoff-base:
