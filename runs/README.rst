@@ -403,6 +403,8 @@ The records in this folder:
 - Release 1.4 metal-only change (the plan, the gates on spares, the stage, equivalence and
   sign-off runs, and the paths into the changed registers before and after).
 - Project checks seen to fail (each check of the project's own and its bad input).
+- Surviving mutants (the proofs and arguments for the mutants that the testbench does not catch,
+  and the probe of other draws with the tests that it led to).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside
 them, and ``signoff.csv`` is the record of that run's main figures, which the sign-off command

@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Eight whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+Nine whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
 GDS on 6 threads and then running the sign-off command and the project's own checks. The release
 run of the sign-off command followed the fourth on the same build.
 
@@ -87,8 +87,8 @@ The project's own checks passed with it, the new ones among them::
     proofs: 16 passed, 0 failed
 
 The goals check now holds the die area to the outline fixed at RTL freeze (31,539.5 um2). Three
-mutants survive, 13, 27 and 92, and the proofs of ``make mutant-proofs`` stand for them (the
-README's open items). ``make views-check`` on this run's final layout read back every view.
+mutants survive, 13, 27 and 92, and the proofs of ``make mutant-proofs`` stand for them (run
+record Surviving mutants). ``make views-check`` on this run's final layout read back every view.
 
 Figures
 -------
@@ -347,7 +347,8 @@ um2 of cells, no cell added, removed, resized or moved, and 36 nets rerouted; it
 pass. Its only open item is the equivalence check, whose proof leaves 47 registers of the reciprocal
 undecided against the patched copy's resynthesized netlist (run record Release 1.4 metal-only
 change); the project's netlist proof, one of its project checks, passed. Its final DEF equals that
-of the working build byte for byte.
+of the working build byte for byte. Later commits change the power breakdown, the path and power
+make targets, CI's list and documents.
 
 ``signoff run signoff/cube_gather_eco4.toml --release --out build/signoff/eco4_release`` on the
 same build then took 38 minutes. Nothing may be open at a release, so the pending equivalence item

@@ -1,0 +1,293 @@
+Releases
+========
+
+Six releases of the cube-map gather unit are built from this repository. Release 1.0 is the frozen
+design, built from its RTL to GDS. Releases 1.1 to 1.4 each start from the routed database of the
+release before and keep its ports, pins, outline and clock tree. Release 1.5 is a new layout of
+release 1.4's function at a higher clock, in the same outline and with the same pins. What each
+release means at the ports, and which views you take for it, is given in the integration notes.
+
+The targets of releases 1.2 to 1.4 build the release that they start from if it is missing. Run
+``make final`` before ``make eco-layout``, because release 1.1 starts from release 1.0's routed
+database and does not build it. The figures below name the sign-off run that gave them, and every
+run is listed in the run records (Runs).
+
+Release 1.0
+-----------
+
+Release 1.0 is the frozen design. ``make`` runs synthesis, placement, equivalence and routing to GDS
+and writes the hand-off views. ``make views`` writes the GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF, SDC by mode and corner and the scan chain list to ``build/views/``. ``make
+views-check`` reads them back, and ``make views-compare`` times each SDC against the project's
+constraints at its corner. The hand-off SDCs of every release are plain SDC that stands alone, one
+for each mode and corner, read back without the sign-off command's files and compared port by port
+with the project's constraints (integration notes, Hand-off constraints).
+
+The release is signed off by ``signoff/cube_gather.toml``, which takes its limits from
+``signoff/cube_gather.limits.toml`` and its feed points from ``signoff/cube_gather.power.toml``. Its
+release run passed at commit 40cb7f0. The targets and results of the README are this release's.
+
+Its records are Synthesis 1, Placement, RTL timing at placement, Clock tree and routing, Scan shift
+hold, Sign-off (first to fifth whole runs and the release run), Project checks seen to fail and
+Surviving mutants.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one result. With compare on, the synthesized position of a corner quad returns
+the fraction of the three fetched texels whose compare holds (0, 1/3, 2/3 or 1), where release 1.0
+returns the compare of the averaged texel. It is made as an ECO on the routed layout of release 1.0.
+The RTL, model and testbench changes are the patch ``eco/eco1.patch``.
+
+``make eco-layout`` applies the patch to a copy of the project in ``build/eco1/src/``, synthesizes
+the copy, finds the registers whose next state changed and runs the ECO stages of ``flow/eco/`` on
+release 1.0's database to GDS. ``make eco-views`` writes its hand-off views to
+``build/eco1/views/`` and ``make eco-image`` the picture in ``runs/eco1.png``. ``make eco-bench``
+runs the patched copy's design and testbench checks through the sign-off command, and ``make
+eco-judge`` judges a built layout alone.
+
+The release is signed off by ``signoff/cube_gather_eco1.toml``, with its removed cells listed in
+``signoff/cube_gather_eco1.removed.toml``. Its release run passed at commit 87640b1. The ECO added
+1,700 cells, removed 1,079 and rerouted 3,241 nets. The worst path into the changed cycle-20
+registers went from +50.2 to +72.5 ps. In sign-off run 6 the netlist had 49,496 cells at synthesis.
+
+The release contains the specification of the change and its review rows DR-20 to DR-24, the patch
+with its model, directed cases and testbench, the ECO stages with their own sign-off configuration
+and frozen table, and the project's checks on the ECO's layout and its hand-off views. Its records
+are Release 1.1 ECO and Sign-off (sixth whole run).
+
+Release 1.2
+-----------
+
+Release 1.2 recovers area and power on the routed layout of release 1.1, with the same RTL and
+results. The stages of ``flow/recovery/`` remove hold buffers that their paths do not need and move
+cells to a higher threshold voltage where their paths keep a setup floor, then route the touched
+nets and write the GDS.
+
+``make recovery-layout`` builds release 1.1 if needed, then the slack tables of its layout, the
+plan, the threshold voltage session, the edit, routing, fill and GDS, and the stage's check. ``make
+recovery-views`` writes its hand-off views to ``build/eco2/views/``, ``make recovery-image`` the
+picture in ``runs/eco2.png``, and ``make recovery-diagnosis`` the tables of its run record from the
+sign-off runs of releases 1.0 and 1.1.
+
+The release is signed off by ``signoff/cube_gather_eco2.toml``, with its removed cells listed in
+``signoff/cube_gather_eco2.removed.toml``. Its release run passed at commit b7c3021. The recovery
+removed 1,631 of the 2,682 hold buffers, moved 8,291 cells to a higher threshold voltage, added,
+moved or resized to another drive no cell and rerouted 2,952 nets (frozen checks). The run record
+gives the workload power by part and by class against release 1.1.
+
+The release contains the diagnosis of power and hold buffers, guards derived from the stage's
+measured error against sign-off, the recovery stages with their own timing check, the sign-off
+configuration with goals and frozen table, and the project's checks on its layout and hand-off
+views. Its records are Release 1.2 recovery and Sign-off (seventh whole run).
+
+Release 1.3
+-----------
+
+Release 1.3 adds 1,008 spare cells in 84 groups to the routed layout of release 1.2, so that a later
+change can be made in metal alone. The stages of ``flow/spare/`` plan the groups on the layout by
+rule, place them on free sites, tie their inputs, route the tie nets and write the GDS and the spare
+list.
+
+``make spare-layout`` builds release 1.2 if needed, then the spare plan, the placement and tie
+stage, routing, fill and GDS, the spare list and the stage's check. ``make spare-views`` writes its
+hand-off views and spare list to ``build/eco3/views/``, ``make spare-image`` the picture in
+``runs/eco3.png`` and ``make spare-clock-probe`` the clock table of its run record.
+
+The release is signed off by ``signoff/cube_gather_eco3.toml``. Its release run passed at commit
+78dd09e. The spares take 109.0 um2, 1.2% of the cell area. The stage reroutes 142 nets, 84 of them
+its new tie nets, and every worst slack, the insertion delay and the workload power to 0.001 mW are
+those of release 1.2.
+
+The release contains the spare plan with its derivation from release 1.2's own logic, setup slack
+and congestion, the spare stage with its own check (plan, ties, open outputs, scan coverage without
+the spares, worst slacks within 0.5 ps), the spare list view, the notes on using a spare
+(integration notes, Using a spare), the sign-off configuration with goals and frozen table, and the
+project's checks on its layout. The picture of release 1.2 was drawn again from its signed-off
+build. Its records are Release 1.3 spare cells and Sign-off (eighth whole run).
+
+Release 1.4
+-----------
+
+Release 1.4 makes texel format 3 read as BGRA8 instead of R32F, in metal alone on the routed layout
+of release 1.3. ``make metal-layout`` builds release 1.3 if needed, applies ``eco/eco1.patch`` and
+``eco/eco4.patch`` to a copy in ``build/eco4/src/`` and synthesizes it for equivalence. It finds the
+changed registers, maps the change of ``flow/metal/change.tsv`` onto the nearest free spares
+(``build/eco4/plan.tsv``), and runs the edit, routing and GDS of ``flow/metal/`` on release 1.3's
+database without adding, moving or resizing a cell. It ends with the spare list and the spare
+check. ``make metal-views`` writes its hand-off views and spare list to ``build/eco4/views/``,
+``make metal-image`` the picture in ``runs/eco4.png`` and ``make metal-paths`` the worst paths into
+the changed registers before and after. ``make metal-equiv`` proves its netlist equal to the copy's
+synthesized netlist, and ``make metal-bench`` runs the copy's design and testbench checks.
+
+The release is checked by ``signoff/cube_gather_eco4.toml``, whose frozen table keeps the base
+layers. It is not signed off. The sign-off command's equivalence proof leaves 47 of 11,261
+registers (the reciprocal's product stages, which no edit reaches) undecided at its conflict limit
+against the patched copy's resynthesized netlist, with ``patience`` 1 and 4 alike. The item stands
+in ``signoff/pending`` as a tool row, which was the only row of that list at commit 55048fa. In
+sign-off run 9 at that commit the release gave SIGNOFF OPEN on that item alone, and its release run
+on the same build failed on it alone, because nothing may be open at a release. ``make
+metal-equiv`` proves the routed netlist equal to that netlist register by register, and the
+command's ``rtl`` check passes. Every other check of the command and every project check passes.
+
+The change uses seven spares, ties 22 pins to constants and reroutes 36 nets. It adds, removes,
+resizes and moves no cell. Every worst slack, the insertion delay and the skew are those of release
+1.3 except the scan shift setup (+733.987 against +733.868 ps), and the workload power rises by
+0.001 mW.
+
+The release contains the change's specification and its review rows DR-25 to DR-30 (both part of
+``eco/eco4.patch``), the patch with its model, directed and random cases (all four formats), the
+change written as gates on nets found by query and mapped onto the nearest free spares, the
+metal-only stage, the spare list marking used spares, the spare check extended to the change's
+spares and tied pins, the sign-off configuration with goals and a frozen table that keeps the base
+layers, a netlist equivalence proof of its own, and the project's checks on its layout. Since this
+release, the judgements of ``make signoff`` run side by side, each release's project checks in
+their own work folder, and the power breakdown counts spares and unclocked registers apart. Its
+records are Release 1.4 metal-only change and Sign-off (ninth whole run).
+
+Release 1.5
+-----------
+
+Release 1.5 is in progress. It is a 1.2 GHz speed grade of release 1.4's function, with tex_clk at
+833 ps at SS, laid out anew from the RTL to GDS in the same outline and with the same pins. ``make
+grade-layout`` applies ``eco/eco1.patch``, ``eco/eco4.patch`` and ``eco/grade1200.patch`` to a copy
+in ``build/grade1200/src/`` and builds the copy through synthesis, placement, equivalence and
+routing with the grade's constraints and the flow settings of ``flow/grade/config.mk``. ``make
+grade-bench`` runs the copy's design and testbench checks at 833 ps through the sign-off command.
+The make targets stand in ``flow/grade/grade.mk``.
+
+Its sign-off configuration is ``signoff/cube_gather_1200.toml``, with its limits in
+``signoff/cube_gather_1200.limits.toml``. Its frozen table holds only what the cluster floorplan
+sees to release 1.0's final layout: the ports, the pin shapes, their edges and order, and the
+outline. The release has no run record and no figures yet.
+
+Figures by release
+------------------
+
+Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4. Each column gives its
+release as read in the sign-off run named, and sign-off run 9 (commit 55048fa) gave the same
+figures for releases 1.0 to 1.3. SRAM figures rest on typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 13 13 13 13 13 10
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+     - 1.4
+     - 1.5
+   * - Sign-off run (commit)
+     - 6 (87640b1)
+     - 6 (87640b1)
+     - 7 (b7c3021)
+     - 8 (78dd09e)
+     - 9 (55048fa)
+     - (to be filled)
+   * - Scan shift setup at SS (ps)
+     - +733.9
+     - +733.871
+     - +733.868
+     - +733.868
+     - +733.987
+     - (to be filled)
+   * - Hold at FF (ps)
+     - +6.5
+     - +6.7
+     - +6.6
+     - +6.6
+     - +6.6
+     - (to be filled)
+   * - Standard cells
+     - 56,960
+     - 57,581
+     - 55,950
+     - 56,958 (1,008 spares)
+     - 56,958
+     - (to be filled)
+   * - Cell area (um2)
+     - 8,977
+     - 9,041.3
+     - 8,919.0
+     - 9,028.0
+     - 9,028.0
+     - (to be filled)
+   * - SLVT share of cells
+     - 10.1%
+     - 11.5%
+     - 6.1%
+     - 6.0%
+     - 6.0%
+     - (to be filled)
+   * - Workload power at TT (mW)
+     - 64.90
+     - 64.97
+     - 64.81
+     - 64.809
+     - 64.810
+     - (to be filled)
+   * - Static IR drop, VDD
+     - 1.46%
+     - 1.46%
+     - 1.28%
+     - 1.28%
+     - 1.28%
+     - (to be filled)
+   * - tex_clk insertion delay at SS (ps)
+     - 303.2
+     - 303.2
+     - 303.1
+     - 303.1
+     - 303.1
+     - (to be filled)
+   * - Rules report
+     - clean, 30,196 padded cells, 14,080 M7 shapes
+     - clean, 30,395 padded cells, 14,492 M7 shapes
+     - clean
+     - clean, 30,563 padded cells (168 spares)
+     - clean, 30,563 padded cells
+     - (to be filled)
+   * - Lines, branches covered
+     - 99.7%, 99.5%
+     - 99.7%, 99.5%
+     - 99.7%, 99.5%
+     - 99.7%, 99.5%
+     - 99.7%, 99.5%
+     - (to be filled)
+   * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - (to be filled)
+
+Release 1.0's cell area is that of the record of sign-off run 4, which later runs match. Release
+1.1's coverage and mutants are those of the patched testbench.
+
+Signing off every release
+-------------------------
+
+``make signoff`` rebuilds release 1.0 to GDS, compares its feed points with
+``signoff/cube_gather.power.toml``, and runs the whole sign-off command and the project's own checks
+(rules report, insertion delay, Vt share, scan shift, reset after a scan shift, four-state reset
+check, floorplan check, mutant proofs, hand-off view read-back and SDC comparison). It then builds
+the ECO of release 1.1 and runs its whole sign-off and the same project checks on its layout, with
+the list of removed cells compared, and does the same for the recovery of release 1.2, the spares
+of release 1.3 and the metal-only change of release 1.4, each with its stage's own check. This is
+the sequence of sign-off run 9. Release 1.5 has had no whole run yet.
+
+The layouts run in turn, and the judgements run side by side as their layouts come out, up to
+``SIGNOFF_JOBS`` (3) jobs at once, each release's checks in their own folders. The run fails if any
+release fails, and reports as open a release whose misses all stand in ``signoff/pending``.
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` for every release. In sign-off run 9 the
+whole run took 122 minutes with ``THREADS=4``. Three judgements with CI beside them filled the
+machine's 47 GB, and four sign-off runs without CI reached 40 GB, so run nothing heavy beside it.
+
+The configurations of releases 1.1 to 1.4 include the same locked limits and feed points as release
+1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's
+place (release 1.4: its base layers) in their frozen tables. CI runs the patched copies' design and
+testbench checks (``make eco-bench`` and ``make metal-bench``). Their coverage and mutants run in
+``make signoff`` only.
