@@ -337,6 +337,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) grade-ci
 
 clean:
 	rm -rf $(SYNTH_DIR)/$(TOP).v $(SYNTH_STAGES) $(BUILD)/testbench $(BUILD)/model $(BUILD)/signoff

@@ -69,9 +69,22 @@ grade-signoff-layout:
 	$(MAKE) grade-layout
 	$(MAKE) grade-spares
 
-# Testbench of the grade's RTL at 833 ps through the sign-off command
+# Lock, design and testbench of the grade's RTL at 833 ps through the sign-off command
 grade-bench: grade-source
-	$(SIGNOFF) run $(GRADE_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/$(GRADE_NAME)_bench
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(GRADE_NAME)_bench
+
+# Continuous integration of the grade: its checks above, then its flow through placement, the placed
+# netlist's equivalence with the RTL, the early sign-off run and the floorplan check
+GRADE_PLACED_DEF := $(GRADE_RESULTS)/3_5_place_dp.def
+.PHONY: grade-ci grade-early
+grade-early:
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/$(GRADE_NAME)_early
+
+grade-ci: grade-bench
+	$(MAKE) grade-place
+	$(GRADE_MAKE) equiv
+	$(MAKE) grade-early
+	$(MAKE) grade-floorplan-check
 
 # Clock tree and routing of the grade, to judge a change at global route
 .PHONY: grade-route
