@@ -125,7 +125,7 @@ index d6b6be1..3471113 100644
 +     - Register-port protocol model at 6 or 7 edges per cfg_clk period; timing of the grade's
 +       layout against its constraints
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 094bb8e..72c704f 100644
+index 094bb8e..da9fc68 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -23,7 +23,7 @@ Ports
@@ -137,19 +137,45 @@ index 094bb8e..72c704f 100644
     * - tex_rst_n
       - in
       - 1
-@@ -540,5 +540,5 @@ Minimum lengths
+@@ -540,5 +540,6 @@ Minimum lengths
       - both clocks running
  
  The derivation is in the specification, section Resets. The register port is correct only while
 -tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do
 -with 5.3 edges.
 +tex_clk gives at least five rising edges in every cfg_clk period. The specified clocks give
-+5.0 / 0.833 = 6.0 edges, so every cfg_clk period holds 6 or 7.
++5.0 / 0.833 = 6.0 edges. The two clocks come from separate sources, so with their tolerances a
++cfg_clk period holds 5, 6 or 7 edges.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b61b148..e838f25 100644
+index b61b148..e4598fc 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -919,7 +919,7 @@ Minimum lengths
+@@ -9,8 +9,11 @@ returns four FP32 results in gather order, each the selected component of a texe
+ of a depth compare. At a cube corner three texels are fetched from three faces, and the fourth
+ texel is their average.
+ 
+-The unit runs on ``tex_clk`` at 1.067 GHz (937 ps) at the SS corner (0.63 V, 100 C) and takes one
+-request a cycle. A corner quad takes one extra issue slot, and a bank conflict one more. A request
++The unit runs on ``tex_clk`` at 1.2 GHz (833 ps) at the SS corner (0.63 V, 100 C) and takes one
++request a cycle. This is the unit's 1.2 GHz grade, for the GPU whose cluster is locked to 7.2 Gb/s
++HBM3. It has the function and port behavior of the 1.067 GHz design (937 ps) and takes the same
++place in the cluster floorplan (section 1.2 GHz grade). Figures of runs named R12 and earlier, and
++of the sign-off runs of releases 1.0 to 1.4, are those of the 1.067 GHz design. A corner quad takes one extra issue slot, and a bank conflict one more. A request
+ that hits in the cache returns its result 21 cycles after the request transfer, or 22 with a bank
+ conflict, against the specification's bound of 22. A request that misses waits in the parked-request
+ queue (``PARKED_DEPTH`` entries, 4 in this build, 4 to 16 accepted) while hits behind it go on.
+@@ -833,7 +836,9 @@ acknowledge of an interrupted access from completing the next one (design review
+ The acknowledge times seen at the port are given in the interface specification, section Registers.
+ The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises. The control unit
+ testbench measured six ``cfg_clk`` edges from the start of an access to ``reg_ack`` for a read and
+-for a DESC_FORMAT write, and 59 to 73 for an invalidation under traffic.
++for a DESC_FORMAT write, and 59 to 73 for an invalidation under traffic, with ``tex_clk`` at 937 ps.
++At 833 ps the 256-cycle tag clear takes 213 ns instead of 240 ns, so an invalidation takes no
++longer.
+ 
+ Descriptor commit
+ ~~~~~~~~~~~~~~~~~
+@@ -919,7 +924,7 @@ Minimum lengths
  ~~~~~~~~~~~~~~~
  
  The minimum low times are 20 ns for ``tex_rst_n`` and 5 ns for ``cfg_rst_n``, with
@@ -158,7 +184,7 @@ index b61b148..e838f25 100644
  clocks, because every register of a domain is cleared by its second edge in reset and no pipeline
  needs longer.
  
-@@ -929,10 +929,14 @@ reach the ``cfg_clk`` side, which then freezes its held words and forwards nothi
+@@ -929,10 +934,14 @@ reach the ``cfg_clk`` side, which then freezes its held words and forwards nothi
  ``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a late
  synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still take
  up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
@@ -177,7 +203,7 @@ index b61b148..e838f25 100644
  
  For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
  until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that
-@@ -940,13 +944,20 @@ the ``tex_clk`` side needs to see it fall. One ``cfg_clk`` period makes sure tha
+@@ -940,13 +949,20 @@ the ``tex_clk`` side needs to see it fall. One ``cfg_clk`` period makes sure tha
  pin low. The register-port model passes with any ``cfg_rst_n`` of two edges.
  
  At power-on, both pins are held low together for 20 ns with both clocks running, which also covers
@@ -201,20 +227,21 @@ index b61b148..e838f25 100644
  flops on ``cfg_clk`` (5.0 ns, asynchronous). The ``tex_clk`` tree has its root at the middle of the
  south edge and its trunk on M5 and M6 only, to the middle of the die, and its insertion delay must
  not exceed 350 ps at SS. The tree is built of BUFx12 with a skew target of 30 ps. The SRAM clock
-@@ -960,8 +971,10 @@ SRAM clock arrivals rest on typical-only views and are estimates.
+@@ -960,8 +976,11 @@ SRAM clock arrivals rest on typical-only views and are estimates.
  
  The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
  level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
 -specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported. The
 -register-port model fails with three edges and passes with four to six (design review, row DR-16).
-+specified clocks give 5.0 / 0.833 = 6.0, so every ``cfg_clk`` period holds 6 or 7 edges. A faster
-+``cfg_clk`` or a slower ``tex_clk`` is not supported. The register-port model fails with three edges
-+and passes with four to six (design review, row DR-16), and it passes with 6 or 7 (design review,
-+row DR-31).
++specified clocks give 5.0 / 0.833 = 6.0. The two clocks come from separate sources, so with their
++tolerances a ``cfg_clk`` period holds 5, 6 or 7 edges. A ratio below 5.0, a sixth below the
++specified one, is not supported. The register-port model fails with three edges
++and passes with four to six (design review, row DR-16), and it passes with 5, 6 or 7 (design
++review, rows DR-31 and DR-34).
  
  Five groups of signals cross between the clocks, and no other signal does. Each level crosses
  through its own two-flop synchronizer, and each multi-bit word is held stable by the handshake and
-@@ -991,14 +1004,15 @@ captured by a register whose clock gate is enabled by a synchronized level.
+@@ -991,14 +1010,15 @@ captured by a register whose clock gate is enabled by a synchronized level.
       - word, captured when the synchronized acknowledge is first high for a read
  
  The held words leave at the same ``cfg_clk`` edge as the request and are captured at least two
@@ -238,31 +265,64 @@ index b61b148..e838f25 100644
  
  Each clock gate is an ICG cell behind the project's clock-gate wrapper, whose enable is ORed with
  the domain's reset and whose test enable is ``scan_en``. The front end has one gate per stage, the
-@@ -1205,13 +1219,15 @@ Two Murphi models check the protocol of the register port and of the cache pipel
+@@ -1033,12 +1053,14 @@ the shift paths rests on the flow's hold repair and on the shift mode in sign-of
+ Power
+ -----
+ 
+-The power estimate for the IR-drop analysis takes 2.0 mW for each of the eight data SRAMs and 1.2 mW
+-for each of the four tag SRAMs at full rate, 20.8 mW for the macros, plus the logic's power from the
+-activity of the testbench's workload run. The macro figures are estimates, because the SRAM views are
+-typical only. In sign-off run 4 the workload's power at TT is 64.9 mW, of which the sign-off command
+-puts 57.0 mW on the SRAMs (their typical views' own power together with the 20.8 mW above), so the
+-drop figures below are on the high side.
++The power estimate for the IR-drop analysis takes 2.25 mW for each of the eight data SRAMs and
++1.35 mW for each of the four tag SRAMs at full rate, 23.4 mW for the macros, plus the logic's power
++from the activity of the testbench's workload run at 833 ps. These are the 1.067 GHz design's 2.0 and
++1.2 mW scaled with the clock. The macro figures are estimates, because the SRAM views are typical
++only. In grade run G2's sign-off the workload's power at TT is 73.3 mW, of which the sign-off
++command puts 63.9 mW on the SRAMs (their typical views' own power together with the 23.4 mW above),
++so the drop figures below are on the high side. The 1.067 GHz design read 64.9 mW in its sign-off
++run 4.
+ 
+ The block's grid has the rails and straps below. The M7 straps are the block's supply pins, and M8
+ and M9 are left to the cluster.
+@@ -1084,8 +1106,9 @@ static drop must stay within 3% per rail. This 3% is the block's share of the dr
+ straps down to the cells, so the cluster's own drop above M8 adds to it and must be budgeted by the
+ cluster. The M8 straps are taken to lie with the first VDD strap 3.2 um and the first VSS strap
+ 9.6 um above the die's lower edge, which the cluster's grid must confirm. Fed at those 231 VDD and
+-242 VSS points, the static drop in sign-off run 4 is 1.46% on VDD (10.2 mV) and 1.27% on VSS
+-(8.87 mV).
++242 VSS points, the static drop of the grade in run G2's sign-off is 1.43% on VDD (10.0 mV) and
++1.42% on VSS (9.96 mV). The 1.067 GHz design read 1.46% on VDD (10.2 mV) and 1.27% on VSS
++(8.87 mV) in its sign-off run 4.
+ 
+ Manufacturability rules
+ -----------------------
+@@ -1205,13 +1228,15 @@ Two Murphi models check the protocol of the register port and of the cache pipel
  smallest sizes at which requests collide. Both step their clocks edge by edge, and each register of
  the protocol is a variable of the model. Each checks ownership, data, order and deadlock (from every
  reachable state, all transfers or requests can still complete). ``make model`` builds and runs both,
 -outside CI, with a limit of five minutes each. The figures below come from one run of it on two
 -threads, and both models reported no error.
 +outside CI, with a limit of five minutes each. The figures below come from runs on two threads, and
-+both models reported no error. The register-port row is the model with its 833 ps constants, built
-+and run with the commands of ``make model``. The cache pipeline row is a run of ``make model``
++both models reported no error. The register-port row is the model with its 833 ps constants (5 to 7
++edges a period, a ``tex_rst_n`` of 18 cycles), built and run with the commands of ``make model``. The cache pipeline row is a run of ``make model``
 +itself, and that model has no clock ratio.
  
  =================  ===========  ==========  ========  ======
  Model              States       Rules       Time      Result
  =================  ===========  ==========  ========  ======
 -Register port      5,972,202    26,623,856  151 s     pass
-+Register port      6,979,268    31,060,530  160 s     pass
++Register port      7,284,294    33,798,158  183 s     pass
  Cache pipeline     1,500,686    16,744,349  161 s     pass
  =================  ===========  ==========  ========  ======
  
-@@ -1219,21 +1235,43 @@ Register-port model
+@@ -1219,21 +1244,44 @@ Register-port model
  ~~~~~~~~~~~~~~~~~~~
  
  The model holds the ``cfg_clk`` side, the ``tex_clk`` side and a master that runs the four-phase
 -handshake, with 5 or 6 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
-+handshake, with 6 or 7 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
++handshake, with 5, 6 or 7 ``tex_clk`` edges between two ``cfg_clk`` edges. Each synchronizer is two
  flops without reset whose first stage can take the old value at the first edge after its input
  changed. The held, captured and read-data words and the staging register have no reset, as in the
  RTL. The master issues three transfers, each a DESC_BASE write, a DESC_FORMAT write, an invalidation
@@ -304,11 +364,12 @@ index b61b148..e838f25 100644
 +6 or 7            12 cycles    71,728      313,011     0.6 s   fail
 +6 or 7            13 cycles    7,234,266   32,484,367  168 s   pass
 +6 or 7            18 cycles    6,979,268   31,060,530  160 s   pass
++5, 6 or 7         18 cycles    7,284,294   33,798,158  183 s   pass
 +================  ===========  ==========  ==========  ======  ======
  
  The model found two faults and two conditions, each now in the design (design review, rows DR-14 to
  DR-16):
-@@ -1243,10 +1281,13 @@ DR-16):
+@@ -1243,10 +1291,13 @@ DR-16):
  * With that fix alone, the held words could change while the recovering ``tex_clk`` side captured
    them, after a ``cfg_rst_n`` that followed the ``tex_rst_n``. The held-word gate now waits for the
    synchronized busy and acknowledge to be low.
@@ -322,11 +383,11 @@ index b61b148..e838f25 100644
 +  late acknowledge from before the reset more ``tex_clk`` cycles to be taken in. The 20 ns of section
 +  Resets covers both.
 +* The model fails with 3 ``tex_clk`` edges in a ``cfg_clk`` period and passes with 4 to 6, and with
-+  6 or 7. Section Clocks, crossings, clock gates and scan asks for five.
++  5, 6 or 7. Section Clocks, crossings, clock gates and scan asks for five.
  
  It also confirmed the design review's rows DR-06 and DR-07. The busy guard on forwarding alone
  closes DR-06, and the model passes without the stayed-high guard, which is kept as a second guard.
-@@ -1317,13 +1358,14 @@ the fill source is reset with ``tex_rst_n``, and a missing block is matched by i
+@@ -1317,13 +1368,14 @@ the fill source is reset with ``tex_rst_n``, and a missing block is matched by i
  never by its bank (design review, row DR-17).
  
  ``make model-mutants`` removes one rule at a time from a copy of a model and requires that model to
@@ -343,19 +404,62 @@ index b61b148..e838f25 100644
  Busy guard on forwarding                    register port    words captured that no transfer presented
  No reset on the read data                   register port    read data changes as it is captured
  Tag clear after reset                       cache pipeline   hit returned the data of another block
+@@ -1522,17 +1574,37 @@ registers against the mean arrival comes out of what is left.
+ =============  ==========  =========  ===============================================================
+ Interface      Budget      Left       Logic in the unit
+ =============  ==========  =========  ===============================================================
+-Request        375 ps      534 ps     Input to the skid buffer's bypass, descriptor index,
++Request        375 ps      430 ps     Input to the skid buffer's bypass, descriptor index,
+                                       16-to-1 descriptor read (about 310 ps) and the cycle-1
+                                       register, and the ready register to pin
+-Result         470 ps      439 ps     Result register to pin, and ``res_ready`` to the output
++Result         470 ps      335 ps     Result register to pin, and ``res_ready`` to the output
+                                       register's load and the credit counter
+-Fill address   470 ps      439 ps     Fill address register to pin, and ``fill_addr_ready`` to the
+-                                      address register's load
+-Fill data      515 ps      394 ps     Pin to the fill data register, and its ready register to pin
++Fill address   470 ps out  335 ps     Fill address register to pin
++               515 ps in   290 ps     ``fill_addr_ready`` to the address register's load
++Fill data      515 ps      290 ps     Pin to the fill data register, and its ready register to pin
+ Register port  2.0 ns      2,972 ps   Pin to the held words and the forward logic on ``cfg_clk``
+ =============  ==========  =========  ===============================================================
+ 
++The figures are those of the 1.2 GHz grade (833 ps). The 1.067 GHz design left 104 ps more on every
++``tex_clk`` interface and held ``fill_addr_ready`` to 470 ps. ``fill_addr_ready`` comes from the L1
++over the same wire as the fill data, so it has the fill data's budget. The mean arrival is taken
++over every register of the clock, with macros and clock gates left out.
++
++Each ``tex_clk`` input also enables the clock gate of the register behind it, and that gate is the
++tighter endpoint. Its clock arrives ahead of the mean by the levels of tree below it, and its setup
++time is larger than a flop's, so the logic from the pin to the gate has the period less the
++uncertainty, the budget, that lead and that setup. The table gives them in grade run G2 at SS, with
++the flow's extraction (run record of the grade).
++
++=============  ===========================  =======  ========  ========  ==========  ======
++Interface      Gate                         Budget   Lead      Setup     Left        Slack
++=============  ===========================  =======  ========  ========  ==========  ======
++Request        front end, stage 1           375 ps   161.2 ps  74.8 ps   193.9 ps    +46.1
++Result         result buffer, entry         470 ps   133.7 ps  63.4 ps   137.9 ps    +17.8
++Fill address   fill address register        515 ps   111.0 ps  68.1 ps   110.9 ps    +30.1
++Fill data      fill data register           515 ps   136.0 ps  66.0 ps   88.0 ps     +27.4
++=============  ===========================  =======  ========  ========  ==========  ======
++
+ The valid and ready outputs of the four ``tex_clk`` interfaces also pass one AND gate with the
+ synchronized reset on their way to the pin.
+ 
 diff --git a/model/regport.m b/model/regport.m
-index 5c9a0f7..12e1d5b 100644
+index 5c9a0f7..6c9f865 100644
 --- a/model/regport.m
 +++ b/model/regport.m
-@@ -3,12 +3,12 @@
+@@ -3,12 +3,13 @@
  const
    TRANSFERS: 3;
  
 -  -- tex_clk edges in one cfg_clk period (937 ps against 5.0 ns)
--  TEX_EDGES_MIN: 5;
++  -- tex_clk edges in one cfg_clk period (833 ps against 5.0 ns, a ratio of 6.0, so 5 to 7 with
++  -- the two clocks' own tolerances)
+   TEX_EDGES_MIN: 5;
 -  TEX_EDGES_MAX: 6;
-+  -- tex_clk edges in one cfg_clk period (833 ps against 5.0 ns)
-+  TEX_EDGES_MIN: 6;
 +  TEX_EDGES_MAX: 7;
  
    -- Edges at which the synchronized reset is high: the assertion plus the two-edge release.

@@ -110,11 +110,20 @@ grade-xcheck-synth:
 	python3 scripts/reset_xcheck.py --netlist $(GRADE_SYNTH) --cell-library $(CELL_MODELS) --models $(SIM_MODELS) \
 	  --work $(CHECK_WORK)/xcheck/synth --simulator "$(XCHECK_SIMULATE)"
 
+# Hand-off views of the grade, with the spare list of its spare stage
 grade-views:
 	$(MAKE) views $(GRADE_CHECK_VARS)
+	cp $(GRADE_SOURCE)/build/spares/views/$(TOP)_spares.tsv $(GRADE_BUILD)/views/$(TOP)_spares.tsv
+	@ls -l $(GRADE_BUILD)/views/$(TOP)_spares.tsv
+
+# The spare check runs in the copy with the spare stage's own settings.
+.PHONY: grade-spare-check
+grade-spare-check:
+	$(GRADE_MAKE) spare-check $(GRADE_SPARE_VARS)
 
 grade-checks:
 	@failed=""; \
+	$(MAKE) --no-print-directory grade-spare-check || failed=" grade-spare-check"; \
 	for check in $(GRADE_PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
