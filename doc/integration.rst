@@ -241,6 +241,64 @@ What the change taught:
 - The router took up no neighbouring wire: the 36 nets whose pins changed were the only ones routed
   again.
 
+Release 1.5, the 1.2 GHz grade
+------------------------------
+
+Release 1.5 is the unit for the GPU whose cluster is locked to 7.2 Gb/s HBM3, with ``tex_clk`` at
+1.2 GHz (833 ps at SS). It has release 1.4's function and the same behavior at every port in every
+cycle, so a driver and the neighbors see no difference but the clock. It is a layout of its own,
+built from the RTL at 833 ps (``make grade-signoff-layout``), and it takes the same place in the
+cluster: the outline, the ports, every pin shape and the pin order equal release 1.0's final
+layout, which its sign-off configuration checks. Take its views from ``build/grade1200/views/``
+(``make grade-views``). They are the same set as the 1.067 GHz design's, with the spare list.
+
+What differs from the 1.067 GHz views:
+
+- Every cell and wire inside the outline. The scan chains keep their ports, nine chains and rules,
+  but their flops and order are the grade's own (``cube_gather_scan_chains.tsv``), and so are its
+  83 spare groups (``cube_gather_spares.tsv``). A later change to the grade starts from the
+  grade's database and spare list, never from release 1.4's.
+- The timing models and constraints are written at 833 ps, with the grade's constraint files. The
+  port budgets are those of the 1.067 GHz design except ``fill_addr_ready``, which has 515 ps as
+  the fill data does, because both cross the cluster on the L1's fill wire. The 1.067 GHz views
+  still hold it to 470 ps (design review, row DR-36), so time that input with each grade's own
+  views.
+- The ``tex_clk`` insertion delay at SS is 296.9 ps at the latest sink (303.1 ps in release 1.4),
+  and the port registers lie within 13.1 ps of the mean arrival. Balance the cluster's tree with the
+  grade's Liberty models.
+- ``cfg_clk`` stays at 5.0 ns, so a ``cfg_clk`` period holds 5, 6 or 7 ``tex_clk`` edges. The
+  register port needs at least five.
+- The minimum ``tex_rst_n`` pulse stays 20 ns, which is 24.0 periods of 833 ps, so hold it for 25
+  whole periods when you count it in ``tex_clk`` cycles. The 22 periods that served at 937 ps are
+  only 18.3 ns here.
+- The workload draws 73.3 mW at TT (63.9 mW on the SRAMs, an estimate with 2.25 and 1.35 mW per data
+  and tag SRAM), and the static drop from the assumed M8 feed points is 1.43% on VDD. The feed
+  points are the same as the 1.067 GHz design's.
+- The SLVT share is 16.0% of 59,489 cells, against 6.0% in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.4, 937 ps
+     - Release 1.5, 833 ps
+   * - Worst setup at SS, functional / scan shift
+     - +26.8 / +734.0 ps
+     - +18.3 / +610.0 ps
+   * - Worst hold at FF
+     - +6.6 ps
+     - +9.0 ps
+   * - Standard cells, cell area (spares included)
+     - 56,958, 9,028.0 um2
+     - 59,489, 9,240.6 um2
+   * - Workload power at TT
+     - 64.81 mW
+     - 73.27 mW
+
+The grade's figures come from grade run G2 (run record Release 1.5, the 1.2 GHz grade), release
+1.4's from sign-off run 9.
+
 Hand-off views
 --------------
 

@@ -70,21 +70,24 @@ index 9d37844..2bd0edb 100644
    },
    "goal": {
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index d6b6be1..3471113 100644
+index d6b6be1..db390cd 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -10,7 +10,9 @@ DR-20 to DR-24 come from a review of the release 1.1 change (depth compare at a
+@@ -10,7 +10,12 @@ DR-20 to DR-24 come from a review of the release 1.1 change (depth compare at a
  requirements, the specification and the change alone, before the patch was written. Rows DR-25 to
  DR-30 come from a review of the release 1.4 change (format 3 becomes BGRA8) from the requirements,
  the change's specification and its RTL, by working each select, compare function, corner case,
 -format mix, descriptor rewrite and reset through them.
 +format mix, descriptor rewrite and reset through them. Rows DR-31 to DR-33 come from working the
 +1.2 GHz grade's clock change (tex_clk from 937 ps to 833 ps, cfg_clk unchanged) through the
-+register-port model and the specification's derivations.
++register-port model and the specification's derivations. Rows DR-34 to DR-37 come from a review of
++the grade's specification, constraints, locked limits, register-port model and RTL by a reviewer
++who had no part in the grade, working the clock ratio, the resets, the port budgets, the
++exceptions, scan shift, power and the insertion cap through them.
  
  .. list-table::
     :header-rows: 1
-@@ -277,3 +279,39 @@ format mix, descriptor rewrite and reset through them.
+@@ -277,3 +282,81 @@ format mix, descriptor rewrite and reset through them.
         into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
       - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
         the patched RTL
@@ -96,8 +99,8 @@ index d6b6be1..3471113 100644
 +       period in which the cfg_clk side captures it. At 5 or 6 edges the model passes from 11
 +       cycles.
 +     - minor
-+     - None in the RTL. The model's constants are 6 to 7 edges and a tex_rst_n of 18 cycles (15 ns
-+       at 833 ps). The model passes from 13 cycles (10.8 ns), well inside the specified 20 ns.
++     - None in the RTL. The model's constants are 5 to 7 edges (row DR-34) and a tex_rst_n of 18
++       cycles (15 ns at 833 ps). The model passes from 13 cycles (10.8 ns), well inside the specified 20 ns.
 +     - Register-port protocol model at 6, at 7 and at 6 or 7 edges per cfg_clk period (fails at 12
 +       cycles, passes from 13), mutant with a 10-cycle reset; testbench run ``reset_min`` at
 +       20 ns. A synchronizer that resolves late is not driven in simulation
@@ -124,6 +127,48 @@ index d6b6be1..3471113 100644
 +       figures.
 +     - Register-port protocol model at 6 or 7 edges per cfg_clk period; timing of the grade's
 +       layout against its constraints
++   * - DR-34
++     - tex_clk is one sixth of 7.2 Gb/s and cfg_clk comes from its own source, so their ratio is
++       6.0 only at nominal. A cfg_clk 1 ppm fast already gives periods of five tex_clk edges, which
++       the model at 6 or 7 edges never explored, and the specification ruled out any faster
++       cfg_clk.
++     - minor
++     - The model takes 5 to 7 edges a period, and the specification and the interface
++       specification say 5, 6 or 7. Fewer than five, a ratio a sixth below the specified one, is
++       not supported. No RTL change.
++     - Register-port protocol model at 5, 6 or 7 edges and 18 cycles of reset: 7,284,294 states,
++       no error, 183 s
++   * - DR-35
++     - The port budget table gave the logic from each input pin the period less uncertainty and
++       budget, as if it ended at a flop. Every tex_clk input also enables a clock gate, whose clock
++       leads the mean arrival by 111 to 161 ps and whose setup is 63 to 75 ps, so fill_data_valid
++       to its gate had 88 ps and not 290 ps. These paths are the grade's tightest at the ports.
++       The table also named the port registers where the mean is taken over every register.
++     - moderate
++     - The specification derives the clock-gate endpoints in a table of their own, with the lead
++       and setup of grade run G2 (+17.8 to +46.1 ps), and names the mean correctly. The tree is
++       not changed, because every such path meets the clock with margin.
++     - Setup at SS in the grade's sign-off (worst +18.3 ps, fill_addr_ready); the grade's run
++       record lists each gate path
++   * - DR-36
++     - The grade takes 515 ps for fill_addr_ready because it crosses the cluster on the fill data's
++       wire. The 1.067 GHz design sits in the same place of the same cluster and holds it to 470
++       ps. Its worst path there, into the fill address clock gate, has +42.7 ps at 470 ps, so at
++       515 ps it would miss by about 2.3 ps.
++     - moderate
++     - None in releases 1.0 to 1.4, which stay as they are and keep their locked limits. The
++       grade meets 515 ps. The integration notes state that the 1.067 GHz views hold
++       fill_addr_ready to 470 ps, so that the cluster's timing of that input uses it.
++     - Setup at SS in the grade's sign-off (fill_addr_ready into its gate +30.1 ps, into a
++       register +18.3 ps); release 1.4's sign-off at 470 ps
++   * - DR-37
++     - The specification's power section still took 2.0 and 1.2 mW per SRAM, where the grade's
++       limits take 2.25 and 1.35 mW, and an invalidation time measured at 937 ps was not marked as
++       such. Its opening also named a section of the grade that did not exist.
++     - minor
++     - The power section gives the grade's SRAM power, workload power and drop (1.43% on VDD), the
++       measured invalidation time names its clock, and the grade has a section of its own.
++     - IR drop in the grade's sign-off
 diff --git a/doc/interface.rst b/doc/interface.rst
 index 094bb8e..da9fc68 100644
 --- a/doc/interface.rst
@@ -147,7 +192,7 @@ index 094bb8e..da9fc68 100644
 +5.0 / 0.833 = 6.0 edges. The two clocks come from separate sources, so with their tolerances a
 +cfg_clk period holds 5, 6 or 7 edges.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b61b148..e4598fc 100644
+index b61b148..6af6de3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -9,8 +9,11 @@ returns four FP32 results in gather order, each the selected component of a texe
@@ -447,6 +492,142 @@ index b61b148..e4598fc 100644
  The valid and ready outputs of the four ``tex_clk`` interfaces also pass one AND gate with the
  synchronized reset on their way to the pin.
  
+@@ -1548,3 +1620,135 @@ frozen RTL (the run records, Sign-off, third run) reads +34.7 ps of setup at SS,
+ FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check. With the chains
+ stitched along the clock tree, the fourth run reads +26.8 ps of setup at SS, +6.5 ps of hold at FF,
+ 303.2 ps of insertion and 10.1% SLVT cells, and passed every check.
++
++1.2 GHz grade
++-------------
++
++The grade serves the GPU whose cluster is locked to 7.2 Gb/s HBM3, so ``tex_clk`` is one sixth of
++the pin rate, 1.2 GHz or 833 ps at SS. It is release 1.4 built again from its RTL at that clock.
++The RTL, the pipeline and its latencies, what is seen at every port in every cycle, the pins and
++their order, the outline, floorplan, power grid and the three rules are those of release 1.4 and
++the 1.067 GHz design. What changes is the constraints, the clock ratio and the figures that rest on
++it (sections Resets and Clocks, crossings, clock gates and scan), the port budgets (section Sizes
++and margins), the SRAM power (section Power) and the layout itself. Its pins are placed where
++release 1.0's final layout has them, and the sign-off configuration holds the ports, pin shapes,
++pin order and outline to that layout.
++
++Constraints
++~~~~~~~~~~~
++
++The grade's constraint files follow the 1.067 GHz design's line for line, with the period and the
++figures derived from it changed.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 26 24 18 32
++
++   * - Constraint
++     - Functional mode
++     - Scan shift
++     - Reason
++   * - ``tex_clk`` period
++     - 833 ps
++     - 10 ns
++     - One sixth of the pin rate. Shift runs at 100 MHz.
++   * - ``cfg_clk`` period
++     - 5.0 ns
++     - 10 ns
++     - Unchanged register port
++   * - Uncertainty
++     - 28 ps setup, 10 ps hold
++     - same
++     - Specification's figures
++   * - Derate
++     - 5% early and late on cells and wires, 10% on the SRAMs
++     - same
++     - The SRAM views are typical only
++   * - Request, result, fill address out
++     - 375, 470, 470 ps from the mean clock arrival
++     - 2.0 ns
++     - Neighbors' registers at their edges
++   * - ``fill_addr_ready``, fill data
++     - 515 ps
++     - 2.0 ns
++     - Both cross the cluster on the L1's fill wire
++   * - Register port
++     - 2.0 ns on ``cfg_clk``
++     - 2.0 ns
++     - Unchanged
++   * - Scan ports
++     - 166.6 ps on ``tex_clk``, 1.0 ns on ``cfg_clk``, a fifth of each period
++     - 2.0 ns
++     - Scan ports are timed in shift, and the functional figure only keeps them constrained
++   * - ``scan_en``
++     - held at 0
++     - held at 1
++     - Each mode times its own paths
++   * - Reset pins
++     - at most 833 ps, no hold check
++     - same
++     - Asserted asynchronously, released through each domain's synchronizer
++   * - Between the clocks
++     - at most 833 ps each way, no hold check
++     - same
++     - Levels pass two-flop synchronizers, and words are held by the handshake (section Clocks,
++       crossings, clock gates and scan)
++
++Timing
++~~~~~~
++
++At 937 ps the 1.067 GHz design's worst setup path had +26.8 ps, so 104 ps less would leave it near
++-77 ps with no change. The grade was first timed at placement, with ideal clocks, scan flops, clock
++gates, the derate and the uncertainty, before the clock tree and its repair (grade run G2, run
++record of the grade). 73 endpoints failed, with a total of -1,231 ps: 62 in the corner average
++(worst -40.8 ps, from the channel sums to the UNORM average), 9 in the reciprocal (worst -31.1 ps),
++and the counter behind ``res_ready`` and a fill port register behind ``fill_data_valid`` (-48.5 and
++-28.3 ps). Timing repair after the tree and at global route met all of them, with cells of lower
++threshold voltage and larger drive on those paths, and the routed layout meets the clock with
+++18.3 ps at SS in the sign-off command's timing. No logic therefore moved between registers, and
++the pipeline table holds as it is. The paths from the ``tex_clk`` inputs into clock gates, which
++ideal clocks do not show, are derived in section Sizes and margins.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 46 27 27
++
++   * - Figure
++     - Release 1.4, 937 ps
++     - Grade, 833 ps
++   * - Worst setup at SS, functional / scan shift
++     - +26.8 / +734.0 ps
++     - +18.3 / +610.0 ps
++   * - Worst hold at FF
++     - +6.6 ps
++     - +9.0 ps
++   * - ``tex_clk`` insertion delay at SS (latest sink)
++     - 303.1 ps
++     - 296.9 ps
++   * - Port-register skew against the mean arrival
++     - 15.2 ps
++     - 13.1 ps
++   * - SLVT share
++     - 6.0%
++     - 16.0%
++   * - Standard cells, cell area
++     - 56,958, 9,028.0 um2
++     - 59,489, 9,240.6 um2
++   * - Workload power at TT (SRAMs an estimate)
++     - 64.8 mW
++     - 73.3 mW
++   * - Static IR drop, worst rail
++     - 1.28%
++     - 1.43%
++
++The grade's figures come from the sign-off command and the project's checks on grade run G2, and
++release 1.4's from sign-off run 9. Both counts include the spare cells.
++
++Spare cells
++~~~~~~~~~~~
++
++The grade gets spare cells by the stages of release 1.3, with the same groups and rules. The spacing
++is derived again from the grade's own layout: spares keep 4 um from the cells whose setup slack at
++SS is under 33 ps, which is 15 ps above the grade's worst of 18.1 ps by the stage's extraction, and
++out of the busiest tenth of the routing tiles, those above a track use of 0.22 on M2 to M7. This
++gives 83 groups and 996 cells with the ties, and the worst setup slack moved from +18.1 to +18.9 ps.
 diff --git a/model/regport.m b/model/regport.m
 index 5c9a0f7..6c9f865 100644
 --- a/model/regport.m

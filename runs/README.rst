@@ -385,6 +385,33 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,462
+   * - Grade G2 placement
+     - grade synthesis at 833 ps (release 1.4's RTL), release 1.0's pins
+     - detailed placement, ideal clocks, flow
+     - -48.5
+     - -1,231
+     -
+     -
+     -
+     - 7,514
+   * - Grade G1
+     - grade synthesis at 833 ps, the flow's own pins
+     - routed, extracted; sign-off timing groups pass, frozen fails on 543 pins
+     - +15.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 7,514
+   * - Grade G2
+     - grade synthesis at 833 ps, release 1.0's pins, 996 spares
+     - routed, extracted; sign-off 29 passed, record without rows; project checks pass
+     - +18.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,514
 
 The records in this folder:
 
@@ -402,6 +429,8 @@ The records in this folder:
   figures before and after).
 - Release 1.4 metal-only change (the plan, the gates on spares, the stage, equivalence and
   sign-off runs, and the paths into the changed registers before and after).
+- Release 1.5, the 1.2 GHz grade (the diagnosis at placement, the plan, the grade's runs and spares,
+  and release 1.4 against the grade).
 - Project checks seen to fail (each check of the project's own and its bad input).
 - Surviving mutants (the proofs and arguments for the mutants that the testbench does not catch,
   and the probe of other draws with the tests that it led to).
