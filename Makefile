@@ -109,9 +109,9 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 MODEL_MUTANTS := \
   regport:recover_acknowledges:s/RECOVER_EXECUTES:\ true/RECOVER_EXECUTES:\ false/ \
   regport:short_tex_reset:s/TEX_RESET_EDGES:\ 18/TEX_RESET_EDGES:\ 12/ \
-  regport:no_busy_guard:s/\ \&\ !ack_second\ \&\ !busy_second;/\ \&\ !ack_second;/ \
-  cache_pipeline:no_tag_clear:s/issue.kind\ :=\ slot_clear;/issue.kind\ :=\ slot_idle;/ \
-  cache_pipeline:no_fill_bypass:s/if\ s2.fill\ \&\ s2.fill_index\ =\ list_slot(n)\ then/if\ false\ then/
+  regport:no_busy_guard:s/\ \&\ !ack_second\ \&\ !busy_second\;/\ \\\&\ !ack_second\;/ \
+  cache_pipeline:no_tag_clear:s/issue.kind\ :=\ slot_clear\;/issue.kind\ :=\ slot_idle\;/ \
+  cache_pipeline:no_fill_bypass:s/if\ s2.fill\ \&\ s2.fill_index\ =\ list_slot\(n\)\ then/if\ false\ then/
 
 model-mutants:
 	mkdir -p $(MODEL_DIR)/mutants
@@ -124,7 +124,9 @@ model-mutants:
 	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/mutants/$$tag $(MODEL_DIR)/mutants/$$tag.c -lpthread; \
 	  if timeout 300 $(MODEL_DIR)/mutants/$$tag > $(MODEL_DIR)/mutants/$$tag.log 2>&1; then \
 	    echo "mutant $$tag passed its model"; exit 1; fi; \
-	  grep -A2 "error trace for\|violated" $(MODEL_DIR)/mutants/$$tag.log | sed -n 3p; \
+	  message=$$(grep -A2 "error trace for\|violated" $(MODEL_DIR)/mutants/$$tag.log | sed -n 3p || true); \
+	  test -n "$$message" || message=$$(grep -m1 "not hit" $(MODEL_DIR)/mutants/$$tag.log || true); \
+	  echo "$${message:-	the model failed, with no message read from its log}"; \
 	done
 
 # Proofs for the surviving mutants

@@ -1,5 +1,5 @@
 diff --git a/Makefile b/Makefile
-index 5e224e0..5898d37 100644
+index 16f4181..ef11c8d 100644
 --- a/Makefile
 +++ b/Makefile
 @@ -107,7 +107,7 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
@@ -8,9 +8,9 @@ index 5e224e0..5898d37 100644
    regport:recover_acknowledges:s/RECOVER_EXECUTES:\ true/RECOVER_EXECUTES:\ false/ \
 -  regport:short_tex_reset:s/TEX_RESET_EDGES:\ 18/TEX_RESET_EDGES:\ 12/ \
 +  regport:short_tex_reset:s/TEX_RESET_EDGES:\ 20/TEX_RESET_EDGES:\ 12/ \
-   regport:no_busy_guard:s/\ \&\ !ack_second\ \&\ !busy_second;/\ \&\ !ack_second;/ \
-   cache_pipeline:no_tag_clear:s/issue.kind\ :=\ slot_clear;/issue.kind\ :=\ slot_idle;/ \
-   cache_pipeline:no_fill_bypass:s/if\ s2.fill\ \&\ s2.fill_index\ =\ list_slot(n)\ then/if\ false\ then/
+   regport:no_busy_guard:s/\ \&\ !ack_second\ \&\ !busy_second\;/\ \\\&\ !ack_second\;/ \
+   cache_pipeline:no_tag_clear:s/issue.kind\ :=\ slot_clear\;/issue.kind\ :=\ slot_idle\;/ \
+   cache_pipeline:no_fill_bypass:s/if\ s2.fill\ \&\ s2.fill_index\ =\ list_slot\(n\)\ then/if\ false\ then/
 diff --git a/design.json b/design.json
 index 9d37844..2bd0edb 100644
 --- a/design.json
