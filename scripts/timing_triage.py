@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing setup endpoints of a layout by unit and slack bin, and the worst path of each unit"""
+"""Endpoints of a layout by unit and slack bin, and the worst path of each unit and interface"""
 
 import argparse
 import collections
@@ -7,7 +7,9 @@ import pathlib
 import re
 import sys
 
-BINS = [(-1e9, -100.0), (-100.0, -50.0), (-50.0, -25.0), (-25.0, -10.0), (-10.0, 0.0)]
+BINS = [(-1e9, -100.0), (-100.0, -50.0), (-50.0, -25.0), (-25.0, -10.0), (-10.0, 0.0), (0.0, 10.0), (10.0, 25.0),
+        (25.0, 50.0), (50.0, 100.0), (100.0, 1e9)]
+HEADS = ["< -100", "-100..-50", "-50..-25", "-25..-10", "-10..0", "0..10", "10..25", "25..50", "50..100", ">= 100"]
 PIN = re.compile(r"^\s*(?:(\d+)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
@@ -52,8 +54,8 @@ def vt_mix(cells):
     count = collections.Counter()
     for _, cell, _, _ in cells:
         match = VT.search(cell)
-        count[match.group(1) if match else "macro"] += 1
-    return ", ".join(f"{count[key]} {key}" for key in ("R", "L", "SL", "macro") if count[key])
+        count[match.group(1) if match else "port" if cell in ("in", "out") else "macro"] += 1
+    return ", ".join(f"{count[key]} {key}" for key in ("R", "L", "SL", "macro", "port") if count[key])
 
 
 def main():
@@ -66,7 +68,9 @@ def main():
         if not (args.triage / name).is_file():
             fail(f"{args.triage / name} is missing")
     failing = paths_of((args.triage / "failing.rpt").read_text())
-    print(f"timing_triage: {len(failing)} failing endpoints, TNS {sum(p['slack'] for p in failing):.1f} ps")
+    missing = [p for p in failing if p["slack"] < 0]
+    print(f"timing_triage: {len(failing)} endpoints reported, {len(missing)} failing, "
+          f"TNS {sum(p['slack'] for p in missing):.1f} ps")
 
     # Count failing endpoints by unit and bin
     table = collections.defaultdict(lambda: [0] * len(BINS))
@@ -74,16 +78,15 @@ def main():
     for path in failing:
         unit = unit_of(path["end"], args.depth)
         for index, (low, high) in enumerate(BINS):
-            if low <= path["slack"] < high or (high == 0.0 and path["slack"] == 0.0):
+            if low <= path["slack"] < high:
                 table[unit][index] += 1
         if unit not in worst or path["slack"] < worst[unit]["slack"]:
             worst[unit] = path
-    heads = ["< -100", "-100..-50", "-50..-25", "-25..-10", "-10..0"]
-    print("\nFailing endpoints by unit and slack bin (ps)\n")
-    print(f"{'Unit':46s} " + " ".join(f"{h:>10s}" for h in heads) + f" {'Worst':>8s} {'TNS':>10s}")
+    print("\nEndpoints under the report's slack bound, by unit and slack bin (ps)\n")
+    print(f"{'Unit':40s} " + " ".join(f"{h:>9s}" for h in HEADS) + f" {'Worst':>8s} {'TNS':>10s}")
     for unit in sorted(table, key=lambda u: worst[u]["slack"]):
-        tns = sum(p["slack"] for p in failing if unit_of(p["end"], args.depth) == unit)
-        print(f"{unit:46s} " + " ".join(f"{n:10d}" for n in table[unit]) + f" {worst[unit]['slack']:8.1f} {tns:10.1f}")
+        tns = sum(min(0.0, p["slack"]) for p in failing if unit_of(p["end"], args.depth) == unit)
+        print(f"{unit:40s} " + " ".join(f"{n:9d}" for n in table[unit]) + f" {worst[unit]['slack']:8.1f} {tns:10.1f}")
 
     # Worst path of each unit
     print("\nWorst path of each unit\n")

@@ -1,19 +1,23 @@
-# Setup paths of a placed or routed layout at SS, for triage
+# Setup paths at SS or hold paths at FF of a placed or routed layout, for triage
 
 set platform $::env(FLOW_PLATFORM)
 set out $::env(TRIAGE_DIR)
 file mkdir $out
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "setup"}]
+set delay [dict get {setup max hold min} $check]
+set process [dict get {setup SS hold FF} $check]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 
-# Read the views at SS, 0.63 V, 100 C
+# Read the views of the check's corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x64.lef
-set libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_SS_nldm_{211120,220122,220123}.lib*]]
+set libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${process}_nldm_{211120,220122,220123}.lib*]]
 if { [llength $libraries] != 15 } {
-  puts "timing_triage: FAIL found [llength $libraries] of 15 slow-corner libraries"
+  puts "timing_triage: FAIL found [llength $libraries] of 15 libraries at $process"
   exit 1
 }
 foreach library [concat $libraries [list $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x64.lib]] {
@@ -40,12 +44,11 @@ if { [info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne "" } {
   estimate_parasitics -placement
   set wires "placement estimate"
 }
-puts "timing_triage: [file tail $::env(STAGE_DEF)], [file tail $::env(MODE_SDC)], clocks [expr {$tree ? "propagated" : "ideal"}], wires $wires"
+puts "timing_triage: $check at $process, [file tail $::env(STAGE_DEF)], [file tail $::env(MODE_SDC)], clocks [expr {$tree ? "propagated" : "ideal"}], wires $wires"
 
-# Write the worst path to every failing endpoint, with cells and stages
-with_output_to_variable failing {
-  report_checks -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format full -fields {fanout} -digits 1
-}
+# Write the worst path to every endpoint under the slack bound, with cells and stages
+set command [list report_checks -path_delay $delay -slack_max $slack_max -group_path_count 100000 -endpoint_path_count 1 -format full -fields {fanout} -digits 1]
+with_output_to_variable failing $command
 set channel [open $out/failing.rpt w]
 puts $channel $failing
 close $channel
@@ -62,13 +65,15 @@ set channel [open $out/interfaces.rpt w]
 foreach {name ports} $groups {
   set direction [expr {[string match *_in $name] ? "-from" : "-to"}]
   # The capture runs its body in a scope of its own, so the command is built here.
-  set command [list report_checks -path_delay max $direction [get_ports $ports] -group_path_count 1 -format full -fields {fanout} -digits 1]
+  set command [list report_checks -path_delay $delay $direction [get_ports $ports] -group_path_count 1 -format full -fields {fanout} -digits 1]
   with_output_to_variable interface_report $command
   puts $channel "Interface: $name"
   puts $channel $interface_report
 }
 close $channel
 
-with_output_to_variable worst { report_worst_slack -max -digits 1 }
-with_output_to_variable total { report_tns -max -digits 1 }
+set command [list report_worst_slack -$delay -digits 1]
+with_output_to_variable worst $command
+set command [list report_tns -$delay -digits 1]
+with_output_to_variable total $command
 puts "timing_triage: [string trim $worst], [string trim $total]"

@@ -149,3 +149,28 @@ grade-judge:
 grade-signoff:
 	$(MAKE) grade-signoff-layout
 	$(MAKE) grade-judge
+
+# Setup at SS and hold at FF of the grade's layout in both modes, by unit and interface
+# Each session reports every endpoint under its slack bound, so that each unit's worst path shows
+# whether or not it fails. Scan shift has over 600 ps of setup slack on every path.
+GRADE_PATHS := $(GRADE_BUILD)/paths
+GRADE_PATH_RUNS := func:setup:100 func:hold:30 shift:setup:700 shift:hold:30
+.PHONY: grade-paths
+grade-paths:
+	@mkdir -p $(GRADE_PATHS); pids=""; \
+	for run in $(GRADE_PATH_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; check=$${rest%%:*}; bound=$${rest#*:}; \
+	  sdc=$(abspath $(GRADE_SDC_FUNC)); test $$mode = shift && sdc=$(abspath $(GRADE_SDC_SHIFT)); \
+	  FLOW_PLATFORM=$(abspath $(GRADE_FLOW_BUILD))/platform/asap7 TRIAGE_DIR=$(GRADE_PATHS)/$${mode}_$$check \
+	    CHECK=$$check SLACK_MAX=$$bound CLOCK_TREE=1 STAGE_DEF=$(abspath $(GRADE_SPARE_RESULTS))/6_final.def \
+	    STAGE_SPEF=$(abspath $(GRADE_SPARE_RESULTS))/6_final.spef MODE_SDC=$$sdc \
+	    openroad -no_splash -no_init -threads 2 -exit scripts/timing_triage.tcl > $(GRADE_PATHS)/$${mode}_$$check.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed = 0 || { echo "grade-paths: FAIL a timing session failed, logs in $(GRADE_PATHS)"; exit 1; }; \
+	for run in $(GRADE_PATH_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; check=$${rest%%:*}; \
+	  python3 scripts/timing_triage.py $(GRADE_PATHS)/$${mode}_$$check > $(GRADE_PATHS)/$${mode}_$$check.txt || exit 1; \
+	  grep -h '^timing_triage:' $(GRADE_PATHS)/$${mode}_$$check.log $(GRADE_PATHS)/$${mode}_$$check.txt; \
+	done
