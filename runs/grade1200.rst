@@ -115,6 +115,26 @@ into the clock gates, by the flow's extraction:
    fill_addr_ready  fill address register         515     111.0      68.1     80.9   +30.1
    fill_data_valid  fill data register            515     136.0      66.0     60.6   +27.4
 
+``make grade-paths`` times the layout with spares in four sessions (functional and scan shift,
+setup at SS and hold at FF) from the flow's extraction and lists every unit's worst path. Worst by
+unit, functional mode:
+
+.. code-block:: text
+
+   Setup at SS                          Hold at FF
+   u_cache.u_result_buffer      +17.8   u_output_path.u_corner_average  +9.1
+   u_cache.u_fill_ports         +18.2   u_front_end                     +9.4
+   u_output_path.u_corner_average +20.7 u_cache.u_texel_output          +9.5
+   u_front_end.u_projection     +23.7   u_cache.g_bank[3]               +9.5
+   u_front_end (descriptor read) +24.5  u_cache.g_bank[1]               +9.6
+   u_output_path.g_texel[0]     +29.0   u_front_end.u_projection        +9.8
+   u_cache.u_fill_list          +30.2   u_cache.u_slot_pipe            +10.0
+   u_cache.u_parked_queue       +42.3   u_cache.u_fill_ports           +10.5
+
+Worst hold by interface at FF: request in +19.1, result in +28.1, fill address in +20.0, fill data
+in +10.5, register in +12.5 ps, and every output over +50 ps. In scan shift the worst setup is
++648.4 ps and the worst hold +13.6 ps by the flow's extraction (sign-off: +610.0 and +9.0 ps).
+
 Repair took the corner average, reciprocal and port paths with lower threshold voltage and larger
 drive: the SLVT share went from 6.0% in release 1.4 to 16.0%, and the standard cells from 56,958
 to 59,489 (996 of them spares). No path asked for logic to move between registers, so the grade's
