@@ -150,6 +150,18 @@ stage's extraction was +18.1 ps, so the figure became 33 ps, 15 ps above it, as 
 0.23). 83 groups, 996 cells with the ties; the worst setup slack moved from +18.1 to +18.9 ps and
 hold stayed at +9.1 ps (spare check, 12 items).
 
+Protocol models
+---------------
+
+The grade's register-port model takes 5 to 7 ``tex_clk`` edges a ``cfg_clk`` period and a
+``tex_rst_n`` of 18 cycles (design review, rows DR-31 and DR-34). ``make model`` in the grade's copy
+passed both models (register port 7,284,294 states in 214 s, cache pipeline 1,500,686 states in
+187 s, on a machine shared with a whole sign-off run, against the limit of 300 s), and ``make
+model-mutants`` saw all five mutants fail their models. That target had never run through: the
+shell split its edits at a semicolon and choked on parentheses, and an ampersand in one edit's
+replacement put back the matched text. The list is quoted for the shell now, and a mutant that
+fails by a cover that is not hit prints that line.
+
 Release 1.4 against the grade
 -----------------------------
 
