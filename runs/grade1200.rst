@@ -157,10 +157,10 @@ The grade's register-port model takes 5 to 7 ``tex_clk`` edges a ``cfg_clk`` per
 ``tex_rst_n`` of 18 cycles (design review, rows DR-31 and DR-34). ``make model`` in the grade's copy
 passed both models (register port 7,284,294 states in 214 s, cache pipeline 1,500,686 states in
 187 s, on a machine shared with a whole sign-off run, against the limit of 300 s), and ``make
-model-mutants`` saw all five mutants fail their models. That target had never run through: the
-shell split its edits at a semicolon and choked on parentheses, and an ampersand in one edit's
-replacement put back the matched text. The list is quoted for the shell now, and a mutant that
-fails by a cover that is not hit prints that line.
+model-mutants`` saw all five mutants fail their models. As committed before this release, that
+target stopped with a shell syntax error: the shell split its edits at a semicolon and choked on
+parentheses, and an ampersand in one edit's replacement put back the matched text. The list is
+quoted for the shell now, and a mutant that fails by a cover that is not hit prints that line.
 
 Release 1.4 against the grade
 -----------------------------
