@@ -14,6 +14,21 @@ cube_gather,setup_slack_ns,0.026767
 cube_gather,synth_cells,49149
 cube_gather,timed_endpoints,47072
 cube_gather,wire_length_um,514193
+cube_gather_1200,bench_hit_latency_cycles,21
+cube_gather_1200,bench_peak_gathers_per_kcycle,1000
+cube_gather_1200,cell_area_um2,9240.64
+cube_gather_1200,core_area_um2,29981.1
+cube_gather_1200,die_area_um2,31539.5
+cube_gather_1200,excepted_endpoints,312
+cube_gather_1200,exceptions,14
+cube_gather_1200,hold_slack_ns,0.009025
+cube_gather_1200,max_delays_ns,0.833
+cube_gather_1200,period_ns,0.833
+cube_gather_1200,power_mw,73.2749
+cube_gather_1200,setup_slack_ns,0.01828
+cube_gather_1200,synth_cells,50784
+cube_gather_1200,timed_endpoints,47072
+cube_gather_1200,wire_length_um,529012
 cube_gather_eco1,bench_hit_latency_cycles,21
 cube_gather_eco1,bench_peak_gathers_per_kcycle,1000
 cube_gather_eco1,cell_area_um2,9041.29
