@@ -126,8 +126,8 @@ registers (the reciprocal's product stages, which no edit reaches) undecided at 
 against the patched copy's resynthesized netlist, with ``patience`` 1 and 4 alike. The item stands
 in ``signoff/pending`` as a tool row, which was the only row of that list at commit 55048fa. In
 sign-off run 9 at that commit the release gave SIGNOFF OPEN on that item alone, and its release run
-on the same build failed on it alone, because nothing may be open at a release. ``make
-metal-equiv`` proves the routed netlist equal to that netlist register by register, and the
+on the same build failed on it alone, because nothing may be open at a release. Sign-off run 10
+tried it again, with the same 47 registers undecided. ``make metal-equiv`` proves the routed netlist equal to that netlist register by register, and the
 command's ``rtl`` check passes. Every other check of the command and every project check passes.
 
 The change uses seven spares, ties 22 pins to constants and reroutes 36 nets. It adds, removes,
@@ -148,25 +148,32 @@ records are Release 1.4 metal-only change and Sign-off (ninth whole run).
 Release 1.5
 -----------
 
-Release 1.5 is in progress. It is a 1.2 GHz speed grade of release 1.4's function, with tex_clk at
-833 ps at SS, laid out anew from the RTL to GDS in the same outline and with the same pins. ``make
-grade-layout`` applies ``eco/eco1.patch``, ``eco/eco4.patch`` and ``eco/grade1200.patch`` to a copy
-in ``build/grade1200/src/`` and builds the copy through synthesis, placement, equivalence and
-routing with the grade's constraints and the flow settings of ``flow/grade/config.mk``. ``make
-grade-bench`` runs the copy's design and testbench checks at 833 ps through the sign-off command.
+Release 1.5 is the 1.2 GHz grade of release 1.4's function, with tex_clk at 833 ps at SS, laid out
+anew from the RTL to GDS in the same outline and with the same pins as release 1.0. ``make
+grade-signoff-layout`` applies ``eco/eco1.patch``, ``eco/eco4.patch`` and ``eco/grade1200.patch``
+to a copy in ``build/grade1200/src/``, builds the copy through synthesis, placement, equivalence and
+routing with the grade's constraints and the flow settings of ``flow/grade/config.mk``, and adds
+spare cells by the stages of release 1.3 with a spacing derived from the grade's own layout. The
+grade's patch holds no RTL change: timing repair closed every path that failed at placement. It
+changes the design description (the clock and the testbench's ``period_ns``), the register-port
+model (5 to 7 edges a ``cfg_clk`` period) and the documents. ``make grade-judge`` runs the sign-off
+command and the project's checks, ``make grade-paths`` gives each unit's worst setup and hold path,
+``make grade-views`` writes the hand-off views, and ``make grade-ci`` is the grade's part of CI.
 The make targets stand in ``flow/grade/grade.mk``.
 
 Its sign-off configuration is ``signoff/cube_gather_1200.toml``, with its limits in
 ``signoff/cube_gather_1200.limits.toml``. Its frozen table holds only what the cluster floorplan
 sees to release 1.0's final layout: the ports, the pin shapes, their edges and order, and the
-outline. The release has no run record and no figures yet.
+outline. The run record is Release 1.5, the 1.2 GHz grade, and the integration notes have a section
+on what differs from the 1.067 GHz views.
 
 Figures by release
 ------------------
 
-Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4. Each column gives its
-release as read in the sign-off run named, and sign-off run 9 (commit 55048fa) gave the same
-figures for releases 1.0 to 1.3. SRAM figures rest on typical-only views and are estimates.
+Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4, at 937 ps, and +18.3 ps in
+release 1.5, at 833 ps. Each column gives its release as read in the sign-off run named, and
+sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures for releases 1.0 to
+1.4. SRAM figures rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -185,84 +192,84 @@ figures for releases 1.0 to 1.3. SRAM figures rest on typical-only views and are
      - 7 (b7c3021)
      - 8 (78dd09e)
      - 9 (55048fa)
-     - (to be filled)
+     - 10 (ccf7cae)
    * - Scan shift setup at SS (ps)
      - +733.9
      - +733.871
      - +733.868
      - +733.868
      - +733.987
-     - (to be filled)
+     - +610.0
    * - Hold at FF (ps)
      - +6.5
      - +6.7
      - +6.6
      - +6.6
      - +6.6
-     - (to be filled)
+     - +9.0
    * - Standard cells
      - 56,960
      - 57,581
      - 55,950
      - 56,958 (1,008 spares)
      - 56,958
-     - (to be filled)
+     - 59,489 (996 spares)
    * - Cell area (um2)
      - 8,977
      - 9,041.3
      - 8,919.0
      - 9,028.0
      - 9,028.0
-     - (to be filled)
+     - 9,240.6
    * - SLVT share of cells
      - 10.1%
      - 11.5%
      - 6.1%
      - 6.0%
      - 6.0%
-     - (to be filled)
+     - 16.0%
    * - Workload power at TT (mW)
      - 64.90
      - 64.97
      - 64.81
      - 64.809
      - 64.810
-     - (to be filled)
+     - 73.27
    * - Static IR drop, VDD
      - 1.46%
      - 1.46%
      - 1.28%
      - 1.28%
      - 1.28%
-     - (to be filled)
+     - 1.43%
    * - tex_clk insertion delay at SS (ps)
      - 303.2
      - 303.2
      - 303.1
      - 303.1
      - 303.1
-     - (to be filled)
+     - 296.9
    * - Rules report
      - clean, 30,196 padded cells, 14,080 M7 shapes
      - clean, 30,395 padded cells, 14,492 M7 shapes
      - clean
      - clean, 30,563 padded cells (168 spares)
      - clean, 30,563 padded cells
-     - (to be filled)
+     - clean, 30,801 padded cells (166 spares), 15,101 M7 shapes
    * - Lines, branches covered
      - 99.7%, 99.5%
      - 99.7%, 99.5%
      - 99.7%, 99.5%
      - 99.7%, 99.5%
      - 99.7%, 99.5%
-     - (to be filled)
+     - 99.7%, 99.5%
    * - Mutants caught (all, control)
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
-     - (to be filled)
+     - 28 of 30, 19 of 20
 
 Release 1.0's cell area is that of the record of sign-off run 4, which later runs match. Release
 1.1's coverage and mutants are those of the patched testbench.
@@ -276,15 +283,19 @@ Signing off every release
 check, floorplan check, mutant proofs, hand-off view read-back and SDC comparison). It then builds
 the ECO of release 1.1 and runs its whole sign-off and the same project checks on its layout, with
 the list of removed cells compared, and does the same for the recovery of release 1.2, the spares
-of release 1.3 and the metal-only change of release 1.4, each with its stage's own check. This is
-the sequence of sign-off run 9. Release 1.5 has had no whole run yet.
+of release 1.3 and the metal-only change of release 1.4, each with its stage's own check, and lays
+out and judges the 1.2 GHz grade of release 1.5 with the same project checks and its spare check.
+This is the sequence of sign-off run 10.
 
 The layouts run in turn, and the judgements run side by side as their layouts come out, up to
 ``SIGNOFF_JOBS`` (3) jobs at once, each release's checks in their own folders. The run fails if any
 release fails, and reports as open a release whose misses all stand in ``signoff/pending``.
-``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` for every release. In sign-off run 9 the
-whole run took 122 minutes with ``THREADS=4``. Three judgements with CI beside them filled the
-machine's 47 GB, and four sign-off runs without CI reached 40 GB, so run nothing heavy beside it.
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` for every release. Memory bounds the
+judgements too: each waits until the machine's available memory, less what the running judgements
+may still add, holds its peak in ``signoff/judge_memory.tsv`` and ``SIGNOFF_MEMORY_RESERVE`` (4 GB)
+more, and ``make signoff-memory-update`` renews that table from the last whole run. Sign-off run 10
+took 126 minutes with ``THREADS=4`` and gave every verdict. Its judgements peaked at 14.9 to 18.6 GB,
+so the next run admits two at a time on the 47 GB machine and takes longer.
 
 The configurations of releases 1.1 to 1.4 include the same locked limits and feed points as release
 1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's

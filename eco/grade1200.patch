@@ -192,7 +192,7 @@ index 094bb8e..da9fc68 100644
 +5.0 / 0.833 = 6.0 edges. The two clocks come from separate sources, so with their tolerances a
 +cfg_clk period holds 5, 6 or 7 edges.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b61b148..6af6de3 100644
+index b61b148..47c762c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -9,8 +9,11 @@ returns four FP32 results in gather order, each the selected component of a texe
@@ -449,7 +449,15 @@ index b61b148..6af6de3 100644
  Busy guard on forwarding                    register port    words captured that no transfer presented
  No reset on the read data                   register port    read data changes as it is captured
  Tag clear after reset                       cache pipeline   hit returned the data of another block
-@@ -1522,17 +1574,37 @@ registers against the mean arrival comes out of what is left.
+@@ -1515,24 +1567,44 @@ buffer, the parked queue and the fill list follow from the credit loop and ``PAR
+ and the descriptor table and the projection pipeline from the specified fields and stages. Synthesis
+ gives 49,149 cells, and the clock tree, timing repair, hold repair and port buffers add 7,811.
+ 
+-Each port budget counts from the mean clock arrival at the port registers, so the logic between a pin
++Each port budget counts from the mean clock arrival at the registers, so the logic between a pin
+ and its register gets the period less the uncertainty (28 ps) and the budget. The skew of the port
+ registers against the mean arrival comes out of what is left.
+ 
  =============  ==========  =========  ===============================================================
  Interface      Budget      Left       Logic in the unit
  =============  ==========  =========  ===============================================================

@@ -412,6 +412,16 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,514
+   * - Sign-off 10
+     - commit ccf7cae
+     - whole sign-off with --record and the memory gate, all six verdicts in 126 minutes: SIGNOFF
+       PASS for 1.0, 1.1, 1.2, 1.3 and 1.5, OPEN for 1.4 (equivalence, pending)
+     - +26.8 (1.0 to 1.4) / +18.3 (1.5)
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6 / +6.6 / +9.0
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514
 
 The records in this folder:
 

@@ -1,7 +1,7 @@
 Sign-off
 ========
 
-Nine whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
+Ten whole runs of ``make signoff`` were made on clean checkouts, each rebuilding from the RTL to
 GDS on 6 threads and then running the sign-off command and the project's own checks. The release
 run of the sign-off command followed the fourth on the same build.
 
@@ -358,6 +358,49 @@ them::
     ERROR equiv        5 of 6 items passed, 1068 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL cube_gather_eco4 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Tenth whole run (commit ccf7cae)
+--------------------------------
+
+The first run of all six releases, with release 1.5 (the 1.2 GHz grade) and the memory gate: a
+judgement starts only when the machine's available memory, less what the judgements already
+running may still add, holds its peak from ``signoff/judge_memory.tsv`` (14.5 GB for each, from
+release 1.0's judgement measured alone) and 4 GB more. ``make signoff SIGNOFF_FLAGS=--record
+THREADS=4`` on a clean checkout of ccf7cae with an empty build folder gave every verdict in 126
+minutes, with CI beside it for its first 23 minutes::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cube_gather_eco4 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    grade-checks: every project check of the grade's layout passed
+    signoff: release 1.0 signed off
+    signoff: release 1.1 signed off
+    signoff: release 1.2 signed off
+    signoff: release 1.3 signed off
+    signoff: release 1.4 open on signoff/pending
+    signoff: release 1.5 signed off
+    signoff: whole run took 126 min
+
+Every project check of every release passed. The gate started releases 1.0 and 1.1 at once and held
+release 1.2 until their first peaks had passed, after which three judgements ran together::
+
+    memory_gate: release 1.2 waits: 20.9 GB available, 3.4 GB reserved by other judgements, needs 14.5 + 4.0 GB (0 min so far)
+    memory_gate: release 1.1 eco-judge exited with 0 after 52 min, peak 18.2 GB, over its table figure of 14.5 GB
+
+The judgements peaked at 14.9 (release 1.0) to 18.6 GB (release 1.4), above the 14.5 GB of release
+1.0 alone, because a judgement's checks run longer beside others and overlap more. ``make
+signoff-memory-update`` wrote these peaks into the table, so the next run admits two judgements at a
+time on this machine, and will take longer.
+
+Releases 1.0 to 1.4 read the figures of the ninth run, and ``runs/signoff.csv`` kept their rows. The
+grade's rows are new: setup +18.28 ps at SS, hold +9.03 ps at FF, 73.27 mW, 9,240.6 um2 of cells.
+Release 1.4's open item was tried again and stays open: the equivalence proof leaves the same 47
+registers of the reciprocal undecided (``signoff/pending``). The grade's final DEF and synthesized
+netlist equal those of grade run G2 on the working build byte for byte, so the run record of the
+grade holds for it.
 
 Hand-off constraints by corner
 ------------------------------
