@@ -422,6 +422,15 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514
+   * - Release 1.5
+     - commit ccf7cae, build of sign-off 10
+     - sign-off of the grade with --release, SIGNOFF PASS
+     - +18.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,514
 
 The records in this folder:
 
@@ -446,5 +455,6 @@ The records in this folder:
   and the probe of other draws with the tests that it led to).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside
-them, and ``signoff.csv`` is the record of that run's main figures, which the sign-off command
-compares every later run with.
+them, with the grade's routed layout (``grade1200.png``, grade run G2, whose final DEF equals that
+of sign-off run 10). ``signoff.csv`` records each configuration's main figures, which the sign-off
+command compares every later run with.

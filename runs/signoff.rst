@@ -402,6 +402,14 @@ registers of the reciprocal undecided (``signoff/pending``). The grade's final D
 netlist equal those of grade run G2 on the working build byte for byte, so the run record of the
 grade holds for it.
 
+``signoff run signoff/cube_gather_1200.toml --release --out build/signoff/grade1200_release`` on
+the same build then passed the release bars of the grade in 36 minutes, with the record check, 17 of
+17 figures within 2%, among them::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off constraints by corner
 ------------------------------
 
