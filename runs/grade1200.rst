@@ -208,8 +208,21 @@ Release 1.4 against the grade
 
 Release 1.4's figures come from sign-off run 9, the grade's from run G2 on the working build.
 
+Sign-off
+--------
+
+Sign-off run 10 (``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of ccf7cae)
+built the grade after releases 1.0 to 1.4 and judged it beside them: ``SIGNOFF PASS
+cube_gather_1200: 29 passed`` and every project check passed. Its final DEF and synthesized netlist
+equal those of run G2 byte for byte. ``signoff run signoff/cube_gather_1200.toml --release`` on that
+build gave ``SIGNOFF PASS cube_gather_1200: 30 passed``, with the record check at 17 of 17 figures
+(run record Sign-off, tenth run). The picture ``grade1200.png`` is of run G2's layout.
+
 Not run or left open
 --------------------
+
+- The rtl check proves all but 69 of 34,770 compare points of the reciprocal and projection, which
+  rest on 20,000 random cycles, as the check's note says.
 
 - The control unit testbench, which runs ``tex_clk`` at 937 ps, was not run at 833 ps.
 - The register-port model was run at 5, 6 or 7 edges only with the grade's 18-cycle reset; the
