@@ -18,7 +18,7 @@ SIMULATE = poppy sim
 CHANGED_REGISTERS = tools/eqcheck/changed_registers.sh
 
 # Equivalence of two netlists, register by register, such as a metal-only change against its
-# resynthesized RTL
+# resynthesized RTL (exit 1 on a proved difference, 2 on no answer)
 EQUAL_NETLISTS = tools/eqcheck/equal_netlists.sh
 
 # Sign-off

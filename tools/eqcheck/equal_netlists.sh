@@ -25,10 +25,15 @@ set +e
 status=$?
 set -e
 
-# Exit 0 is a proof. A difference or no answer fails.
+# Exit 0 is a proof. A difference fails with exit 1, and no answer with exit 2, so that a mutant
+# check can tell them apart.
 grep -h "Verdict" "$work/run.log" | sed 's/^.*\] //' | cut -c1-300 || true
+if [ $status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" "$work/run.log"; then
+  echo "eqcheck: FAIL the netlists differ (see $work/run.log)"
+  exit 1
+fi
 if [ $status -ne 0 ]; then
   echo "eqcheck: FAIL not proved equal (exit $status, see $work/run.log)"
-  exit 1
+  exit 2
 fi
 echo "eqcheck: PASS the netlists are equal, register by register"
