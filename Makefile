@@ -9,7 +9,7 @@ DESIGN := design.json
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 
-include tools/tools.mk tools/xcheck.mk tools/scan_sim.mk
+include tools/tools.mk tools/xcheck.mk tools/scan_sim.mk tools/unit_sim.mk
 
 # Kit views
 FLOW_HOME ?= /opt/orfs/flow
@@ -81,6 +81,35 @@ bench:
 # Testbench, every run, in four states
 bench-sim:
 	python3 scripts/run_bench.py $(DESIGN) --out $(BUILD)/testbench/four_state --four-state "$(SIMULATE)"
+
+# Register port unit testbench
+# The first argument is the root of the project or of a patched copy, whose RTL and testbench run,
+# the second the work folder and the third the tex_clk period in ps. An empty period keeps the
+# testbench's own 937 ps. The run passes only on the PASS line and the simulator's exit 0.
+# TEX_PERIOD_PS=833 on the command line runs unit-control at another period, and SEED=N draws
+# other random traffic.
+CONTROL_BENCH_FILES := sim/ICGx1_ASAP7_75t_R.sv tests/unit/control_tb.sv
+
+define control-bench
+	@rm -rf $(2) && mkdir -p $(2)
+	@{ python3 scripts/design_files.py $(1)/design.json files; printf '%s\n' $(CONTROL_BENCH_FILES); } \
+	  | sed 's|^|$(abspath $(1))/|' > $(2)/files.f
+	@echo "$@: control_tb on $(1) at tex_clk $(or $(3),937.0 (default)) ps, log in $(2)/control_tb.log"
+	@start=$$(date +%s); status=0; \
+	( cd $(2) && $(call UNIT_SIMULATE,control_tb,$(if $(3),TEX_PERIOD_PS=$(3)),files.f) ) > $(2)/control_tb.log 2>&1 || status=$$?; \
+	grep -E '^control_tb:|^checked|ERROR|rror' $(2)/control_tb.log | grep -v 'FAIL control_tb' | head -n 15 || true; \
+	grep -E '^PASS control_tb|FAIL control_tb' $(2)/control_tb.log || true; \
+	echo "$@: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if grep -q '^PASS control_tb$$' $(2)/control_tb.log && test $$status = 0; then \
+	  echo "$@: pass"; \
+	else \
+	  echo "$@: FAIL, log in $(2)/control_tb.log"; exit 1; \
+	fi
+endef
+
+.PHONY: unit-control
+unit-control:
+	$(call control-bench,.,$(BUILD)/unit/control,$(TEX_PERIOD_PS))
 
 # Protocol models, outside CI
 MODEL_DIR := $(BUILD)/model
@@ -331,6 +360,7 @@ worst-paths:
 # Continuous integration
 ci:
 	$(MAKE) quick
+	$(MAKE) unit-control
 	$(MAKE) eco-bench
 	$(MAKE) metal-bench
 	$(MAKE) mutant-proofs

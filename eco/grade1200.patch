@@ -153,14 +153,14 @@ index d6b6be1..db390cd 100644
 +   * - DR-36
 +     - The grade takes 515 ps for fill_addr_ready because it crosses the cluster on the fill data's
 +       wire. The 1.067 GHz design sits in the same place of the same cluster and holds it to 470
-+       ps. Its worst path there, into the fill address clock gate, has +42.7 ps at 470 ps, so at
-+       515 ps it would miss by about 2.3 ps.
++       ps. Its worst path there, into the fill address clock gate, has +32.8 ps at 470 ps in
++       release 1.4 (sign-off run 10), so at 515 ps it misses by 12.2 ps.
 +     - moderate
-+     - None in releases 1.0 to 1.4, which stay as they are and keep their locked limits. The
-+       grade meets 515 ps. The integration notes state that the 1.067 GHz views hold
-+       fill_addr_ready to 470 ps, so that the cluster's timing of that input uses it.
++     - None in releases 1.0 to 1.4, which keep their locked limits. The grade meets 515 ps, and
++       release 1.6 closes the 1.067 GHz design at 515 ps as a timing change on release 1.4. The
++       integration notes say which releases hold fill_addr_ready to 470 ps.
 +     - Setup at SS in the grade's sign-off (fill_addr_ready into its gate +30.1 ps, into a
-+       register +18.3 ps); release 1.4's sign-off at 470 ps
++       register +18.3 ps); release 1.6's sign-off at 515 ps (into the gate +35.9 ps)
 +   * - DR-37
 +     - The specification's power section still took 2.0 and 1.2 mW per SRAM, where the grade's
 +       limits take 2.25 and 1.35 mW, and an invalidation time measured at 937 ps was not marked as
@@ -243,8 +243,8 @@ index b61b148..47c762c 100644
 +for margin. At 833 ps that is 20 / 0.833 = 24.0 ``tex_clk`` periods, and 25 whole periods cover
 +it. With 6 or 7 ``tex_clk`` edges in a ``cfg_clk`` period the register-port model fails at 12
 +``tex_clk`` cycles of reset and passes from 13, which is 10.8 ns (design review, row DR-31). The
-+control unit testbench, which runs ``tex_clk`` at 937 ps, fails at 8 ns and passes at 12 ns. It has
-+not been run at 833 ps.
++control unit testbench fails at 8 ns and passes at 12 ns at 937 ps. At 833 ps (make
++grade-control-bench) it fails at 10 ns and passes from 10.8 ns, as the model does.
  
  For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
  until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that

@@ -73,6 +73,13 @@ grade-signoff-layout:
 grade-bench: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(GRADE_NAME)_bench
 
+# Register port unit testbench of the grade's copy on its own RTL, with tex_clk at 833 ps
+GRADE_TEX_PERIOD_PS := 833.0
+
+.PHONY: grade-control-bench
+grade-control-bench: grade-source
+	$(call control-bench,$(GRADE_SOURCE),$(GRADE_BUILD)/unit/control,$(GRADE_TEX_PERIOD_PS))
+
 # Continuous integration of the grade: its checks above, then its flow through placement, the placed
 # netlist's equivalence with the RTL, the early sign-off run and the floorplan check
 GRADE_PLACED_DEF := $(GRADE_RESULTS)/3_5_place_dp.def
@@ -85,6 +92,7 @@ grade-ci: grade-bench
 	$(GRADE_MAKE) equiv
 	$(MAKE) grade-early
 	$(MAKE) grade-floorplan-check
+	$(MAKE) grade-control-bench
 
 # Clock tree and routing of the grade, to judge a change at global route
 .PHONY: grade-route
@@ -98,7 +106,7 @@ GRADE_CHECK_VARS = FLOW_BUILD=$(abspath $(GRADE_FLOW_BUILD)) FLOW_RESULTS=$(absp
   SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) RULES_SPARES=spare_ \
   VIEWS_RESULTS=$(abspath $(GRADE_SPARE_RESULTS)) VIEWS_DIR=$(abspath $(GRADE_BUILD))/views CHECK_WORK=$(GRADE_BUILD)/checks
 GRADE_PROJECT_CHECKS := grade-floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
-  xcheck-rtl grade-xcheck-synth xcheck-final power-sources views-check views-compare
+  xcheck-rtl grade-xcheck-synth xcheck-final power-sources views-check views-compare grade-control-bench
 
 .PHONY: grade-floorplan-check grade-xcheck-synth grade-views grade-checks grade-judge grade-signoff
 

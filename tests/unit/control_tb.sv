@@ -3,14 +3,15 @@
 `timescale 1ps/10fs
 
 module control_tb #(
-  parameter int TEX_RESET_PS = 20000
+  parameter int  TEX_RESET_PS  = 20000,
+  parameter real TEX_PERIOD_PS = 937.0
 );
 
-  localparam real TEX_HALF      = 468.5;
+  localparam real TEX_HALF      = TEX_PERIOD_PS / 2.0;
   localparam real CFG_HALF      = 2500.0;
   localparam real CFG_OFFSET    = 1111.11;
   localparam real TEX_RESET_MIN = real'(TEX_RESET_PS);
-  localparam real CROSSING_MAX  = 937.0;
+  localparam real CROSSING_MAX  = TEX_PERIOD_PS;
   localparam real CFG_RESET_MIN = 5000.0;
   localparam int  CLEAR_CYCLES  = 256;
   localparam int  TIMEOUT       = 400;
@@ -430,7 +431,7 @@ module control_tb #(
         acknowledged = $time;
       end
     join
-    tex_cycles = int'(($time - start) / 937) + 2;
+    tex_cycles = int'($floor(($time - start) / TEX_PERIOD_PS)) + 2;
     $display("measure: kind %0d, reg_ack after %0d cfg_clk edges", kind,
              int'((acknowledged - start) / 5000.0 + 0.5));
   endtask
@@ -565,6 +566,7 @@ module control_tb #(
     end
 
     // Reset both domains together from the start state
+    $display("control_tb: tex_clk period %0.1f ps, tex reset %0d ps", TEX_PERIOD_PS, TEX_RESET_PS);
     $display("phase: both resets at their minimum length");
     checks_armed = 1'b0;
     tex_rst_n    = 1'b1;
