@@ -304,6 +304,7 @@ layout-1.4: layout-1.3
 	$(MAKE) -j1 --no-print-directory metal-plan
 	$(MAKE) -j1 --no-print-directory metal-gds
 	$(MAKE) -j1 --no-print-directory metal-check
+	$(MAKE) -j1 --no-print-directory metal-reference
 layout-1.5: layout-1.4
 	$(MAKE) -j1 --no-print-directory grade-signoff-layout
 

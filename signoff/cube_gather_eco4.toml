@@ -2,8 +2,13 @@
 include = ["signoff/cube_gather.limits.toml", "signoff/cube_gather.power.toml"]
 design = "build/eco4/design.json"
 
+# Reference netlist
+# A metal-only change has no synthesis of its own, so the reference is release 1.3's reference
+# netlist with the change's gates, pin moves and ties applied at gate level (make metal-reference).
+# The patched RTL's resynthesis restructures the reciprocal, so its netlist does not pair with a
+# layout that keeps release 1.3's cells.
 [files]
-synth = "build/eco4/src/build/synth/cube_gather.v"
+synth = "build/eco4/reference/cube_gather.v"
 def = "build/flow/results/asap7/cube_gather/eco4/6_final.def"
 gds = "build/flow/results/asap7/cube_gather/eco4/6_final.gds"
 

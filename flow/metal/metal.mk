@@ -81,10 +81,58 @@ metal-stage-finish: $(METAL_RESULTS)/6_final.def
 metal-gds: $(METAL_RESULTS)/6_final.gds
 
 # Equivalence of the changed layout's netlist with the patched RTL's synthesized netlist
-# The sign-off command's own proof leaves the reciprocal's product registers undecided against this
-# resynthesized netlist, so this proof stands beside it (signoff/pending).
+# The sign-off command proves the layout against the reference netlist below, which keeps release
+# 1.3's cells. This proof ties the layout to the resynthesized RTL as well.
 metal-equiv:
 	@$(EQUIV_ENV) $(EQUAL_NETLISTS) $(METAL_SYNTH) $(METAL_RESULTS)/6_final.v $(CHECK_WORK)/equiv_final
+
+# Reference netlist of release 1.4
+# A metal-only change has no synthesis of its own, so its reference is release 1.3's, which is
+# release 1.1's synthesized netlist, with the change list applied at gate level.
+METAL_REFERENCE_DIR := $(METAL_BUILD)/reference
+METAL_REFERENCE := $(METAL_REFERENCE_DIR)/$(TOP).v
+METAL_REFERENCE_SCRIPT := $(METAL_DIR)/reference.py
+METAL_REFERENCE_RUN = python3 $(METAL_REFERENCE_SCRIPT) --netlist $(ECO_SYNTH) --prefix $(METAL_NAME)_
+
+.PHONY: metal-reference metal-reference-rtl metal-reference-equiv metal-reference-mutant
+
+$(METAL_REFERENCE): $(ECO_SYNTH) $(METAL_CHANGE) $(METAL_REFERENCE_SCRIPT) $(METAL_DIR)/resolve.py
+	mkdir -p $(dir $@)
+	$(METAL_REFERENCE_RUN) --change $(METAL_CHANGE) --out $@
+
+metal-reference: $(METAL_REFERENCE)
+
+# Prove the reference equal to the patched RTL
+# The copy's file list names its sources from the copy's root, so the proof runs there.
+metal-reference-rtl: $(METAL_REFERENCE)
+	@cd $(METAL_SOURCE) && $(EQUIV_ENV) EQ_FILE_LIST=build/synth/rtl.f $(abspath $(PROVE_EQUAL)) \
+	  $(abspath $(METAL_REFERENCE)) $(abspath $(METAL_SOURCE))/build/synth/stages $(abspath $(METAL_REFERENCE_DIR))/rtl
+
+# Prove the reference equal to the patched RTL's resynthesized netlist, register by register
+metal-reference-equiv: $(METAL_REFERENCE)
+	@$(EQUIV_ENV) $(EQUAL_NETLISTS) $(METAL_SYNTH) $(METAL_REFERENCE) $(METAL_REFERENCE_DIR)/equal
+
+# Build a reference from a change list with one gate altered and prove it different
+# The fold's first gate becomes a NOR2. The check passes only on a proved difference, since an
+# equal netlist means that the proof does not see the change list, and no answer proves nothing.
+METAL_MUTANT_DIR := $(METAL_REFERENCE_DIR)/mutant
+METAL_MUTANT_EDIT := s/^not_bgra\tNAND2\t/not_bgra\tNOR2\t/
+
+metal-reference-mutant: $(METAL_CHANGE) $(METAL_REFERENCE_SCRIPT) $(ECO_SYNTH)
+	@mkdir -p $(METAL_MUTANT_DIR)
+	@sed -e '$(METAL_MUTANT_EDIT)' $(METAL_CHANGE) > $(METAL_MUTANT_DIR)/change.tsv
+	@difference=$$(diff $(METAL_CHANGE) $(METAL_MUTANT_DIR)/change.tsv || true); \
+	echo "$$difference" | grep '^[<>]' | sed 's/^/metal-reference-mutant: /' || true; \
+	changed=$$(echo "$$difference" | grep -c '^>' || true); \
+	test "$$changed" = 1 || { echo "metal-reference-mutant: FAIL the edit changed $$changed lines, not one"; exit 1; }
+	$(METAL_REFERENCE_RUN) --change $(METAL_MUTANT_DIR)/change.tsv --out $(METAL_MUTANT_DIR)/$(TOP).v
+	@status=0; \
+	$(EQUIV_ENV) $(EQUAL_NETLISTS) $(METAL_SYNTH) $(METAL_MUTANT_DIR)/$(TOP).v $(METAL_MUTANT_DIR)/equal || status=$$?; \
+	case $$status in \
+	  1) echo "metal-reference-mutant: PASS the mutant's reference was proved different from the resynthesized netlist" ;; \
+	  0) echo "metal-reference-mutant: FAIL the mutant's reference was proved equal, so the proof does not see the change list"; exit 1 ;; \
+	  *) echo "metal-reference-mutant: FAIL the proof of the mutant gave no answer (exit $$status)"; exit 1 ;; \
+	esac
 
 # Testbench of the patched copy through the sign-off command
 metal-bench: metal-source
@@ -131,7 +179,7 @@ metal-layout: spare-layout
 METAL_CHECK_VARS := FLOW_RESULTS=$(METAL_RESULTS) CHECK_DESIGN=$(METAL_SOURCE)/design.json \
   RULES_REPORT=$(FLOW_BUILD)/reports/rules_$(METAL_NAME).txt RULES_SPARES=spare_ \
   VIEWS_RESULTS=$(METAL_RESULTS) VIEWS_DIR=$(abspath $(METAL_BUILD))/views CHECK_WORK=$(METAL_BUILD)/checks
-METAL_PROJECT_CHECKS := metal-check metal-equiv rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
+METAL_PROJECT_CHECKS := metal-check metal-equiv metal-reference-equiv rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \
   xcheck-rtl metal-xcheck-synth xcheck-final power-sources views-check views-compare
 
 .PHONY: metal-views metal-xcheck-synth metal-checks metal-judge metal-signoff
@@ -154,7 +202,7 @@ metal-checks:
 # Sign-off of release 1.4: the command, then the project's own checks
 # A verdict of OPEN, whose misses all stand in signoff/pending, is reported as open and not as a
 # failure, so that the whole run goes on to its summary.
-metal-judge:
+metal-judge: $(METAL_REFERENCE)
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(METAL_NAME) \
