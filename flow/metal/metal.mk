@@ -173,6 +173,7 @@ metal-layout: spare-layout
 	$(MAKE) metal-plan
 	$(MAKE) metal-gds
 	$(MAKE) metal-check
+	$(MAKE) metal-reference
 
 # Checks of the changed layout that sign-off leaves to the project, as for release 1.3
 # The RTL and the synthesized netlist are the patched copy's.
