@@ -56,6 +56,7 @@ include flow/recovery/recovery.mk
 include flow/spare/spare.mk
 include flow/metal/metal.mk
 include flow/grade/grade.mk
+include flow/ready/ready.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -246,15 +247,16 @@ xcheck-final:
 # Whole sign-off of every release
 # Release 1.0 is built from the RTL to GDS, release 1.1 (the ECO) on its routed layout, release 1.2
 # (the recovery) on that, release 1.3 (the spare cells) on that, release 1.4 (the metal-only change)
-# on that and release 1.5 (the 1.2 GHz grade) after it, so the layouts run in turn. A release's
-# judgement, the command and the project's own checks, needs only its own layout and writes only its
-# own folders, so judgements run side by side as their layouts come out. Cores bound them: up to
-# SIGNOFF_JOBS jobs at once (the layouts count as one), each judgement on THREADS threads next to a
-# layout on the flow's six. Memory bounds them too: a judgement starts only when the machine's
-# available memory, less what the judgements already started may still add, holds its peak in
-# JUDGE_MEMORY plus SIGNOFF_MEMORY_RESERVE GB, because the machine is shared with other runs and
-# the kernel kills a judgement that runs out. Every judgement runs even after a failure, so that
-# one run lists all the work that is left.
+# on that, release 1.5 (the 1.2 GHz grade) after it and release 1.6 (fill_addr_ready at 515 ps) on
+# release 1.4's layout, so the layouts run in turn. A release's judgement, the command and the
+# project's own checks, needs only its own layout and writes only its own folders, so judgements run
+# side by side as their layouts come out. Cores bound them: up to SIGNOFF_JOBS jobs at once (the
+# layouts count as one), each judgement on THREADS threads next to a layout on the flow's six.
+# Memory bounds them too: a judgement starts only when the machine's available memory, less what the
+# judgements already started may still add, holds its peak in JUDGE_MEMORY plus
+# SIGNOFF_MEMORY_RESERVE GB, because the machine is shared with other runs and the kernel kills a
+# judgement that runs out. Every judgement runs even after a failure, so that one run lists all the
+# work that is left.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and make signoff-memory-update then copies each
 # judgement's measured peak into JUDGE_MEMORY. Both are then committed.
 SIGNOFF_FLAGS ?=
@@ -263,7 +265,7 @@ SIGNOFF_MEMORY_RESERVE ?= 4
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 JUDGE_MEMORY := signoff/judge_memory.tsv
 MEMORY_GATE := python3 scripts/memory_gate.py
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
@@ -307,6 +309,9 @@ layout-1.4: layout-1.3
 	$(MAKE) -j1 --no-print-directory metal-reference
 layout-1.5: layout-1.4
 	$(MAKE) -j1 --no-print-directory grade-signoff-layout
+layout-1.6: layout-1.5
+	$(MAKE) -j1 --no-print-directory ready-gds
+	$(MAKE) -j1 --no-print-directory ready-check
 
 # Judgements, each behind the memory gate and leaving its verdict for the summary above
 # The third argument names the judgement's log of the command, whose OPEN verdict marks the release
@@ -330,6 +335,8 @@ judge-1.4: layout-1.4
 	$(call judge-release,1.4,metal-judge,$(METAL_NAME))
 judge-1.5: layout-1.5
 	$(call judge-release,1.5,grade-judge,$(GRADE_NAME))
+judge-1.6: layout-1.6
+	$(call judge-release,1.6,ready-judge,$(READY_NAME))
 
 # Release 1.0 alone: its layout, the command and the project's own checks
 signoff-base:
