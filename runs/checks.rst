@@ -101,6 +101,24 @@ input and what the check printed. The sign-off command's own checks are not list
        (the script before it took the model of the design that it is given)
      - ``scan_reset: ERROR case 3 (both resets): result 19700000000000000000000000000000000, the
        model gives 197000000003f8000003f80000000000000``, exit 1
+   * - Reference netlist of release 1.4 (``make metal-reference-mutant``)
+     - a change list whose first gate, ``not_bgra``, is a NOR2 instead of a NAND2, written to a
+       reference and proved against the patched copy's resynthesized netlist
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, ``eqcheck: FAIL the netlists differ``; the target
+       passes only on that proved difference (the correct reference is proved equal)
+   * - Paths from fill_addr_ready (``make ready-paths``, release 1.6)
+     - release 1.4's path tables given as the changed layout's; a missing table
+     - ``ready: FAIL worst setup -14.7 ps is under the aim of +29.0 ps`` and ``ready: FAIL func
+       setup at SS misses by -14.7 ps``; ``ready: FAIL .../endpoints_func_slow.tsv is missing``;
+       exit 1 each
+   * - Register-port unit testbench (``make unit-control``)
+     - a copy of the testbench with the expected size clamp of a descriptor altered (14 to 13);
+       ``TEX_PERIOD_PS=2500``, two ``tex_clk`` edges a ``cfg_clk`` period and an 8-cycle reset;
+       the testbench before the period parameter, run at 833 ps
+     - ``request on descriptor 1 read 02efffffffff, expected 02dfffffffff`` and ``FAIL control_tb:
+       200 errors``; ``request forwarded while the tex side holds the last one``, ``reg_ack rose
+       without reg_req`` and ``FAIL control_tb: 161 errors``; the simulator refuses the parameter;
+       ``unit-control: FAIL`` each
    * - Front-end model check
      - one seam-table entry or one seed-table entry perturbed
      - fails, exit 1
