@@ -299,6 +299,47 @@ What differs from the 1.067 GHz views:
 The grade's figures come from grade run G2 (run record Release 1.5, the 1.2 GHz grade), release
 1.4's from sign-off run 9.
 
+Release 1.6, fill_addr_ready at 515 ps
+--------------------------------------
+
+From release 1.6 on, the cluster times ``fill_addr_ready`` at the fill input delay of 515 ps, as it
+times the fill data, because both come from the L1 over the same wire across the cluster. Releases
+1.0 to 1.4 hold that input to 470 ps in their views and sign-off, and release 1.4 misses 515 ps by
+about 13 ps, so take release 1.6 wherever the L1 drives ``fill_addr_ready`` that late. The fill
+address outputs keep 470 ps.
+
+Release 1.6 has release 1.4's function and behavior at every port in every cycle, and its layout is
+release 1.4's with five cells changed on the paths from ``fill_addr_ready`` (a lower threshold
+voltage for all five, a larger size for two, which moved by one row and by one site). Ports, pin
+shapes, pin order, outline, clock tree, scan chains, spares and power grid are release 1.4's. The
+spare list is release 1.4's, with the same seven spares in use. Take its views from
+``build/eco6/views/`` (``make ready-views``). Its functional constraints
+(``constraints/cube_gather_eco6_func.sdc``) differ from release 1.4's in that one input delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.4
+     - Release 1.6
+   * - ``fill_addr_ready`` setup slack at SS, at 470 / 515 ps
+     - +32.8 / -12.2 ps
+     - +80.9 / +35.9 ps
+   * - ``fill_addr_ready`` hold slack at FF
+     - +26.3 ps
+     - +24.5 ps
+   * - Worst setup at SS, functional / scan shift
+     - +26.8 / +734.0 ps
+     - +26.8 / +734.0 ps
+   * - Worst hold at FF
+     - +6.6 ps
+     - +6.6 ps
+
+Release 1.4's figures come from sign-off run 10, release 1.6's from the working build's sign-off
+run (run record Release 1.6, fill_addr_ready at 515 ps). The slack at the other budget follows from
+the 45 ps between the two budgets, since the input delay moves every path from the port alike.
+
 Hand-off views
 --------------
 

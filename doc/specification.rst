@@ -1509,6 +1509,18 @@ Register port  2.0 ns      2,972 ps   Pin to the held words and the forward logi
 The valid and ready outputs of the four ``tex_clk`` interfaces also pass one AND gate with the
 synchronized reset on their way to the pin.
 
+From release 1.6 on, ``fill_addr_ready`` takes the fill data's budget of 515 ps, because the L1
+drives it over the same wire across the cluster, and the fill address outputs keep 470 ps. That
+leaves 394 ps from the pin, as for the fill data. Its worst path ends at the enable of the fill
+address clock gate, whose clock arrives before the registers' mean (85.6 ps before it at SS in
+release 1.4's layout), and the gate's setup time, 79 to 85 ps at SS depending on the enable's slew,
+comes out of the 394 ps too. That leaves about 230 ps for the input buffer, two hold buffers that
+the port's minimum delay of 0 ps needs at FF, and the three gates of the enable, which is why
+release 1.6 drives the enable's 47 um wire with a NAND2x2 (run record Release 1.6,
+fill_addr_ready at 515 ps). The functional constraints of release 1.6 are
+``constraints/cube_gather_eco6_func.sdc``. Scan shift mode keeps a fifth of its 10 ns period at
+every port, as in every release.
+
 The frozen RTL meets the clock at placement (the run records, RTL timing at placement). Synthesis
 aims at 94% of the period, because placement moves a path by -20 to +30 ps against its estimate.
 Routed run R12 meets setup with +27.7 ps at SS and hold with +7.8 ps at FF, in the functional and
