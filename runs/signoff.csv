@@ -86,6 +86,21 @@ cube_gather_eco4,max_delays_ns,0.937
 cube_gather_eco4,period_ns,0.937
 cube_gather_eco4,power_mw,64.8099
 cube_gather_eco4,setup_slack_ns,0.026802
-cube_gather_eco4,synth_cells,49991
+cube_gather_eco4,synth_cells,49503
 cube_gather_eco4,timed_endpoints,47072
 cube_gather_eco4,wire_length_um,520034
+cube_gather_eco6,bench_hit_latency_cycles,21
+cube_gather_eco6,bench_peak_gathers_per_kcycle,1000
+cube_gather_eco6,cell_area_um2,9028.11
+cube_gather_eco6,core_area_um2,29981.1
+cube_gather_eco6,die_area_um2,31539.5
+cube_gather_eco6,excepted_endpoints,312
+cube_gather_eco6,exceptions,14
+cube_gather_eco6,hold_slack_ns,0.006635
+cube_gather_eco6,max_delays_ns,0.937
+cube_gather_eco6,period_ns,0.937
+cube_gather_eco6,power_mw,64.81
+cube_gather_eco6,setup_slack_ns,0.026802
+cube_gather_eco6,synth_cells,49503
+cube_gather_eco6,timed_endpoints,47072
+cube_gather_eco6,wire_length_um,520034
