@@ -336,9 +336,9 @@ spare list is release 1.4's, with the same seven spares in use. Take its views f
      - +6.6 ps
      - +6.6 ps
 
-Release 1.4's figures come from sign-off run 10, release 1.6's from the working build's sign-off
-run (run record Release 1.6, fill_addr_ready at 515 ps). The slack at the other budget follows from
-the 45 ps between the two budgets, since the input delay moves every path from the port alike.
+Release 1.4's figures come from sign-off run 10, release 1.6's from sign-off run 11 (run record
+Release 1.6, fill_addr_ready at 515 ps). The slack at the other budget follows from the 45 ps
+between the two budgets, since the input delay moves every path from the port alike.
 
 Hand-off views
 --------------

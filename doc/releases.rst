@@ -1,10 +1,12 @@
 Releases
 ========
 
-Six releases of the cube-map gather unit are built from this repository. Release 1.0 is the frozen
+Seven releases of the cube-map gather unit are built from this repository. Release 1.0 is the frozen
 design, built from its RTL to GDS. Releases 1.1 to 1.4 each start from the routed database of the
 release before and keep its ports, pins, outline and clock tree. Release 1.5 is a new layout of
-release 1.4's function at a higher clock, in the same outline and with the same pins. What each
+release 1.4's function at a higher clock, in the same outline and with the same pins. Release 1.6
+starts from release 1.4's routed database and closes the 1.067 GHz design with ``fill_addr_ready``
+at the fill input delay of 515 ps. What each
 release means at the ports, and which views you take for it, is given in the integration notes.
 
 The targets of releases 1.2 to 1.4 build the release that they start from if it is missing. Run
@@ -120,15 +122,18 @@ check. ``make metal-views`` writes its hand-off views and spare list to ``build/
 the changed registers before and after. ``make metal-equiv`` proves its netlist equal to the copy's
 synthesized netlist, and ``make metal-bench`` runs the copy's design and testbench checks.
 
-The release is checked by ``signoff/cube_gather_eco4.toml``, whose frozen table keeps the base
-layers. It is not signed off. The sign-off command's equivalence proof leaves 47 of 11,261
-registers (the reciprocal's product stages, which no edit reaches) undecided at its conflict limit
-against the patched copy's resynthesized netlist, with ``patience`` 1 and 4 alike. The item stands
-in ``signoff/pending`` as a tool row, which was the only row of that list at commit 55048fa. In
-sign-off run 9 at that commit the release gave SIGNOFF OPEN on that item alone, and its release run
-on the same build failed on it alone, because nothing may be open at a release. Sign-off run 10
-tried it again, with the same 47 registers undecided. ``make metal-equiv`` proves the routed netlist equal to that netlist register by register, and the
-command's ``rtl`` check passes. Every other check of the command and every project check passes.
+The release is signed off by ``signoff/cube_gather_eco4.toml``, whose frozen table keeps the base
+layers. Its equivalence reference is written by ``make metal-reference``
+(``flow/metal/reference.py``): release 1.3's reference netlist, which is release 1.1's synthesized
+netlist, with the change list applied gate by gate, since a metal-only change has no synthesis of
+its own. Against it the sign-off command proves the routed netlist equal in 78 s on the working
+build. Until sign-off run 11 the reference was the patched copy's resynthesized netlist, whose
+reciprocal is restructured, and the command left 47 of 11,261 registers undecided at its conflict
+limit, with ``patience`` 1 and 4 alike, in sign-off runs 9 and 10. The release then stood open on a
+tool row in ``signoff/pending``, which is now gone. ``make metal-reference-equiv`` proves the
+reference equal to the resynthesized netlist register by register, ``make metal-reference-mutant``
+builds a reference from a change list with one NAND2 made a NOR2 and sees that proof find the
+difference, and ``make metal-equiv`` still proves the routed netlist equal to the resynthesized one.
 
 The change uses seven spares, ties 22 pins to constants and reroutes 36 nets. It adds, removes,
 resizes and moves no cell. Every worst slack, the insertion delay and the skew are those of release
@@ -167,17 +172,46 @@ sees to release 1.0's final layout: the ports, the pin shapes, their edges and o
 outline. The run record is Release 1.5, the 1.2 GHz grade, and the integration notes have a section
 on what differs from the 1.067 GHz views.
 
+Release 1.6
+-----------
+
+Release 1.6 holds ``fill_addr_ready`` to the fill input delay of 515 ps, which the requirements give
+every input from the L1. Releases 1.0 to 1.4 were signed off with it at 470 ps, as their locked
+limits hold it, so release 1.6 is the first 1.067 GHz release at the requirements' budget. It has
+release 1.4's function, RTL and testbench. The port crosses the cluster on the fill data's wire, so
+the L1 drives it as late as the fill data. Its worst path ends at the enable of the fill address
+clock gate, whose clock arrives about 86 ps before the registers' mean, and release 1.4 missed it by
+13.2 ps at 515 ps.
+
+``make ready-layout`` runs the stages of ``flow/ready/`` on release 1.4's routed database: five
+cells on the paths from the port take SLVT, two of them a larger size (``flow/ready/change.tsv``),
+the two larger ones are legalized beside their places, and their four nets are routed again. No
+spare can help, since the nearest free one lies 26 um from the path, so the change is not metal-only.
+The base layers change under the five cells and the fill cut around the two larger ones.
+``make ready-paths`` times every path from the port in both layouts, ``make ready-views`` writes the
+hand-off views to ``build/eco6/views/``, ``make ready-image`` the picture in ``runs/eco6.png``, and
+``make ready-judge`` runs the sign-off command and the project's checks.
+
+The release is signed off by ``signoff/cube_gather_eco6.toml`` with the locked limits of
+``signoff/cube_gather_eco6.limits.toml``, which are the 1.067 GHz limits with ``fill_addr_ready``
+at 515 ps. Its constraints are ``constraints/cube_gather_eco6_func.sdc``, which differs from release
+1.4's in that one input delay, and release 1.4's scan shift constraints, since the limits hold every
+port to a fifth of the 10 ns period in shift mode. Its frozen table keeps the ports, pins, pin order,
+outline, clock tree, logic and the power grid of release 1.4. Its equivalence reference is release
+1.4's reference netlist, since the function is unchanged. The run record is Release 1.6,
+fill_addr_ready at 515 ps.
+
 Figures by release
 ------------------
 
-Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4, at 937 ps, and +18.3 ps in
-release 1.5, at 833 ps. Each column gives its release as read in the sign-off run named, and
+Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4 and 1.6, at 937 ps, and
++18.3 ps in release 1.5, at 833 ps. Each column gives its release as read in the sign-off run named, and
 sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures for releases 1.0 to
 1.4. SRAM figures rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 13 13 13 13 13 10
+   :widths: 23 11 11 11 11 11 11 11
 
    * - Figure
      - 1.0
@@ -186,6 +220,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 1.3
      - 1.4
      - 1.5
+     - 1.6
    * - Sign-off run (commit)
      - 6 (87640b1)
      - 6 (87640b1)
@@ -193,6 +228,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 8 (78dd09e)
      - 9 (55048fa)
      - 10 (ccf7cae)
+     - 11 (6ec36d7)
    * - Scan shift setup at SS (ps)
      - +733.9
      - +733.871
@@ -200,6 +236,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - +733.868
      - +733.987
      - +610.0
+     - +733.987
    * - Hold at FF (ps)
      - +6.5
      - +6.7
@@ -207,6 +244,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - +6.6
      - +6.6
      - +9.0
+     - +6.6
    * - Standard cells
      - 56,960
      - 57,581
@@ -214,6 +252,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 56,958 (1,008 spares)
      - 56,958
      - 59,489 (996 spares)
+     - 56,958
    * - Cell area (um2)
      - 8,977
      - 9,041.3
@@ -221,6 +260,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 9,028.0
      - 9,028.0
      - 9,240.6
+     - 9,028.1
    * - SLVT share of cells
      - 10.1%
      - 11.5%
@@ -228,6 +268,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 6.0%
      - 6.0%
      - 16.0%
+     - 6.0%
    * - Workload power at TT (mW)
      - 64.90
      - 64.97
@@ -235,6 +276,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 64.809
      - 64.810
      - 73.27
+     - 64.810
    * - Static IR drop, VDD
      - 1.46%
      - 1.46%
@@ -242,6 +284,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 1.28%
      - 1.28%
      - 1.43%
+     - 1.28%
    * - tex_clk insertion delay at SS (ps)
      - 303.2
      - 303.2
@@ -249,6 +292,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 303.1
      - 303.1
      - 296.9
+     - 303.1
    * - Rules report
      - clean, 30,196 padded cells, 14,080 M7 shapes
      - clean, 30,395 padded cells, 14,492 M7 shapes
@@ -256,6 +300,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - clean, 30,563 padded cells (168 spares)
      - clean, 30,563 padded cells
      - clean, 30,801 padded cells (166 spares), 15,101 M7 shapes
+     - clean, 30,563 padded cells, 14,559 M7 shapes
    * - Lines, branches covered
      - 99.7%, 99.5%
      - 99.7%, 99.5%
@@ -263,7 +308,9 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 99.7%, 99.5%
      - 99.7%, 99.5%
      - 99.7%, 99.5%
+     - 99.7%, 99.5%
    * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
@@ -284,8 +331,10 @@ check, floorplan check, mutant proofs, hand-off view read-back and SDC compariso
 the ECO of release 1.1 and runs its whole sign-off and the same project checks on its layout, with
 the list of removed cells compared, and does the same for the recovery of release 1.2, the spares
 of release 1.3 and the metal-only change of release 1.4, each with its stage's own check, and lays
-out and judges the 1.2 GHz grade of release 1.5 with the same project checks and its spare check.
-This is the sequence of sign-off run 10.
+out and judges the 1.2 GHz grade of release 1.5 with the same project checks, its spare check and
+the register-port unit testbench at 833 ps. Last it lays out release 1.6 on release 1.4's layout and
+judges it with the checks of release 1.4 and the paths from ``fill_addr_ready`` before and after.
+This is the sequence of sign-off run 11.
 
 The layouts run in turn, and the judgements run side by side as their layouts come out, up to
 ``SIGNOFF_JOBS`` (3) jobs at once, each release's checks in their own folders. The run fails if any
@@ -294,11 +343,14 @@ release fails, and reports as open a release whose misses all stand in ``signoff
 judgements too: each waits until the machine's available memory, less what the running judgements
 may still add, holds its peak in ``signoff/judge_memory.tsv`` and ``SIGNOFF_MEMORY_RESERVE`` (4 GB)
 more, and ``make signoff-memory-update`` renews that table from the last whole run. Sign-off run 10
-took 126 minutes with ``THREADS=4`` and gave every verdict. Its judgements peaked at 14.9 to 18.6 GB,
-so the next run admits two at a time on the 47 GB machine and takes longer.
+took 126 minutes with ``THREADS=4`` for six releases. Its judgements peaked at 14.9 to 18.6 GB, so
+later runs admit two at a time on the 47 GB machine. Sign-off run 11 took 162 minutes for seven
+releases and gave every verdict.
 
 The configurations of releases 1.1 to 1.4 include the same locked limits and feed points as release
 1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's
-place (release 1.4: its base layers) in their frozen tables. CI runs the patched copies' design and
+place (release 1.4: its base layers) in their frozen tables. Release 1.6 includes its own locked
+limits and the same feed points, and holds the ports, pins, pin order, outline, clock tree, logic
+and power grid of release 1.4. CI runs the patched copies' design and
 testbench checks (``make eco-bench`` and ``make metal-bench``). Their coverage and mutants run in
 ``make signoff`` only.

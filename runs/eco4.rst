@@ -177,6 +177,20 @@ in ``signoff/pending`` as a tool row, and ``make metal-equiv`` is one of the rel
 checks. The same proof of the netlist after the edit, against the RTL rather than the synthesized
 netlist, ended inconclusive after 30 minutes and was dropped.
 
+A second attempt, made with release 1.6, gives the command a reference netlist that suits a
+metal-only change: release 1.3's reference netlist (release 1.1's synthesized netlist) with the
+change applied gate by gate by ``flow/metal/reference.py`` (``make metal-reference``): 6 gates
+added, 3 register pins moved, 1 net taken from its driver and 20 pins of the descriptor read's cone
+tied low. The reference keeps release 1.3's cells, so the routed netlist pairs with it register for
+register. On the working build the command's ``equiv`` check then passed in 75 s with nothing
+undecided (``points.txt`` empty), and its ``rtl`` check passed with 183 of 34,770 points on random
+cycles, as before. The project's proofs of the reference: equal to the resynthesized netlist,
+register by register, in under a minute (``make metal-reference-equiv``, now one of the release's
+project checks); equal to the patched RTL in 1,553 s (``make metal-reference-rtl``, outside ``make
+signoff`` for its time); and a reference built from a change list whose ``not_bgra`` NAND2 is a
+NOR2 proved different, first at ``u_output_path.first_format[0]``, in 5 s (``make
+metal-reference-mutant``). The pending row is gone from sign-off run 11 on.
+
 Project checks
 ~~~~~~~~~~~~~~
 
@@ -415,8 +429,12 @@ read's ties in the south-west and the output datapath's gates in the east.
 What failed or went unchecked
 -----------------------------
 
-- The sign-off command's equivalence proof is undecided on 47 reciprocal registers; the project's
-  netlist proof stands in, and the pending row keeps release 1.4 from a SIGNOFF PASS.
+- Until sign-off run 11 the sign-off command's equivalence proof was undecided on 47 reciprocal
+  registers against the resynthesized netlist; the project's netlist proof stood in, and the
+  pending row kept release 1.4 from a SIGNOFF PASS. Against the gate-level reference it passes. The
+  script that writes the reference resolves each step by structure, so a mismatch that still
+  resolves (an input order swapped by the router, say) is caught by the proofs alone, and only one
+  mutant of the change list (a gate's function) was tried.
 - The used spares were never tested before use, since their inputs were tied, and the project
   has no manufacturing test beyond the scan shift, so a fault in a used spare or on one of the 22
   tied pins would show only in function.

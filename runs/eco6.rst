@@ -209,7 +209,10 @@ Sign-off
 
 The working build's sign-off run of release 1.6 (``signoff run signoff/cube_gather_eco6.toml``)
 passed 29 checks and failed only ``record``, since ``runs/signoff.csv`` had no row for the release
-yet. Every project check passed. From the command's timing, with its own extraction:
+yet. Every project check passed. Sign-off run 11 then built and judged the release from a clean
+checkout of commit 6ec36d7, with the same final DEF byte for byte, and gave SIGNOFF PASS with 29
+checks passed and every project check passing (run record Sign-off, eleventh run). From the
+command's timing, with its own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +220,7 @@ yet. Every project check passed. From the command's timing, with its own extract
 
    * - Figure
      - Release 1.4 (sign-off run 10)
-     - Release 1.6 (working build)
+     - Release 1.6 (sign-off run 11)
    * - ``fill_addr_ready`` setup at SS, at 470 ps
      - +32.8 ps (clock gate)
      - +80.9 ps (clock gate)

@@ -410,6 +410,40 @@ the same build then passed the release bars of the grade in 36 minutes, with the
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cube_gather_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Eleventh whole run (commit 6ec36d7)
+-----------------------------------
+
+The first run of all seven releases, with release 1.6 (``fill_addr_ready`` at 515 ps) and release
+1.4's new equivalence reference. ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean
+checkout of 6ec36d7 with an empty build folder gave every verdict in 162 minutes, with CI beside it
+for its first 18 minutes and, for the first 30, a judgement of release 1.4 on the working build::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco6: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    ready-checks: every project check of the changed layout passed
+    signoff: release 1.0 signed off
+    ...
+    signoff: release 1.6 signed off
+    signoff: whole run took 162 min
+
+Every project check of every release passed, the grade's register-port unit testbench at 833 ps
+among them. Release 1.4 is signed off for the first time: its equivalence proof, against release
+1.3's reference netlist with the change applied gate by gate, decides every register, where runs 9
+and 10 left 47 of the reciprocal undecided against the resynthesized netlist. The judgements took
+36 to 42 minutes each and peaked at 15.7 to 21.0 GB, two at a time for most of the run; release 1.6
+waited 30 minutes for room. ``make signoff-memory-update`` wrote the peaks into the table.
+
+Releases 1.0 to 1.3 and 1.5 read the figures of the tenth run. Release 1.4 reads them too, but for
+its reference netlist's 49,503 cells (49,991 in the resynthesized netlist). Release 1.6's rows are
+new: setup +26.80 ps at SS (``fill_addr_ready`` into its clock gate +35.91 ps), hold +6.64 ps at FF,
+64.81 mW, 9,028.1 um2 of cells, 5 cells resized, 2 moved and 8 nets rerouted. Its final DEF equals
+that of the working build's run R1 byte for byte, so the run record of release 1.6 holds for it.
+
 Hand-off constraints by corner
 ------------------------------
 
