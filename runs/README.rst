@@ -431,6 +431,34 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,514
+   * - Release 1.6 R1
+     - release 1.4's routed layout, five cells changed
+     - routed, extracted (working build); sign-off 29 passed, record without a row; project checks
+       pass
+     - +26.8 (fill_addr_ready +35.9 at 515 ps)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,462
+   * - Sign-off 11
+     - commit 6ec36d7
+     - whole sign-off with --record and the memory gate, all seven verdicts in 162 minutes
+     - +26.8 (1.0 to 1.4, 1.6) / +18.3 (1.5)
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6 / +6.6 / +9.0 / +6.6
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514 / 7,462
+   * - Release 1.6
+     - commit 6ec36d7, build of sign-off 11
+     - sign-off of release 1.6 with --release, SIGNOFF PASS, record 17 of 17
+     - +26.8 (fill_addr_ready +35.9 at 515 ps)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,462
 
 The records in this folder:
 
@@ -450,11 +478,13 @@ The records in this folder:
   sign-off runs, and the paths into the changed registers before and after).
 - Release 1.5, the 1.2 GHz grade (the diagnosis at placement, the plan, the grade's runs and spares,
   and release 1.4 against the grade).
+- Release 1.6, fill_addr_ready at 515 ps (the diagnosis at 515 ps, the metal-only options, the
+  change, and release 1.4 against release 1.6).
 - Project checks seen to fail (each check of the project's own and its bad input).
 - Surviving mutants (the proofs and arguments for the mutants that the testbench does not catch,
   and the probe of other draws with the tests that it led to).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside
 them, with the grade's routed layout (``grade1200.png``, grade run G2, whose final DEF equals that
-of sign-off run 10). ``signoff.csv`` records each configuration's main figures, which the sign-off
+of sign-off run 10) and the region that release 1.6 changes (``eco6.png``). ``signoff.csv`` records each configuration's main figures, which the sign-off
 command compares every later run with.

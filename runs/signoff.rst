@@ -444,6 +444,14 @@ new: setup +26.80 ps at SS (``fill_addr_ready`` into its clock gate +35.91 ps), 
 64.81 mW, 9,028.1 um2 of cells, 5 cells resized, 2 moved and 8 nets rerouted. Its final DEF equals
 that of the working build's run R1 byte for byte, so the run record of release 1.6 holds for it.
 
+``signoff run signoff/cube_gather_eco6.toml --release --out build/signoff/eco6_release`` on the same
+build then passed the release bars of release 1.6 in 35 minutes, with the record check, 17 of 17
+figures within 2%::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather_eco6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off constraints by corner
 ------------------------------
 
