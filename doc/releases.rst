@@ -130,7 +130,8 @@ its own. Against it the sign-off command proves the routed netlist equal in 78 s
 build. Until sign-off run 11 the reference was the patched copy's resynthesized netlist, whose
 reciprocal is restructured, and the command left 47 of 11,261 registers undecided at its conflict
 limit, with ``patience`` 1 and 4 alike, in sign-off runs 9 and 10. The release then stood open on a
-tool row in ``signoff/pending``, which is now gone. ``make metal-reference-equiv`` proves the
+tool row in ``signoff/pending``, which is now gone. Sign-off run 11 signed the release off, and its
+release run on that build passed with the record check (17 of 17 figures). ``make metal-reference-equiv`` proves the
 reference equal to the resynthesized netlist register by register, ``make metal-reference-mutant``
 builds a reference from a change list with one NAND2 made a NOR2 and sees that proof find the
 difference, and ``make metal-equiv`` still proves the routed netlist equal to the resynthesized one.
@@ -198,8 +199,9 @@ at 515 ps. Its constraints are ``constraints/cube_gather_eco6_func.sdc``, which 
 1.4's in that one input delay, and release 1.4's scan shift constraints, since the limits hold every
 port to a fifth of the 10 ns period in shift mode. Its frozen table keeps the ports, pins, pin order,
 outline, clock tree, logic and the power grid of release 1.4. Its equivalence reference is release
-1.4's reference netlist, since the function is unchanged. The run record is Release 1.6,
-fill_addr_ready at 515 ps.
+1.4's reference netlist, since the function is unchanged. Sign-off run 11 signed it off with every
+project check passing, and its release run on that build passed with the record check (17 of 17
+figures). The run record is Release 1.6, fill_addr_ready at 515 ps.
 
 Figures by release
 ------------------

@@ -450,6 +450,16 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514 / 7,462
+   * - Release 1.4, second release run
+     - commit 6ec36d7, build of sign-off 11
+     - sign-off of release 1.4 with --release against the gate-level reference, SIGNOFF PASS, record
+       17 of 17
+     - +26.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,462
    * - Release 1.6
      - commit 6ec36d7, build of sign-off 11
      - sign-off of release 1.6 with --release, SIGNOFF PASS, record 17 of 17

@@ -452,6 +452,10 @@ figures within 2%::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cube_gather_eco6: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``signoff run signoff/cube_gather_eco4.toml --release --out build/signoff/eco4_release`` then passed
+the release bars of release 1.4 in 33 minutes (``SIGNOFF PASS cube_gather_eco4: 30 passed``, record
+17 of 17), the first release run of release 1.4 that nothing open stopped.
+
 Hand-off constraints by corner
 ------------------------------
 
