@@ -104,8 +104,10 @@ input and what the check printed. The sign-off command's own checks are not list
    * - Reference netlist of release 1.4 (``make metal-reference-mutant``)
      - a change list whose first gate, ``not_bgra``, is a NOR2 instead of a NAND2, written to a
        reference and proved against the patched copy's resynthesized netlist
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``, ``eqcheck: FAIL the netlists differ``; the target
-       passes only on that proved difference (the correct reference is proved equal)
+     - the equivalence checker proves the netlists different (exit 1), first at
+       ``u_output_path.first_format[0]``, and ``metal-reference-mutant: PASS the mutant's reference
+       was proved different from the resynthesized netlist``; the target passes only on that proved
+       difference (the correct reference is proved equal)
    * - Paths from fill_addr_ready (``make ready-paths``, release 1.6)
      - release 1.4's path tables given as the changed layout's; a missing table
      - ``ready: FAIL worst setup -14.7 ps is under the aim of +29.0 ps`` and ``ready: FAIL func
