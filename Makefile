@@ -18,7 +18,10 @@ ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 ASAP7_LEF_DIR := $(PLATFORM_DIR)/lef
 VT_FLAVOURS := RVT LVT SLVT
 VT_TAGS := R L SL
-MACROS := fakeram7_256x32 fakeram_256x64
+# SRAM masters, which the derivative with 256x128 data SRAMs gives on its own command line
+SRAM_MACROS ?= fakeram7_256x32 fakeram_256x64
+export SRAM_MACROS
+MACROS := $(SRAM_MACROS)
 
 # Slow-corner Liberty, a library in ps first and the macros last
 LIBERTY_SS := \
@@ -216,7 +219,7 @@ power-sources-update:
 # Checks of the final layout that sign-off leaves to the project
 FINAL_NETLIST = $(FINAL_DEF:.def=.v)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv sim/fakeram_256x64.sv
+SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv $(MACROS:%=sim/%.sv)
 PROJECT_CHECKS := floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim xcheck-rtl xcheck-synth xcheck-final \
   mutant-proofs views-check views-compare
 

@@ -12,6 +12,8 @@ parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--config", required=True, action="append",
                     help="flow settings; a later file overrides an earlier one")
 parser.add_argument("--require-scan", action="store_true")
+parser.add_argument("--plan", choices=("rows", "north-row"), default="rows",
+                    help="rows: two rows of six macros (release 1.0); north-row: one row of eight on the north edge")
 args = parser.parse_args()
 
 ASPECT = 1.6
@@ -24,6 +26,10 @@ PIN_MARGIN = 5.0
 CLOCK_PIN_SPAN = 10.0
 CENTRE_TOLERANCE = 1.0
 CHANNEL = (9.0, 11.0)
+CHANNEL_DENSITY = 50.0
+TAG_STEP = 0.432
+TAG_MASTER = "fakeram7_256x32"
+DATA_MASTER = "fakeram_256x128"
 HALO = 1.0
 REGION_SHARE = 0.90
 CHAINS = 9
@@ -120,38 +126,138 @@ utilization = 100 * used / core_area
 check(UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION + UTILIZATION_ABOVE, "utilization",
       f"{utilization:.1f}% of the core ({used:.0f} of {core_area:.0f} um2, {unswapped} plain flops at scan size), target {UTILIZATION:.0f}%")
 
-# Macro rows
-check(len(macros) == 12, "macro count", f"{len(macros)} SRAM macros")
-rows_found = {"north": [], "south": []}
-for name, c in macros.items():
-    top = c["y"] + c["h"]
-    if abs(top - core[3]) < 0.001:
-        rows_found["north"].append(name)
-    elif abs(c["y"] - core[1]) < 0.001:
-        rows_found["south"].append(name)
-    else:
-        report("FAIL", "macro edge", f"{name} is flush with neither the north nor the south core edge")
-for row, banks in (("north", "01"), ("south", "23")):
-    names = sorted(rows_found[row], key=lambda n: macros[n]["x"])
-    if len(names) != 6:
-        report("FAIL", f"{row} row", f"{len(names)} macros, expected 6")
-        continue
-    wrong = [n for n in names if re.search(r"bank_?\[?(\d+)", n).group(1) not in banks]
-    check(not wrong, f"{row} row banks", f"banks {', '.join(banks)}" + (f", misplaced {wrong}" if wrong else ""))
-    left = macros[names[0]]["x"]
-    right = macros[names[-1]]["x"] + macros[names[-1]]["w"]
-    offset = (left + right) / 2 - (core[0] + core[2]) / 2
-    check(abs(offset) <= CENTRE_TOLERANCE, f"{row} row centred", f"{left:.3f} to {right:.3f} um, {offset:+.3f} um off centre")
-    for k in range(0, 6, 2):
-        a, b = macros[names[k]], macros[names[k + 1]]
+# Plan of release 1.0: two rows of six, banks 0 and 1 on the north edge, banks 2 and 3 on the south edge
+def rows_plan():
+    check(len(macros) == 12, "macro count", f"{len(macros)} SRAM macros")
+    rows_found = {"north": [], "south": []}
+    for name, c in macros.items():
+        top = c["y"] + c["h"]
+        if abs(top - core[3]) < 0.001:
+            rows_found["north"].append(name)
+        elif abs(c["y"] - core[1]) < 0.001:
+            rows_found["south"].append(name)
+        else:
+            report("FAIL", "macro edge", f"{name} is flush with neither the north nor the south core edge")
+    for row, banks in (("north", "01"), ("south", "23")):
+        names = sorted(rows_found[row], key=lambda n: macros[n]["x"])
+        if len(names) != 6:
+            report("FAIL", f"{row} row", f"{len(names)} macros, expected 6")
+            continue
+        wrong = [n for n in names if re.search(r"bank_?\[?(\d+)", n).group(1) not in banks]
+        check(not wrong, f"{row} row banks", f"banks {', '.join(banks)}" + (f", misplaced {wrong}" if wrong else ""))
+        left = macros[names[0]]["x"]
+        right = macros[names[-1]]["x"] + macros[names[-1]]["w"]
+        offset = (left + right) / 2 - (core[0] + core[2]) / 2
+        check(abs(offset) <= CENTRE_TOLERANCE, f"{row} row centred", f"{left:.3f} to {right:.3f} um, {offset:+.3f} um off centre")
+        for k in range(0, 6, 2):
+            a, b = macros[names[k]], macros[names[k + 1]]
+            channel = b["x"] - (a["x"] + a["w"])
+            check(a["orient"] in ("FN", "MY") and b["orient"] in ("N", "R0"), f"{row} pair {k // 2} orientation",
+                  f"{a['orient']} and {b['orient']} (pins face the channel with FN then N)")
+            check(CHANNEL[0] <= channel <= CHANNEL[1], f"{row} pair {k // 2} channel", f"{channel:.3f} um")
+        for k in range(1, 5, 2):
+            a, b = macros[names[k]], macros[names[k + 1]]
+            if b["x"] < a["x"] + a["w"]:
+                report("FAIL", f"{row} row overlap", f"{names[k]} overlaps {names[k + 1]}")
+
+    # Take the band and the strips from the macro rows as placed
+    north = [macros[n] for n in rows_found["north"]] or list(macros.values())
+    south = [macros[n] for n in rows_found["south"]] or list(macros.values())
+    band = [min(m["x"] for m in macros.values()), max(m["y"] + m["h"] for m in south),
+            max(m["x"] + m["w"] for m in macros.values()), min(m["y"] for m in north)]
+    west = [core[0], core[1], band[0], core[3]]
+    east = [band[2], core[1], core[2], core[3]]
+    return {
+        "summary": f"band {band[0]:.3f} {band[1]:.3f} {band[2]:.3f} {band[3]:.3f} um",
+        "densities": [("west strip", west, None), ("band", band, BAND_DENSITY), ("east strip", east, None)],
+        "strips": {"west": west, "east": east},
+        "middle": ((band[0] + band[2]) / 2, "band's middle"),
+        "pins": {"request": (band[1] - PIN_MARGIN, band[3] + PIN_MARGIN), "result": (band[1] - PIN_MARGIN, band[3] + PIN_MARGIN),
+                 "fill": (band[0], band[2])},
+    }
+
+
+# Plan of release 1.7: one row of eight on the north edge, a group of banks 0 and 1 west of the fill
+# channel and one of banks 2 and 3 east of it
+def north_row_plan():
+    tags = [n for n, c in macros.items() if c["master"] == TAG_MASTER]
+    data = [n for n, c in macros.items() if c["master"] == DATA_MASTER]
+    check(len(macros) == 8 and len(tags) == 4 and len(data) == 4, "macro count",
+          f"{len(macros)} SRAM macros, {len(tags)} {TAG_MASTER} and {len(data)} {DATA_MASTER}")
+
+    # Check that the data macros hang from the north edge
+    low = [n for n in data if abs(macros[n]["y"] + macros[n]["h"] - core[3]) >= 0.001]
+    check(data and not low, "north edge", f"{len(data) - len(low)} of {len(data)} data macros flush with the core's north edge"
+          + (f", {low[0]} has its top at {macros[low[0]]['y'] + macros[low[0]]['h']:.3f} um" if low else ""))
+
+    # Split the row at the core's middle
+    middle = (core[0] + core[2]) / 2
+    groups = {"west": [], "east": []}
+    for name, c in macros.items():
+        groups["west" if c["x"] + c["w"] / 2 < middle else "east"].append(name)
+    inner = {"west": middle, "east": middle}
+    channels = {}
+    for group, banks in (("west", "01"), ("east", "23")):
+        names = groups[group]
+        pair = sorted((n for n in names if n in data), key=lambda n: macros[n]["x"])
+        column = sorted((n for n in names if n in tags), key=lambda n: -macros[n]["y"])
+        if names:
+            inner[group] = max(macros[n]["x"] + macros[n]["w"] for n in names) if group == "west" else min(macros[n]["x"] for n in names)
+        if len(pair) != 2 or len(column) != 2:
+            report("FAIL", f"{group} group", f"{len(pair)} data and {len(column)} tag macros, expected 2 and 2")
+            continue
+        wrong = [n for n in names if re.search(r"bank_?\[?(\d+)", n).group(1) not in banks]
+        check(not wrong, f"{group} group banks", f"banks {', '.join(banks)}" + (f", misplaced {wrong}" if wrong else ""))
+
+        # Check the facing data pair
+        a, b = macros[pair[0]], macros[pair[1]]
         channel = b["x"] - (a["x"] + a["w"])
-        check(a["orient"] in ("FN", "MY") and b["orient"] in ("N", "R0"), f"{row} pair {k // 2} orientation",
+        check(a["orient"] in ("FN", "MY") and b["orient"] in ("N", "R0"), f"{group} data pair orientation",
               f"{a['orient']} and {b['orient']} (pins face the channel with FN then N)")
-        check(CHANNEL[0] <= channel <= CHANNEL[1], f"{row} pair {k // 2} channel", f"{channel:.3f} um")
-    for k in range(1, 5, 2):
-        a, b = macros[names[k]], macros[names[k + 1]]
-        if b["x"] < a["x"] + a["w"]:
-            report("FAIL", f"{row} row overlap", f"{names[k]} overlaps {names[k + 1]}")
+        check(CHANNEL[0] <= channel <= CHANNEL[1], f"{group} data channel", f"{channel:.3f} um")
+        channels[group] = [a["x"] + a["w"], b["x"]]
+
+        # Check the tag column at the group's inner end
+        upper, lower = macros[column[0]], macros[column[1]]
+        step = round((upper["y"] - lower["y"] - lower["h"]) * dbu) / dbu
+        check(abs(upper["x"] - lower["x"]) < 0.001 and abs(upper["y"] + upper["h"] - core[3]) < 0.001
+              and abs(step - TAG_STEP) < 0.001, f"{group} tag column",
+              f"x {upper['x']:.3f} and {lower['x']:.3f} um, upper top {upper['y'] + upper['h']:.3f} um, "
+              f"{step:.3f} um between the tags (core top {core[3]:.3f}, step {TAG_STEP})")
+        mirrored = group == "west"
+        check(all((t["orient"] in ("FN", "MY")) == mirrored and t["orient"] in ("N", "R0", "FN", "MY") for t in (upper, lower)),
+              f"{group} tag orientation", f"{upper['orient']} and {lower['orient']} (pins face the fill channel with "
+              + ("FN)" if mirrored else "N)"))
+        if mirrored:
+            gap = round((upper["x"] - max(m["x"] + m["w"] for m in (a, b))) * dbu) / dbu
+        else:
+            gap = round((min(m["x"] for m in (a, b)) - upper["x"] - upper["w"]) * dbu) / dbu
+        check(gap >= 0, f"{group} tag column end", f"{gap:.3f} um {'east' if mirrored else 'west'} of the data pair")
+
+    # Check that the row is centred
+    left = min(m["x"] for m in macros.values())
+    right = max(m["x"] + m["w"] for m in macros.values())
+    offset = (left + right) / 2 - middle
+    check(abs(offset) <= CENTRE_TOLERANCE, "row centred", f"{left:.3f} to {right:.3f} um, {offset:+.3f} um off centre")
+
+    # Take the band, the channels and the strips from the row as placed
+    band = [core[0], core[1], core[2], min(m["y"] for m in macros.values())]
+    fill = [inner["west"], band[3], inner["east"], core[3]]
+    west = [core[0], band[3], left, core[3]]
+    east = [right, band[3], core[2], core[3]]
+    densities = [("band", band, BAND_DENSITY)]
+    densities += [(f"{group} data channel", [x0, band[3], x1, core[3]], CHANNEL_DENSITY) for group, (x0, x1) in channels.items()]
+    densities += [("fill channel", fill, None), ("west strip", west, None), ("east strip", east, None)]
+    return {
+        "summary": f"band {band[0]:.3f} {band[1]:.3f} {band[2]:.3f} {band[3]:.3f}, fill channel {fill[0]:.3f} to {fill[2]:.3f} um",
+        "densities": densities,
+        "strips": {"west": west, "east": east},
+        "middle": (middle, "core's middle"),
+        "pins": {"request": (core[1], core[3]), "result": (core[1], core[3]), "fill": (fill[0], fill[2])},
+    }
+
+
+plan = {"rows": rows_plan, "north-row": north_row_plan}[args.plan]()
 
 # Tell a legal placement from a global one
 site = 0.054
@@ -191,24 +297,20 @@ def area_in(box, pad=True):
     return total
 
 
-# Take the band and the strips from the macro rows as placed
-north = [macros[n] for n in rows_found["north"]] or list(macros.values())
-south = [macros[n] for n in rows_found["south"]] or list(macros.values())
-band = [min(m["x"] for m in macros.values()), max(m["y"] + m["h"] for m in south),
-        max(m["x"] + m["w"] for m in macros.values()), min(m["y"] for m in north)]
-regions = {"west": [core[0], core[1], band[0], core[3]], "band": band, "east": [band[2], core[1], core[2], core[3]]}
-report("INFO", "regions", f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}, "
-       f"band {band[0]:.3f} {band[1]:.3f} {band[2]:.3f} {band[3]:.3f} um")
-for region in ("west", "band", "east"):
-    box = regions[region]
+# Densities of the plan's regions
+report("INFO", "regions", f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}, {plan['summary']}")
+for region, box, limit in plan["densities"]:
     free = (box[2] - box[0]) * (box[3] - box[1]) - sum(
         max(0, min(box[2], m["x"] + m["w"]) - max(box[0], m["x"])) * max(0, min(box[3], m["y"] + m["h"]) - max(box[1], m["y"]))
         for m in macros.values())
+    if free <= 0:
+        report("FAIL", f"{region} density", f"no free area in {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}")
+        continue
     density = 100 * area_in(box) / free
-    if region == "band":
-        check(density <= BAND_DENSITY, "band density", f"{density:.1f}% with padding, limit {BAND_DENSITY:.0f}%")
+    if limit is None:
+        report("INFO", f"{region} density", f"{density:.1f}% with padding")
     else:
-        report("INFO", f"{region} strip density", f"{density:.1f}% with padding")
+        check(density <= limit, f"{region} density", f"{density:.1f}% with padding, limit {limit:.0f}%")
 
 
 def side(pattern, box, half):
@@ -219,23 +321,22 @@ def side(pattern, box, half):
     return strip, beyond, len(members)
 
 
-# The units of the front end may reach into the west half of the band, the output stage into its east
-# half. The request's side-band pipeline (tag, depth and format) runs from the west to the east
-# strip by design, so its registers are only reported.
-middle = (band[0] + band[2]) / 2
+# The front end may reach into the band's west end and the output stage into its east end, so each
+# is held to its side of the middle. The request's side-band pipeline (tag, depth and format) runs
+# from the west to the east strip by design, so its registers are only reported.
+middle, middle_name = plan["middle"]
 for name, pattern, region, half in (
         ("front end", r"u_front_end\.u_", "west", lambda x: x < middle),
         ("output stage", r"u_(output_path|cache\.u_result_buffer)\.", "east", lambda x: x >= middle)):
-    strip, beyond, total = side(pattern, regions[region], half)
+    strip, beyond, total = side(pattern, plan["strips"][region], half)
     if not total:
         report("FAIL", f"{name} side", f"no registers of the {name} found")
         continue
     check(beyond >= REGION_SHARE * total, f"{name} side",
-          f"{beyond} of {total} registers ({100 * beyond / total:.0f}%) on the {region} side of the band's middle, "
+          f"{beyond} of {total} registers ({100 * beyond / total:.0f}%) on the {region} side of the {middle_name}, "
           f"{100 * strip / total:.0f}% in the {region} strip, at least {100 * REGION_SHARE:.0f}% required on that side")
-strip, beyond, total = side(r"u_front_end\.(?!u_)", regions["west"], lambda x: x < middle)
-report("INFO", "front end side band", f"{total} pipeline registers, {beyond} west of the band's middle, {strip} in the west strip")
-
+strip, beyond, total = side(r"u_front_end\.(?!u_)", plan["strips"]["west"], lambda x: x < middle)
+report("INFO", "front end side band", f"{total} pipeline registers, {beyond} west of the {middle_name}, {strip} in the west strip")
 
 # Pin sides
 pins = {}
@@ -245,9 +346,9 @@ edges = {"left": lambda x, y: abs(x - die[0]) < 0.5, "right": lambda x, y: abs(x
          "bottom": lambda x, y: abs(y - die[1]) < 0.5, "top": lambda x, y: abs(y - die[3]) < 0.5}
 centre = (die[0] + die[2]) / 2
 targets = {
-    "request": (r"req_", "left", band[1] - PIN_MARGIN, band[3] + PIN_MARGIN),
-    "result": (r"res_", "right", band[1] - PIN_MARGIN, band[3] + PIN_MARGIN),
-    "fill": (r"fill_", "top", band[0], band[2]),
+    "request": (r"req_", "left", *plan["pins"]["request"]),
+    "result": (r"res_", "right", *plan["pins"]["result"]),
+    "fill": (r"fill_", "top", *plan["pins"]["fill"]),
     "clock and reset": (r"(tex|cfg)_(clk|rst_n)$", "bottom", centre - CLOCK_PIN_SPAN, centre + CLOCK_PIN_SPAN),
     "register": (r"reg_", "bottom", die[0], die[2]),
     "scan": (r"scan_", "bottom", die[0], die[2]),

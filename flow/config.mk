@@ -8,8 +8,8 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export POST_SYNTH_TCL = $(FLOW_DIR)/hooks/synth.tcl
 
 # Routing layers

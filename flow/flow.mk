@@ -12,6 +12,8 @@ ROUTER_CLOCK_LAYERS ?=
 OPENROAD_EXE ?= $(shell command -v $(PLACE_AND_ROUTE))
 IMAGE_EXE ?= $(shell command -v openroad)
 PYTHON ?= python3
+SRAM_MACROS ?= fakeram7_256x32 fakeram_256x64
+export SRAM_MACROS
 export PYTHONDONTWRITEBYTECODE = 1
 # The placer and router give the same layout again only at the same thread count, so the flow runs
 # on six threads whatever THREADS the rest of the build uses. The recorded runs were made so.
@@ -60,12 +62,14 @@ flow-rules: $(FLOW_PLATFORM)/padding.tcl
 # Size the outline and place the macros and pins from the netlist
 # The outline was fixed at RTL freeze: 504 rows give a core of 220.320 x 136.080 um in a die of
 # 224.640 x 140.400 um. CORE_ROWS=0 sizes it from the netlist at 52% again.
+# A derivative with other macros names a floorplan script of its own.
 CORE_ROWS ?= 504
-$(FLOW_FLOORPLAN)/floorplan.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_DIR)/floorplan.py $(FLOW_PLATFORM)/padding.tcl
-	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $< --out $(FLOW_FLOORPLAN) --channel-density $(CHANNEL_DENSITY) \
+FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.py
+$(FLOW_FLOORPLAN)/floorplan.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_SCRIPT) $(FLOW_PLATFORM)/padding.tcl
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --netlist $< --out $(FLOW_FLOORPLAN) --channel-density $(CHANNEL_DENSITY) \
 	  --rows $(CORE_ROWS) \
 	  --lef $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+	  $(SRAM_MACROS:%=$(FLOW_PLATFORM)/lef/%.lef)
 
 # Take the synthesized netlist and constraints as they are. The flow is told never to remake these
 # two, so a new netlist or SDC must clear its first database by hand. The copies get the time of
@@ -147,7 +151,7 @@ rules-check:
 	$(PYTHON) $(FLOW_DIR)/check_rules.py --def $(FINAL_DEF) --report $(RULES_REPORT) \
 	  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	  $(SRAM_MACROS:%=$(FLOW_PLATFORM)/lef/%.lef) \
 	  --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(if $(RULES_SPARES),--spare-prefix $(RULES_SPARES))
 
 # Measure the tex_clk insertion delay at the slow corner on the final layout
@@ -201,8 +205,9 @@ place-congestion:
 	  $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(FLOW_BUILD)/logs/congestion.log
 
 # Hold the placement to the floorplan
+FLOORPLAN_PLAN ?= rows
 floorplan-check:
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(FLOW_BUILD) --def $(LATEST_DEF) $(addprefix --config ,$(FLOW_DIR)/config.mk $(filter-out $(FLOW_DIR)/config.mk,$(FLOW_CONFIGS))) --require-scan
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --plan $(FLOORPLAN_PLAN) --build $(FLOW_BUILD) --def $(LATEST_DEF) $(addprefix --config ,$(FLOW_DIR)/config.mk $(filter-out $(FLOW_DIR)/config.mk,$(FLOW_CONFIGS))) --require-scan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

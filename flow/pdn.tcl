@@ -40,6 +40,6 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Macro grids, SRAM pins on M4
-define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeram7_256x32 fakeram_256x64} \
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells $::env(SRAM_MACROS) \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid {sram} -layers {M4 M5}

@@ -43,7 +43,7 @@ $(ECO_CHANGED): $(SYNTH_NETLIST) $(ECO_SYNTH)
 $(ECO_EDITS): $(ECO_CHANGED) $(ECO_SYNTH) flow/eco/eco_cones.py
 	python3 flow/eco/eco_cones.py --netlist $(ECO_SYNTH) --changed $(ECO_CHANGED) --prefix $(ECO_PREFIX) \
 	  --lef $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	  $(SRAM_MACROS:%=$(FLOW_PLATFORM)/lef/%.lef) \
 	  --edits $@ --summary $(ECO_BUILD)/cones.json
 
 # Layout stages on the routed database of release 1.0

@@ -7,7 +7,7 @@ RECOVERY_CONFIG := signoff/$(TOP)_$(RECOVERY_NAME).toml
 RECOVERY_START := $(ECO_RESULTS)
 RECOVERY_DIR := $(FLOW_DIR)/recovery
 RECOVERY_LEFS := $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+  $(SRAM_MACROS:%=$(FLOW_PLATFORM)/lef/%.lef)
 
 ORFS_RECOVERY = $(ORFS_ROUTE) DESIGN_CONFIG=$(RECOVERY_DIR)/config.mk FLOW_VARIANT=$(RECOVERY_NAME)
 

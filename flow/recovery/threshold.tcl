@@ -9,14 +9,15 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $::env(SRAM_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 set libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_SS_nldm_{211120,220122,220123}.lib*]]
 if { [llength $libraries] != 15 } {
   puts "recovery: FAIL found [llength $libraries] of 15 libraries at SS"
   exit 1
 }
-foreach library [concat $libraries [list $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x64.lib]] {
+foreach library [concat $libraries [lmap macro $::env(SRAM_MACROS) {string cat $platform/lib/NLDM/$macro.lib}]] {
   read_liberty $library
 }
 read_db $::env(LAYOUT_ODB)

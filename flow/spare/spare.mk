@@ -7,7 +7,7 @@ SPARE_CONFIG := signoff/$(TOP)_$(SPARE_NAME).toml
 SPARE_START := $(RECOVERY_RESULTS)
 SPARE_DIR := $(FLOW_DIR)/spare
 SPARE_LEFS := $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+  $(SRAM_MACROS:%=$(FLOW_PLATFORM)/lef/%.lef)
 SPARE_PLACEMENT := $(SPARE_BUILD)/placement.tsv
 SPARE_LIST := $(SPARE_BUILD)/views/$(TOP)_spares.tsv
 

@@ -19,8 +19,9 @@ puts "views_check: [file tail $model] read, cell cube_gather with [llength [get_
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${process}_nldm_{211120,220122,220123}.lib*]] {
   read_liberty $library
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_verilog $::env(VIEWS_DIR)/cube_gather.v
 link_design cube_gather
 
