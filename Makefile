@@ -313,6 +313,7 @@ layout-1.4: layout-1.3
 layout-1.5: layout-1.4
 	$(MAKE) -j1 --no-print-directory grade-signoff-layout
 layout-1.6: layout-1.5
+	$(MAKE) -j1 --no-print-directory ready-design
 	$(MAKE) -j1 --no-print-directory ready-gds
 	$(MAKE) -j1 --no-print-directory ready-check
 

@@ -1,6 +1,7 @@
 # Cube-map gather unit, release 1.6: fill_addr_ready at the fill input delay, a timing change on release 1.4
 include = ["signoff/cube_gather_eco6.limits.toml", "signoff/cube_gather.power.toml"]
-design = "build/eco4/design.json"
+# Its design description is release 1.4's with the release's own constraints.
+design = "build/eco6/design.json"
 
 # The function is release 1.4's, so the reference netlist is release 1.4's: release 1.3's reference
 # with release 1.4's change applied gate by gate.

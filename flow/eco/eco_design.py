@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="design.json of the patched copy")
     parser.add_argument("--root", required=True, help="the copy's folder, relative to the project's root")
+    parser.add_argument("--sdc", nargs="+", help="the release's own constraints, in place of the copy's, from the project's root")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -29,7 +30,7 @@ def main():
     for key in ("spec", "model"):
         design[key] = moved(design[key])
     design["flow"]["config"] = moved(design["flow"]["config"])
-    design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+    design["flow"]["sdc"] = args.sdc or [moved(path) for path in design["flow"]["sdc"]]
 
     # the bench reads its cases from the copy
     cases = os.path.join(root, "tests", "cases") + "/"

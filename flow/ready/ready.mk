@@ -9,6 +9,7 @@ READY_SDC_FUNC := constraints/$(TOP)_$(READY_NAME)_func.sdc
 READY_DIR := $(FLOW_DIR)/ready
 READY_CHANGE := $(READY_DIR)/change.tsv
 READY_LIST := $(READY_BUILD)/views/$(TOP)_spares.tsv
+READY_DESIGN := $(READY_BUILD)/design.json
 
 # Fill cleared around a wider cell, so that the legalizer finds free sites beside it
 READY_WINDOW_X_UM := 2.0
@@ -98,6 +99,7 @@ ready-check: $(READY_BUILD)/final/pins_func_slow.tsv $(METAL_BUILD)/final/pins_f
 # Layout of release 1.6 from release 1.4's
 .PHONY: ready-layout
 ready-layout: metal-layout
+	$(MAKE) ready-design
 	$(MAKE) ready-gds
 	$(MAKE) ready-check
 
@@ -111,6 +113,13 @@ READY_CHECK_VARS := FLOW_RESULTS=$(READY_RESULTS) CHECK_DESIGN=$(METAL_SOURCE)/d
   INSERTION_LOG=$(READY_BUILD)/checks/clock_insertion.log
 READY_PROJECT_CHECKS := ready-check ready-paths rules-check clock-insertion cell-count-final \
   scan-sim scan-reset-sim xcheck-rtl metal-xcheck-synth xcheck-final power-sources views-check views-compare
+
+# Design description of the release: release 1.4's copy, which release 1.4's layout made, with the
+# release's own constraints
+.PHONY: ready-design
+ready-design:
+	python3 flow/eco/eco_design.py $(METAL_SOURCE)/design.json --root $(METAL_SOURCE) --sdc $(READY_SDC_FUNC) \
+	  --out $(READY_DESIGN)
 
 .PHONY: ready-views ready-checks ready-judge ready-signoff
 ready-views:
