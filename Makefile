@@ -60,6 +60,7 @@ include flow/spare/spare.mk
 include flow/metal/metal.mk
 include flow/grade/grade.mk
 include flow/ready/ready.mk
+include flow/data128/data128.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -250,10 +251,10 @@ xcheck-final:
 # Whole sign-off of every release
 # Release 1.0 is built from the RTL to GDS, release 1.1 (the ECO) on its routed layout, release 1.2
 # (the recovery) on that, release 1.3 (the spare cells) on that, release 1.4 (the metal-only change)
-# on that, release 1.5 (the 1.2 GHz grade) after it and release 1.6 (fill_addr_ready at 515 ps) on
-# release 1.4's layout, so the layouts run in turn. A release's judgement, the command and the
-# project's own checks, needs only its own layout and writes only its own folders, so judgements run
-# side by side as their layouts come out. Cores bound them: up to SIGNOFF_JOBS jobs at once (the
+# on that, release 1.5 (the 1.2 GHz grade) after it, release 1.6 (fill_addr_ready at 515 ps) on
+# release 1.4's layout and release 1.7 (the 256x128 data SRAMs) after it, so the layouts run in
+# turn. A release's judgement, the command and the project's own checks, needs only its own layout
+# and writes only its own folders, so judgements run side by side as their layouts come out. Cores bound them: up to SIGNOFF_JOBS jobs at once (the
 # layouts count as one), each judgement on THREADS threads next to a layout on the flow's six.
 # Memory bounds them too: a judgement starts only when the machine's available memory, less what the
 # judgements already started may still add, holds its peak in JUDGE_MEMORY plus
@@ -268,7 +269,7 @@ SIGNOFF_MEMORY_RESERVE ?= 4
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 JUDGE_MEMORY := signoff/judge_memory.tsv
 MEMORY_GATE := python3 scripts/memory_gate.py
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
@@ -316,6 +317,8 @@ layout-1.6: layout-1.5
 	$(MAKE) -j1 --no-print-directory ready-design
 	$(MAKE) -j1 --no-print-directory ready-gds
 	$(MAKE) -j1 --no-print-directory ready-check
+layout-1.7: layout-1.6
+	$(MAKE) -j1 --no-print-directory data128-signoff-layout
 
 # Judgements, each behind the memory gate and leaving its verdict for the summary above
 # The third argument names the judgement's log of the command, whose OPEN verdict marks the release
@@ -341,6 +344,8 @@ judge-1.5: layout-1.5
 	$(call judge-release,1.5,grade-judge,$(GRADE_NAME))
 judge-1.6: layout-1.6
 	$(call judge-release,1.6,ready-judge,$(READY_NAME))
+judge-1.7: layout-1.7
+	$(call judge-release,1.7,data128-judge,$(DATA_NAME))
 
 # Release 1.0 alone: its layout, the command and the project's own checks
 signoff-base:
@@ -382,6 +387,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) grade-ci
+	$(MAKE) data128-ci
 
 clean:
 	rm -rf $(SYNTH_DIR)/$(TOP).v $(SYNTH_STAGES) $(BUILD)/testbench $(BUILD)/model $(BUILD)/signoff
