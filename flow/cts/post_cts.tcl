@@ -108,6 +108,11 @@ set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakera
 set_clock_uncertainty -hold [expr {10 + $sram_extra}] $sram_clock_pins
 puts "post_cts: extra hold of $input_extra ps at the data inputs, $scan_input_extra ps at the scan inputs, $sram_extra ps at [llength $sram_clock_pins] SRAM clock pins"
 
+# Apply a configuration's own repair margins, which the flow's settings name
+if { [info exists ::env(CTS_REPAIR_MARGINS_TCL)] } {
+  source $::env(CTS_REPAIR_MARGINS_TCL)
+}
+
 # Report the tree
 estimate_parasitics -placement
 foreach corner {slow fast} {

@@ -7,3 +7,6 @@ include $(FLOW_DIR)/config.mk
 # The derivative takes release 1.0's place in the cluster, so every pin is placed where release 1.0
 # has it, as in the 1.2 GHz grade. The first global placement still runs with the pin groups alone.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/grade/pins.tcl
+
+# Clock tree
+export CTS_REPAIR_MARGINS_TCL = $(FLOW_DIR)/data128/repair_margins.tcl

@@ -60,9 +60,13 @@ DATA_SPARE_SPACING := --pitch 24 --focus-share 0.5 --focus-registers 8 --min-row
 DATA_SPARE_VARS = SPARE_NAME=spares RECOVERY_RESULTS=$(abspath $(DATA_RESULTS)) RECOVERY_BUILD=build/start \
   SPARE_SPACING="$(DATA_SPARE_SPACING)" -o $(abspath $(DATA_RESULTS))/6_final.def
 
-# A new spacing starts the plan again, since make sees only files.
+# A new spacing starts the plan again, since make sees only files, and so does a new routed layout,
+# which the spare stage's rules take as given.
 data128-spares:
 	@mkdir -p $(DATA_BUILD)
+	@if [ -e $(DATA_SPARE_RESULTS)/6_final.def ] && [ $(DATA_RESULTS)/6_final.def -nt $(DATA_SPARE_RESULTS)/6_final.def ]; then \
+	  echo "data128-spares: the routed layout is newer than its spares, so they are planned again"; \
+	  rm -rf $(DATA_SOURCE)/build/start $(DATA_SOURCE)/build/spares $(DATA_SPARE_RESULTS); fi
 	@echo '$(DATA_SPARE_SPACING)' | cmp -s - $(DATA_BUILD)/spare_spacing.txt || { \
 	  rm -f $(DATA_SOURCE)/build/spares/placement.tsv; echo '$(DATA_SPARE_SPACING)' > $(DATA_BUILD)/spare_spacing.txt; }
 	$(DATA_MAKE) spare-gds $(DATA_SPARE_VARS)
