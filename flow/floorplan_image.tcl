@@ -37,13 +37,13 @@ dict for {unit count} $shown {
 set macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_(data_low|data_high|tag_ram)\.} [$inst getName] -> bank kind]} {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_(data_low|data_high|tag_ram|data)\.} [$inst getName] -> bank kind]} {
     error "floorplan_image: cannot name macro [$inst getName]"
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
-  set lines [list "bank $bank" [dict get {data_low "data low" data_high "data high" tag_ram tag} $kind]]
+  set lines [list "bank $bank" [dict get {data_low "data low" data_high "data high" tag_ram tag data data} $kind]]
 
   # Set the tag labels higher, because each tag macro abuts a data macro.
   if {$kind eq "tag_ram"} { set y [expr {$y + 10}] }

@@ -24,6 +24,10 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# Release 1.0's data SRAM is named only so that the frozen table can read release 1.0's layout.
+[[macro]]
+name = "fakeram_256x64"
+
 # Modes
 [[mode]]
 name = "func"
