@@ -103,7 +103,9 @@ $(VIEW_CHAINS): $(VIEWS_RESULTS)/scan_chains.tsv
 	$(call view-written,$@)
 
 # Read every view back in the open tools
-VIEWS_CHECK_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) VIEWS_DIR=$(VIEWS_DIR)
+# The derivative with 256x128 data SRAMs holds 8 macros.
+SRAM_COUNT ?= 12
+VIEWS_CHECK_ENV = FLOW_PLATFORM=$(FLOW_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) SRAM_COUNT=$(SRAM_COUNT)
 
 views-check: $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)

@@ -102,7 +102,7 @@ data128-route: data128-synth
 # Checks of the layout that sign-off leaves to the project, as for release 1.5
 # They read the copy's layout, RTL and netlists with the derivative's macros and constraints.
 DATA_CHECK_VARS = FLOW_BUILD=$(abspath $(DATA_FLOW_BUILD)) FLOW_RESULTS=$(abspath $(DATA_SPARE_RESULTS)) \
-  FLOW_CONFIG=data128/config.mk CHECK_DESIGN=$(DATA_SOURCE)/design.json SRAM_MACROS="$(DATA_MACROS)" \
+  FLOW_CONFIG=data128/config.mk CHECK_DESIGN=$(DATA_SOURCE)/design.json SRAM_MACROS="$(DATA_MACROS)" SRAM_COUNT=8 \
   FLOORPLAN_PLAN=north-row SDC_FUNC=$(DATA_SDC_FUNC) SDC_SHIFT=$(DATA_SDC_SHIFT) RULES_SPARES=spare_ \
   VIEWS_RESULTS=$(abspath $(DATA_SPARE_RESULTS)) VIEWS_DIR=$(abspath $(DATA_BUILD))/views CHECK_WORK=$(DATA_BUILD)/checks
 DATA_PROJECT_CHECKS := data128-floorplan-check rules-check clock-insertion cell-count-final scan-sim scan-reset-sim \

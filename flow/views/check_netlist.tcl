@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { incr macros }
 }
 puts "views_check: [file tail $netlist] linked, [llength [$block getInsts]] instances, $macros macros, [llength [$block getBTerms]] ports, [llength [$block getNets]] nets"
-if {$macros != 12} {
-  puts "views_check: FAIL found $macros of 12 SRAM macros"
+if {$macros != $::env(SRAM_COUNT)} {
+  puts "views_check: FAIL found $macros of $::env(SRAM_COUNT) SRAM macros"
   exit 1
 }
