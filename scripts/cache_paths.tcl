@@ -17,12 +17,24 @@ foreach macro $::env(SRAM_MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# Read the layout with ideal clocks and wires estimated from placement
+# Read the layout
+# A placed layout has ideal clocks and wires estimated from placement, a routed one given with its
+# SPEF the built tree and the extracted wires.
 read_def $::env(STAGE_DEF)
+set routed [expr {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""}]
+if { $routed } {
+  read_spef $::env(STAGE_SPEF)
+  set ::clock_tree_built 1
+}
 read_sdc $::env(MODE_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
-puts "cache_paths: [file tail $::env(STAGE_DEF)], [file tail $::env(MODE_SDC)], ideal clocks, placement estimate"
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  puts "cache_paths: [file tail $::env(STAGE_DEF)], [file tail $::env(MODE_SDC)], propagated clocks, extracted wires"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "cache_paths: [file tail $::env(STAGE_DEF)], [file tail $::env(MODE_SDC)], ideal clocks, placement estimate"
+}
 
 # Report the worst path from each bank's tag and data words
 for {set bank 0} {$bank < 4} {incr bank} {
