@@ -340,6 +340,32 @@ Release 1.4's figures come from sign-off run 10, release 1.6's from sign-off run
 Release 1.6, fill_addr_ready at 515 ps). The slack at the other budget follows from the 45 ps
 between the two budgets, since the input delay moves every path from the port alike.
 
+Release 1.7, one 256x128 data SRAM per bank
+--------------------------------------------
+
+Release 1.7 has release 1.6's function and behavior at every port in every cycle, with
+``fill_addr_ready`` timed at 515 ps, and takes the same place in the cluster: the outline, the
+ports, every pin shape and the pin order equal release 1.0's final layout, which its sign-off
+configuration checks. Inside, each bank holds one 256x128 data SRAM in place of two 256x64, so the
+block holds 8 macros: 4 tag and 4 data. It is a layout of its own (``make
+data128-signoff-layout``). Take its views from ``build/data128/views/`` (``make data128-views``),
+the same set as release 1.6's with the spare list.
+
+What you see change:
+
+- The eight macros stand in one row along the north edge, between y 53.8 and 138.2 um and x 33.7
+  and 190.4 um, in two groups with the fill channel (x 87.0 to 137.4 um) between them under the
+  fill pins. Their pins and obstructions lie on M1 to M4, and their M4 supply pins are joined by
+  the block's M5 straps.
+- Every cell and wire inside the outline, the scan chains' flops and order
+  (``cube_gather_scan_chains.tsv``) and the 75 spare groups (``cube_gather_spares.tsv``). A later
+  change to release 1.7 starts from its own database and spare list.
+- The SRAM power estimate is 4.0 mW for each data SRAM at full rate, the sum of the two halves it
+  replaces, so the 20.8 mW of SRAM estimate at full rate is unchanged. The supply pins, the M7
+  straps and the assumed M8 feed points are release 1.0's.
+- The ``tex_clk`` insertion delay at SS is 290.0 ps at the latest sink, a data SRAM's clock pin
+  (303.1 ps in release 1.6). Balance the cluster's tree with release 1.7's Liberty models.
+
 Hand-off views
 --------------
 

@@ -1,13 +1,14 @@
 Releases
 ========
 
-Seven releases of the cube-map gather unit are built from this repository. Release 1.0 is the frozen
+Eight releases of the cube-map gather unit are built from this repository. Release 1.0 is the frozen
 design, built from its RTL to GDS. Releases 1.1 to 1.4 each start from the routed database of the
 release before and keep its ports, pins, outline and clock tree. Release 1.5 is a new layout of
 release 1.4's function at a higher clock, in the same outline and with the same pins. Release 1.6
 starts from release 1.4's routed database and closes the 1.067 GHz design with ``fill_addr_ready``
-at the fill input delay of 515 ps. What each
-release means at the ports, and which views you take for it, is given in the integration notes.
+at the fill input delay of 515 ps. Release 1.7 is a new layout of release 1.6's function with one
+256x128 data SRAM per bank, in the same outline and with the same pins. What each release means at
+the ports, and which views you take for it, is given in the integration notes.
 
 The targets of releases 1.2 to 1.4 build the release that they start from if it is missing. Run
 ``make final`` before ``make eco-layout``, because release 1.1 starts from release 1.0's routed
@@ -203,6 +204,39 @@ outline, clock tree, logic and the power grid of release 1.4. Its equivalence re
 project check passing, and its release run on that build passed with the record check (17 of 17
 figures). The run record is Release 1.6, fill_addr_ready at 515 ps.
 
+Release 1.7
+-----------
+
+Release 1.7 is the derivative with one ``fakeram_256x128`` data SRAM in each bank in place of the
+two ``fakeram_256x64``, 8 macros in place of 12. It has release 1.6's function and behavior at every
+port in every cycle, release 1.6's limits at 937 ps with ``fill_addr_ready`` at 515 ps, and release
+1.0's outline, pins and pin order. It is a new layout from the RTL to GDS, as release 1.5 is.
+``make data128-signoff-layout`` applies ``eco/eco1.patch``, ``eco/eco4.patch`` and
+``eco/data128.patch`` to a copy in ``build/data128/src/``, builds it through synthesis, placement,
+equivalence and routing with the derivative's constraints, macros, floorplan script and flow
+settings (``flow/data128/``), and adds spare cells by the stages of release 1.3. The patch merges
+the bank's two data wrappers into one 128-bit wrapper and adds the derivative's specification
+(section Derivative with 256x128 data SRAMs) and review rows DV-01 to DV-08. The plain-write model of
+the wider macro is ``sim/fakeram_256x128.sv``. ``make data128-judge`` runs the sign-off command and
+the project's checks, ``make data128-paths`` gives each unit's and interface's worst paths,
+``make data128-views`` writes the hand-off views, and ``make data128-ci`` is its part of CI. The
+make targets stand in ``flow/data128/data128.mk``.
+
+What differs from releases 1.0 to 1.6 is the memory list and the SRAM power estimate: 4 tag and 4
+data SRAMs, 4.0 mW for each data SRAM at full rate, the sum of the two halves it replaces, so the
+SRAM estimate stays 20.8 mW at full rate. The requirements' list of two 256x64 data SRAMs a bank at
+2.0 mW and 12 macros stands for releases 1.0 to 1.6. The eight macros form one row along the north
+edge in two groups, with the fill channel between them under the fill pins. The group select of
+review row DV-01 was not needed, so the RTL differs from release 1.6's only in the bank and its data
+wrapper, and the latency stays 21 and 22 cycles. The flow repairs the inputs from the L1 against
+535 ps after the tree, so that the worst slack lies on a register path.
+
+Its sign-off configuration is ``signoff/cube_gather_data128.toml``, with its limits in
+``signoff/cube_gather_data128.limits.toml``, and its constraints are
+``constraints/cube_gather_data128_*.sdc`` (release 1.6's, with the wider macro under the SRAM
+derate). Its frozen table holds the ports, pin shapes, pin order and outline to release 1.0's final
+layout. The run record is Release 1.7, one 256x128 data SRAM per bank.
+
 Figures by release
 ------------------
 
@@ -336,7 +370,9 @@ of release 1.3 and the metal-only change of release 1.4, each with its stage's o
 out and judges the 1.2 GHz grade of release 1.5 with the same project checks, its spare check and
 the register-port unit testbench at 833 ps. Last it lays out release 1.6 on release 1.4's layout and
 judges it with the checks of release 1.4 and the paths from ``fill_addr_ready`` before and after.
-This is the sequence of sign-off run 11.
+After it release 1.7 is laid out from its RTL and judged with the project checks of release 1.5
+(floorplan check of its own plan, eight macros in the views check) and its spare check. This is the
+sequence of sign-off run 12.
 
 The layouts run in turn, and the judgements run side by side as their layouts come out, up to
 ``SIGNOFF_JOBS`` (3) jobs at once, each release's checks in their own folders. The run fails if any
@@ -353,6 +389,8 @@ The configurations of releases 1.1 to 1.4 include the same locked limits and fee
 1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's
 place (release 1.4: its base layers) in their frozen tables. Release 1.6 includes its own locked
 limits and the same feed points, and holds the ports, pins, pin order, outline, clock tree, logic
-and power grid of release 1.4. CI runs the patched copies' design and
+and power grid of release 1.4. Release 1.7 includes its own locked limits and the same feed points,
+since its grid and outline are release 1.0's, and holds the ports, pins, pin order and outline of
+release 1.0. CI runs the patched copies' design and
 testbench checks (``make eco-bench`` and ``make metal-bench``). Their coverage and mutants run in
 ``make signoff`` only.

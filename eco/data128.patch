@@ -30,7 +30,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -277,3 +277,102 @@
+@@ -277,3 +277,103 @@
         into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
       - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
         the patched RTL
@@ -65,8 +65,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +       the derivative's placement shows the band's ends congested or the crossbar paths short of
 +       margin.
 +     - Global placement of the derivative with its worst cycle-15 and cycle-16 paths and the
-+       congestion map of the band's ends (run record Release 1.7 floorplan); the locked testbench
-+       on the derivative's RTL and netlists
++       congestion map of the band's ends (run record Release 1.7, one 256x128 data SRAM per
++       bank); the locked testbench on the derivative's RTL and netlists
 +   * - DV-02
 +     - The plan took the change to be the data wrapper alone. The bank instantiates two data
 +       wrappers (bits 63:0 and 127:64), the wider macro has no plain-write model (the kit's model
@@ -101,8 +101,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +     - The distances are corrected. The group select of row DV-01 is the remedy where the paths
 +       fall short.
 +     - Global placement of the derivative with its worst cycle-15 and cycle-16 paths and the
-+       congestion map of the band's ends (run record Release 1.7 floorplan); the locked testbench
-+       on the derivative's RTL and netlists
++       congestion map of the band's ends (run record Release 1.7, one 256x128 data SRAM per
++       bank); the locked testbench on the derivative's RTL and netlists
 +   * - DV-06
 +     - The lower tags' clock pins lie near y 96 um rather than at the north edge, and the data
 +       clock pins 50 to 60 um off the centre line, so the distance from the clock root to the
@@ -116,7 +116,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +       give strips of about 32.3 um and pin edges 49.9 um apart.
 +     - minor
 +     - The figures are corrected in the specification.
-+     - Floorplan record of the derivative (run record Release 1.7 floorplan)
++     - Floorplan record of the derivative (run record Release 1.7, one 256x128 data SRAM per
++       bank)
 +   * - DV-08
 +     - The requirements still list two 256x64 data SRAMs a bank at 2.0 mW and 12 macros, while the
 +       derivative's limits carry one 256x128 macro a bank at 4.0 mW.
@@ -195,7 +196,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Data flows from west to east. The 12 macros form a north row and a south row of six, flush with the
  core's north and south edges and centred to within 0.07 um. Each row holds three facing pairs. The
  left macro of a pair is mirrored (FN) so that its pins on the left edge face the channel, and the
-@@ -1560,3 +1568,227 @@
+@@ -1560,3 +1568,236 @@
  FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check. With the chains
  stitched along the clock tree, the fourth run reads +26.8 ps of setup at SS, +6.5 ps of hold at FF,
  303.2 ps of insertion and 10.1% SLVT cells, and passed every check.
@@ -221,9 +222,10 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +The release is signed off by ``signoff/cube_gather_data128.toml``, whose locked limits are release
 +1.6's with 4.0 mW for each data SRAM.
 +
-+The figures that this section gives for release 1.7 are estimates derived from the macro views, from
-+release 1.0's layout and from release 1.5's paths. None of them was measured on a layout of release
-+1.7.
++The sizes and distances below are the plan's, derived from the macro views, from release 1.0's
++layout and from release 1.5's paths. Where the layout of release 1.7 differs, this section gives the
++built figure too. The run record Release 1.7, one 256x128 data SRAM per bank gives the floorplans
++judged and the measured figures.
 +
 +Memories
 +~~~~~~~~
@@ -323,7 +325,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +     - Value
 +     - Derivation
 +   * - Fill channel
-+     - x 87.3 to 137.2 um, 49.9 x 84 um
++     - x 87.3 to 137.2 um, 49.9 x 84 um (built: x 86.984 to 137.376 um)
 +     - The span of release 1.0's fill pins (integration notes, section Pins), so the fill pins stay
 +       in place and lie over the channel. Its sides are the pin edges of the two tag columns.
 +   * - Tag column
@@ -339,7 +341,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +     - 2 x 16.72 um of data SRAM, a 10 um data channel, a gap of about 1 um and an 8.36 um tag
 +       column
 +   * - Row
-+     - x 34.5 to 190.0 um, y 53.8 to 138.2 um
++     - x 34.5 to 190.0 um, y 53.8 to 138.2 um (built: x 33.696 to 190.384 um, 0.280 um west of the
++       centre)
 +     - Two groups and the fill channel, 155.5 um, centred on the core at x 112.3 um
 +   * - Strips
 +     - about 32.3 um (west) and 32.5 um (east) wide, full height
@@ -394,6 +397,11 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +cannot meet timing, the floorplan is redesigned from the paths and the congestion map, with the
 +reason in a run record. The hit latency stays 21 and 22 cycles.
 +
++The global placement of release 1.7 showed neither. The worst paths from the tag words had +75.7 ps
++and those from the data words through the crossbar +76.7 ps with ideal clocks, and the global
++router's tightest gcell lay in the east data channel at 89% of its capacity, not at the band's ends.
++The group select was therefore not made, and the bank's select stays as in release 1.6.
++
 +Clocking
 +~~~~~~~~
 +
@@ -416,13 +424,15 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +     - about 198 um
 +   * - ``tex_clk`` insertion delay at SS
 +     - 303.2 ps (sign-off run 4)
-+     - near 318 ps (estimate)
++     - near 318 ps (plan); 290.0 ps built
 +   * - Limit
 +     - 350 ps
 +     - 350 ps
 +
 +The project's insertion delay check measures the delay at SS on the layout of release 1.7 against
-+the 350 ps limit.
++the 350 ps limit. It read 290.0 ps at bank 0's data SRAM clock pin, 13 ps under release 1.0's, so
++the plan's estimate of a longer delay did not hold. The SRAM clock arrivals rest on typical-only
++views and are estimates.
 diff -ruN a/rtl/cg_bank.sv b/rtl/cg_bank.sv
 --- a/rtl/cg_bank.sv
 +++ b/rtl/cg_bank.sv

@@ -16,6 +16,14 @@ input and what the check printed. The sign-off command's own checks are not list
        one SI connection removed
      - ``FAIL north pair 0 orientation``, ``FAIL clock and reset pins``, ``FAIL scan chain 1`` and
        ``FAIL scan coverage``, exit 1
+   * - Floorplan check, release 1.7's plan (``--plan north-row``)
+     - release 1.7's placed DEF with bank 1's data SRAM moved 5 um down; the same with the two west
+       tags abutting; release 1.7's first floorplan, whose west tag column covered a fill pin
+     - ``FAIL north edge: 3 of 4 data macros flush with the core's north edge`` and ``FAIL macro
+       keep-out: 190 cells within 1.0 um of a macro``; ``FAIL west tag column: ... 0.000 um between
+       the tags``; ``FAIL fill pins: ... first fill_addr[10] at (87.32, 140.36)``, exit 1 each.
+       Release 1.0's placement gives the same output under ``--plan rows`` as before the plan was
+       added
    * - Flow stops in the placement hooks
      - SDC naming a missing port; SDC without cfg_clk; an SRAM moved onto its neighbour; a cell's
        VDD pin disconnected

@@ -1,0 +1,193 @@
+Release 1.7, one 256x128 data SRAM per bank
+============================================
+
+Release 1.7 builds release 1.6's function again from its RTL with one ``fakeram_256x128`` data SRAM
+in each bank in place of the two ``fakeram_256x64``, in release 1.0's outline and with its pins.
+``make data128-source`` copies the project to ``build/data128/src/`` and applies
+``eco/eco1.patch``, ``eco/eco4.patch`` and ``eco/data128.patch``. The last one makes the bank's two
+data wrappers one 128-bit wrapper and adds the derivative's specification and review rows. The copy
+builds in its own build folder with the derivative's constraints
+(``constraints/cube_gather_data128_*.sdc``, release 1.6's with the wider macro in the SRAM derate),
+its macros (``SRAM_MACROS``), its floorplan script (``flow/data128/floorplan.py``) and its flow
+settings (``flow/data128/config.mk``). ``signoff/cube_gather_data128.toml`` signs it off.
+
+Figures marked "flow" come from the flow's own extraction read in OpenROAD, "placement" figures
+from ideal clocks and wires estimated from placement, and the others from the sign-off command.
+
+Synthesis and the testbench
+---------------------------
+
+The derivative synthesizes to 49,790 cells (49,782 standard cells, 11,261 registers, 12.5% SLVT,
+7,457.2 um2 of standard cells) and 8 macros. The locked testbench passes all 12 runs on the
+derivative's RTL with the plain-write model ``sim/fakeram_256x128.sv``, the replace run (a refill
+over a valid line) included, at 21 cycles of hit latency and 1,000 gathers in 1,000 cycles
+(``make data128-bench``).
+
+Floorplans
+----------
+
+Both floorplans place the eight macros in one row along the core's north edge, unflipped in y, in
+two groups with the fill channel between them under the fill pins: the data pair of banks 0 and 1
+and their tag column in the west group, those of banks 2 and 3 in the east group. Each data pair
+faces across a 10.064 um channel, the tags of a column stand one 0.432 um step apart, and the band
+under the row is capped at 60% and the two data channels at 50%.
+
+Floorplan F1 centred the fill channel on the core and rounded the tag columns to the nearest grid
+step. The floorplan check failed on it: ``FAIL fill pins: 172 on the top edge within 87.4 to 137.4
+um, 1 outside, first fill_addr[10] at (87.32, 140.36)``. Release 1.0's fill pins span x 87.324 to
+137.244 um, and the west tag column's pin edge lay at 87.416 um. Floorplan F2 rounds the west tag
+column down and the east one up, which widens the fill channel to 50.392 um (x 86.984 to 137.376 um)
+over every fill pin and leaves the row 0.280 um west of the centre. F2 is the floorplan of release
+1.7. Its check (``make data128-floorplan-check``) passes 48 items:
+
+.. code-block:: text
+
+   PASS row centred: 33.696 to 190.384 um, -0.280 um off centre
+   PASS west tag column: x 78.624 and 78.624 um, upper top 138.240 um, 0.432 um between the tags
+   PASS band density: 34.3% with padding, limit 60%
+   PASS west data channel density: 23.8% with padding, limit 50%
+   PASS east data channel density: 23.9% with padding, limit 50%
+   INFO fill channel density: 55.1% with padding
+   INFO west strip density: 55.8% with padding
+   INFO east strip density: 55.7% with padding
+   PASS fill pins: 172 on the top edge within 87.0 to 137.4 um
+   check_floorplan: 48 passed, 0 failed, 0 skipped
+
+The strips are 32.0 um (west) and 32.1 um (east) wide, the band 51.6 um tall, and the
+utilization after placement 52.6%.
+
+Judged at placement
+-------------------
+
+Each floorplan was placed and timed at SS with ideal clocks (``scripts/timing_triage.tcl``,
+``scripts/cache_paths.tcl``), and routed globally for its congestion (``make place-congestion`` in
+the copy). Release 1.0's placement was read the same way with release 1.6's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (placement, ``3_5_place_dp``)
+     - Release 1.0
+     - F1
+     - F2
+   * - Worst setup, TNS
+     - +5.1, 0
+     - +19.0, 0
+     - +15.2, 0
+   * - Tag words to the miss decision, worst bank
+     - +54.3
+     - +64.5
+     - +75.7
+   * - Data words through the crossbar, worst bank
+     - +126.4
+     - +95.7
+     - +76.7
+   * - Global route usage, tightest gcell
+     - 21.45%, 93%
+     - 22.26%, 92%
+     - 22.15%, 89%
+   * - Global route wire length (um)
+     - 590,583
+     - 612,369
+     - 609,287
+
+Release 1.0's worst setup path at placement lies in the corner average, and its worst tag path
+ends at bank 1's address register, the derivative's at a parked word.
+
+The worst miss-decision path of F2 (design review, row DV-04) runs from bank 1's registered tag word
+20 through the tag compare (XOR2, AND2 and two AND5) to the hit select of the parked word, 18
+stages and 797.5 ps, +75.7 ps. The worst path from the data words (row DV-05) runs from bank 2's
+registered word 84 through the crossbar (OA332, OA21, AND5, OA22) into the same parked word, 13
+stages, +76.7 ps. Both end at ``u_cache.u_parked_queue.word_q[244]``. Per bank, the tag words
+have +75.7 to +113.6 ps and the data words +76.7 to +124.6 ps. The interfaces at placement: request
+in +50.4, request out +77.8, result in +40.9, result out +106.5, fill address in +101.8, fill
+address out +151.1, fill data in +90.3, fill data out +121.7, register in +2,837.4 and register out
++2,769.1 ps.
+
+The data paths of F2 have about 50 ps less than release 1.0's, as the plan expected from the longer
+wires to the middle, and still more than the reciprocal's and the corner average's register paths.
+F1 and F2 differ only by the 0.432 um of the west tag column, and their paths by the placer's
+scatter. The
+global router's tightest gcell lies in the east data channel at the read pins (x 160.7 to 163.0 um,
+y 63.8 to 66.1 um), not at the band's ends, and no part of the die is over its capacity. The group
+select of design review row DV-01 was therefore not made, and the latency stays at 21 and 22
+cycles.
+
+Routed layouts
+--------------
+
+The flow then ran through the tree, routing and fill with release 1.0's settings, and the spare
+cells were added by the stages of release 1.3 with the grade's spacing.
+
+D1 (F2, release 1.0's settings): the spare check failed on its own bar.
+
+.. code-block:: text
+
+   FAIL worst setup at SS in func: 8.132 -> 6.330 ps (-1.802, bar -0.5)
+
+The worst path ran from ``fill_addr_ready`` through three hold buffers into ``awaiting_q[3]`` of the
+fill ports. No wire of the path changed with the spares, and the spare flops' clocks are tied low.
+The input's 515 ps counts from the register whose clock arrival lies nearest the mean, and with the
+spares another register (``base[20]`` of descriptor 0 in place of ``major_exp[1]`` of the face
+select) became the nearest, whose arrival is 1.8 ps later: the mean itself moved by 0.006 ps. Any
+input path that sets the worst slack moves with that reference.
+
+D2 repaired ``fill_addr_ready`` against 535 ps after the tree (``flow/data128/repair_margins.tcl``,
+sourced by ``flow/cts/post_cts.tcl`` where the flow settings name it). The worst slack rose to
++20.6 ps, now on ``fill_data_valid``, and moved with the spares by the same mechanism:
+``FAIL worst setup at SS in func: 20.616 -> 18.404 ps (-2.212, bar -0.5)``.
+
+D3 repairs every input from the L1 (``fill_addr_ready``, ``fill_data_valid``, ``fill_data``)
+against 535 ps. The worst path is now a register path in the reciprocal, and the spare check
+passes:
+
+.. code-block:: text
+
+   PASS worst setup at SS in func: 19.924 -> 19.930 ps (+0.006, bar -0.5)
+   PASS worst hold at FF in func: 9.054 -> 9.054 ps (+0.000, bar -0.5)
+   PASS worst setup at SS in shift: 737.231 -> 737.231 ps (+0.000, bar -0.5)
+   spare_check: 12 passed, 0 failed
+
+In D3's slack tables ``res_ready`` into a result buffer entry's clock gate has +21.3 ps and
+``fill_addr_ready`` +29.0 ps. The spare plan placed 900 spares in 75 groups.
+
+On the routed layout with spares, read with the flow's extraction and the built tree
+(``scripts/cache_paths.tcl`` with the SPEF), the miss decision and the crossbar keep their margin,
+and release 1.0's final layout reads alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst path at SS, routed (flow)
+     - Release 1.0
+     - Release 1.7 (D3)
+   * - Tag words, by bank
+     - +107.6 to +123.6 ps
+     - +102.6 to +127.5 ps
+   * - Data words through the crossbar, by bank
+     - +122.3 to +165.4 ps
+     - +142.9 to +162.9 ps
+
+``make data128-paths`` on D3 (flow extraction): worst setup +20.1 ps in the reciprocal, then the
+corner average +30.0 and the result buffer +30.7 ps; worst hold +9.1 ps; scan shift setup +777.1 and
+hold +13.6 ps. By interface, setup and hold: request in +45.0 and +16.8, request out +164.6 and
++83.3, result in +30.7 and +43.0, result out +139.3 and +60.7, fill address in +38.5 and +32.7,
+fill address out +144.2 and +72.3, fill data in +46.3 and +19.3, fill data out +116.5 and +76.6,
+register in +2,755.1 and +15.1, register out +2,727.0 and +52.8 ps.
+
+The project's checks on D3 (``make data128-checks``): the spare check, floorplan check, rules report
+(clean, 30,575 padded cells of which 154 spares, 260 clock nets above the leaves, 16,395 M7
+shapes), insertion delay (290.0 ps at bank 0's data SRAM clock pin, earliest sink 220.1 ps), Vt
+share (9.1% SLVT of 58,300 standard cells, 9,103.6 um2), scan shift through all nine chains
+(26,633 outputs over 4,209 cycles), reset after a scan shift (6 cases), the four-state reset check
+on the RTL, the synthesized and the final netlist, the feed points, and the hand-off views and their
+constraints all passed. The views check first failed, since it expected 12 SRAM macros
+(``views_check: FAIL found 8 of 12 SRAM macros``), and now takes the configuration's count.
+
+The insertion delay came out 13 ps under release 1.0's 303.1 ps, where the plan expected about
+15 ps more (design review, row DV-06). The latest sink is a data SRAM's clock pin, as in release
+1.0, and the data SRAMs' clock pins lie at the north edge 51 to 62 um off the centre line, about
+200 um from the root by Manhattan distance. The plan scaled release 1.0's delay with that distance,
+which the built tree does not follow. Why the tree came out shorter was not examined further.
