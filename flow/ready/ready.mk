@@ -118,6 +118,7 @@ READY_PROJECT_CHECKS := ready-check ready-paths rules-check clock-insertion cell
 # release's own constraints
 .PHONY: ready-design
 ready-design:
+	mkdir -p $(READY_BUILD)
 	python3 flow/eco/eco_design.py $(METAL_SOURCE)/design.json --root $(METAL_SOURCE) --sdc $(READY_SDC_FUNC) \
 	  --out $(READY_DESIGN)
 
