@@ -364,7 +364,34 @@ What you see change:
   replaces, so the 20.8 mW of SRAM estimate at full rate is unchanged. The supply pins, the M7
   straps and the assumed M8 feed points are release 1.0's.
 - The ``tex_clk`` insertion delay at SS is 290.0 ps at the latest sink, a data SRAM's clock pin
-  (303.1 ps in release 1.6). Balance the cluster's tree with release 1.7's Liberty models.
+  (303.1 ps in release 1.6), and the port registers lie within 16.2 ps of the mean arrival.
+  Balance the cluster's tree with release 1.7's Liberty models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Worst setup at SS, functional / scan shift
+     - +26.8 / +734.0 ps
+     - +24.2 / +734.1 ps
+   * - Worst hold at FF
+     - +6.6 ps
+     - +8.7 ps
+   * - Standard cells, cell area (spares included)
+     - 56,958, 9,028.1 um2
+     - 58,300, 9,103.6 um2
+   * - Workload power at TT (SRAMs, an estimate)
+     - 64.81 mW (56.96 mW)
+     - 52.67 mW (44.93 mW)
+   * - Static IR drop from the assumed M8 feed points, VDD / VSS
+     - 1.28% / 1.27%
+     - 1.17% / 1.05%
+
+Both releases' figures come from sign-off run 12 (run record Release 1.7, one 256x128 data SRAM per
+bank). Release 1.7's worst setup path is ``res_ready`` into a result buffer entry's clock gate.
 
 Hand-off views
 --------------

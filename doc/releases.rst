@@ -240,14 +240,15 @@ layout. The run record is Release 1.7, one 256x128 data SRAM per bank.
 Figures by release
 ------------------
 
-Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4 and 1.6, at 937 ps, and
-+18.3 ps in release 1.5, at 833 ps. Each column gives its release as read in the sign-off run named, and
-sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures for releases 1.0 to
-1.4. SRAM figures rest on typical-only views and are estimates.
+Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4 and 1.6, at 937 ps,
++18.3 ps in release 1.5, at 833 ps, and +24.2 ps in release 1.7, at 937 ps. Each column gives its
+release as read in the sign-off run named, and sign-off runs 9 to 12 gave the same figures for
+releases 1.0 to 1.4 (runs 11 and 12 for 1.6). Release 1.7 was judged on the build of run 12 after
+the run stopped at release 1.6's layout. SRAM figures rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 23 11 11 11 11 11 11 11
+   :widths: 20 10 10 10 10 10 10 10 10
 
    * - Figure
      - 1.0
@@ -257,6 +258,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 1.4
      - 1.5
      - 1.6
+     - 1.7
    * - Sign-off run (commit)
      - 6 (87640b1)
      - 6 (87640b1)
@@ -265,6 +267,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 9 (55048fa)
      - 10 (ccf7cae)
      - 11 (6ec36d7)
+     - 12 (91d9fce)
    * - Scan shift setup at SS (ps)
      - +733.9
      - +733.871
@@ -273,6 +276,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - +733.987
      - +610.0
      - +733.987
+     - +734.087
    * - Hold at FF (ps)
      - +6.5
      - +6.7
@@ -281,6 +285,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - +6.6
      - +9.0
      - +6.6
+     - +8.7
    * - Standard cells
      - 56,960
      - 57,581
@@ -289,6 +294,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 56,958
      - 59,489 (996 spares)
      - 56,958
+     - 58,300 (900 spares)
    * - Cell area (um2)
      - 8,977
      - 9,041.3
@@ -297,6 +303,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 9,028.0
      - 9,240.6
      - 9,028.1
+     - 9,103.6
    * - SLVT share of cells
      - 10.1%
      - 11.5%
@@ -305,6 +312,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 6.0%
      - 16.0%
      - 6.0%
+     - 9.1%
    * - Workload power at TT (mW)
      - 64.90
      - 64.97
@@ -313,6 +321,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 64.810
      - 73.27
      - 64.810
+     - 52.67
    * - Static IR drop, VDD
      - 1.46%
      - 1.46%
@@ -321,6 +330,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 1.28%
      - 1.43%
      - 1.28%
+     - 1.17%
    * - tex_clk insertion delay at SS (ps)
      - 303.2
      - 303.2
@@ -329,6 +339,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 303.1
      - 296.9
      - 303.1
+     - 290.0
    * - Rules report
      - clean, 30,196 padded cells, 14,080 M7 shapes
      - clean, 30,395 padded cells, 14,492 M7 shapes
@@ -337,6 +348,7 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - clean, 30,563 padded cells
      - clean, 30,801 padded cells (166 spares), 15,101 M7 shapes
      - clean, 30,563 padded cells, 14,559 M7 shapes
+     - clean, 30,575 padded cells (154 spares), 16,395 M7 shapes
    * - Lines, branches covered
      - 99.7%, 99.5%
      - 99.7%, 99.5%
@@ -345,7 +357,9 @@ sign-off runs 9 (commit 55048fa) and 10 (commit ccf7cae) gave the same figures f
      - 99.7%, 99.5%
      - 99.7%, 99.5%
      - 99.7%, 99.5%
+     - 99.7%, 99.5%
    * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
@@ -383,7 +397,9 @@ may still add, holds its peak in ``signoff/judge_memory.tsv`` and ``SIGNOFF_MEMO
 more, and ``make signoff-memory-update`` renews that table from the last whole run. Sign-off run 10
 took 126 minutes with ``THREADS=4`` for six releases. Its judgements peaked at 14.9 to 18.6 GB, so
 later runs admit two at a time on the 47 GB machine. Sign-off run 11 took 162 minutes for seven
-releases and gave every verdict.
+releases and gave every verdict. Sign-off run 12 judged releases 1.0 to 1.5 in 125 minutes and
+stopped at release 1.6's layout, and releases 1.6 and 1.7 were then judged on its build in 37
+minutes (run record Sign-off, twelfth run).
 
 The configurations of releases 1.1 to 1.4 include the same locked limits and feed points as release
 1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's

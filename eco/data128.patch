@@ -30,7 +30,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -277,3 +277,103 @@
+@@ -277,3 +277,107 @@
         into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
       - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
         the patched RTL
@@ -66,7 +66,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +       margin.
 +     - Global placement of the derivative with its worst cycle-15 and cycle-16 paths and the
 +       congestion map of the band's ends (run record Release 1.7, one 256x128 data SRAM per
-+       bank); the locked testbench on the derivative's RTL and netlists
++       bank); the locked testbench on the derivative's RTL and netlists. The crossbar paths had
++       +76.7 ps and the tightest gcell lay in a data channel, so the group select was not made.
 +   * - DV-02
 +     - The plan took the change to be the data wrapper alone. The bank instantiates two data
 +       wrappers (bits 63:0 and 127:64), the wider macro has no plain-write model (the kit's model
@@ -78,13 +79,14 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +       the grid's list of macro masters, and the floorplan script and check of the new row.
 +     - Testbench run ``replace`` on the derivative (refills over valid lines); the flow's
 +       unconnected-supply check in CI; the floorplan check on the derivative's placed layout, seen
-+       to fail on a macro moved off the row
++       to fail on a macro moved off the row. All three pass on release 1.7.
 +   * - DV-03
 +     - Two tags of a column stacked by abutment leave the lower tag's top M4 supply stripe 0.048 um
 +       from the upper tag's, under the 0.072 um spacing that wide M4 wires need.
 +     - minor
 +     - The two tags of a column stand one 0.432 um grid step apart.
-+     - DRC of the derivative at sign-off
++     - DRC of the derivative at sign-off, which passed on the 69 of 345 windows that the command
++       drew; the floorplan check holds the step
 +   * - DV-04
 +     - The plan took the tag columns to lie about as far apart as release 1.0's tag pairs, whose
 +       tag words were 78 to 111 um apart. The upper tags' registered words start 67 to 84 um from
@@ -93,7 +95,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +     - minor
 +     - The specification gives the distances. The miss decision met 833 ps with +42 ps or more in
 +       the 1.2 GHz grade, which leaves about 140 ps at 937 ps for the longer wires.
-+     - Worst miss-decision path at placement and at sign-off
++     - Worst miss-decision path at placement and at sign-off: +75.7 ps at placement, +102.6 ps
++       routed with the flow's extraction
 +   * - DV-05
 +     - The plan took the read data to lie about as far from the crossbar as in release 1.0. They
 +       lie 81 to 118 um from it, against 61 to 103 um.
@@ -102,7 +105,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +       fall short.
 +     - Global placement of the derivative with its worst cycle-15 and cycle-16 paths and the
 +       congestion map of the band's ends (run record Release 1.7, one 256x128 data SRAM per
-+       bank); the locked testbench on the derivative's RTL and netlists
++       bank); the locked testbench on the derivative's RTL and netlists. The data words had +76.7 ps
++       at placement and +142.9 ps routed with the flow's extraction.
 +   * - DV-06
 +     - The lower tags' clock pins lie near y 96 um rather than at the north edge, and the data
 +       clock pins 50 to 60 um off the centre line, so the distance from the clock root to the
@@ -110,7 +114,7 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +     - minor
 +     - None in the tree. About 15 ps more insertion delay is expected, near 318 ps against the
 +       350 ps limit.
-+     - The project's insertion delay check at SS on the derivative
++     - The project's insertion delay check at SS on the derivative: 290.0 ps
 +   * - DV-07
 +     - The plan gave strips 29 um wide and the tag columns' pin edges 52 um apart. The macro sizes
 +       give strips of about 32.3 um and pin edges 49.9 um apart.
@@ -132,8 +136,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +pins, against its 50% cap with padded scan flops and hold buffers), the cell area of the whole core,
 +the insertion delay near 318 ps, a static IR drop near 1.3 to 1.5% (4.0 mW on 1,404.5 um2 is the
 +density of before), about 530 wires across the band against about 1,750 free M4 and M6 tracks, M6
-+over the macros, the port budgets, and the latency of 21 and 22 cycles. These are estimates until
-+the derivative's runs measure them.
++over the macros, the port budgets, and the latency of 21 and 22 cycles. Sign-off run 12 measured
++release 1.7 at 290.0 ps of insertion delay, 1.17% of static drop on VDD and 21 cycles of latency.
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
@@ -345,7 +349,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +       centre)
 +     - Two groups and the fill channel, 155.5 um, centred on the core at x 112.3 um
 +   * - Strips
-+     - about 32.3 um (west) and 32.5 um (east) wide, full height
++     - about 32.3 um (west) and 32.5 um (east) wide, beside the row (built: 31.5 and 32.1 um)
 +     - 34.5 - 2.16 um on the west and 222.48 - 190.0 um on the east (design review, row DV-07)
 +   * - Band
 +     - about 51 um tall, full core width

@@ -469,6 +469,62 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,462
+   * - Release 1.7 F1 placement
+     - release 1.7 synthesis (one 256x128 data SRAM per bank), floorplan F1, release 1.0's pins
+     - detailed placement, ideal clocks, flow; floorplan check fails on one fill pin
+     - +19.0
+     - 0
+     -
+     - 0
+     -
+     - 7,457
+   * - Release 1.7 F2 placement
+     - as F1, floorplan F2 (fill channel widened over every fill pin)
+     - detailed placement, ideal clocks, flow; floorplan check passes
+     - +15.2
+     - 0
+     -
+     - 1 track
+     -
+     - 7,457
+   * - Release 1.7 D1
+     - F2, release 1.0's flow settings, 912 spares
+     - routed, extracted, flow; spare check fails (worst setup 8.13 -> 6.33 ps, launch reference
+       moved)
+     - +8.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,457
+   * - Release 1.7 D2
+     - F2, fill_addr_ready repaired against 535 ps
+     - routed, extracted, flow; spare check fails (20.62 -> 18.40 ps, fill_data_valid)
+     - +20.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,457
+   * - Release 1.7 D3
+     - F2, every input from the L1 repaired against 535 ps, 900 spares
+     - routed, extracted, flow; spare check and every project check pass
+     - +19.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,457
+   * - Sign-off 12
+     - commit 91d9fce; releases 1.6 and 1.7 judged on its build after commit efb10f9
+     - whole sign-off with --record and the memory gate: 1.0 to 1.5 signed off in 125 minutes, the
+       run stopped at release 1.6's layout; then 1.6 and 1.7 signed off on the same build
+     - +26.8 (1.0 to 1.4, 1.6) / +18.3 (1.5) / +24.2 (1.7)
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6 / +6.6 / +9.0 / +6.6 / +8.7
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514 / 7,462 / 7,457
 
 The records in this folder:
 
@@ -490,11 +546,15 @@ The records in this folder:
   and release 1.4 against the grade).
 - Release 1.6, fill_addr_ready at 515 ps (the diagnosis at 515 ps, the metal-only options, the
   change, and release 1.4 against release 1.6).
+- Release 1.7, one 256x128 data SRAM per bank (the floorplans judged at placement, the routed
+  layouts and the margin on the inputs from the L1, the project's checks, and release 1.6 against
+  release 1.7).
 - Project checks seen to fail (each check of the project's own and its bad input).
 - Surviving mutants (the proofs and arguments for the mutants that the testbench does not catch,
   and the probe of other draws with the tests that it led to).
 
 The pictures of the floorplan and of the routed layout of the fourth sign-off run stand beside
 them, with the grade's routed layout (``grade1200.png``, grade run G2, whose final DEF equals that
-of sign-off run 10) and the region that release 1.6 changes (``eco6.png``). ``signoff.csv`` records each configuration's main figures, which the sign-off
-command compares every later run with.
+of sign-off run 10) and the region that release 1.6 changes (``eco6.png``), and release 1.7's routed layout
+(``data128.png``) and floorplan (``data128_floorplan.png``), both of run D3. ``signoff.csv`` records
+each configuration's main figures, which the sign-off command compares every later run with.

@@ -53,7 +53,7 @@ over every fill pin and leaves the row 0.280 um west of the centre. F2 is the fl
    PASS fill pins: 172 on the top edge within 87.0 to 137.4 um
    check_floorplan: 48 passed, 0 failed, 0 skipped
 
-The strips are 32.0 um (west) and 32.1 um (east) wide, the band 51.6 um tall, and the
+The strips are 31.5 um (west) and 32.1 um (east) wide, the band 51.6 um tall, and the
 utilization after placement 52.6%.
 
 Judged at placement
@@ -191,3 +191,88 @@ The insertion delay came out 13 ps under release 1.0's 303.1 ps, where the plan 
 1.0, and the data SRAMs' clock pins lie at the north edge 51 to 62 um off the centre line, about
 200 um from the root by Manhattan distance. The plan scaled release 1.0's delay with that distance,
 which the built tree does not follow. Why the tree came out shorter was not examined further.
+
+Sign-off
+--------
+
+Sign-off run 12 (``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of commit
+91d9fce) judged releases 1.0 to 1.5 and then stopped at release 1.6's layout, whose design
+description's folder a clean build did not have (fixed in commit efb10f9). On the same build, after
+that fix, the layouts of releases 1.6 and 1.7 were built and both judged side by side with the run's
+own judgement targets (``make judge-1.6 judge-1.7 -o layout-1.6 -o layout-1.7
+SIGNOFF_FLAGS=--record``) in 37 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cube_gather_data128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   data128-judge: release 1.7 signed off
+
+The final DEF of that build equals the working build's D3 byte for byte. Every project check passed,
+the spare check with the same figures as D3. The testbench passes on the RTL, the synthesized and
+the final netlist (every run from four start states, the replace run included), with 99.7% of lines
+and 99.5% of branches covered and 28 of 30 mutants (19 of 20 control) caught. The survivors are
+numbers 13, 28 and 92 of the derivative's draw: the same three mutations as release 1.6's 13, 27
+and 92 (a clock gate's scan enable inverted, a rounding carry's exponent bit stuck at 1, and a
+fetch flag stuck at 1 in the miss decision's slot match), since the draw counts the changed bank
+and wrapper. The run record Surviving mutants gives their proofs and arguments. The rtl check
+proves 11,191 of 11,261 registers' next states and leaves 70 compare points of the reciprocal's
+error digits to random cycles, as in every release. The DRC deck ran on 69 of the 345 windows that
+the command draws, so whether the two tag gaps of design review row DV-03 lay in a drawn window is
+not known. The floorplan check holds their 0.432 um step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (sign-off run 12)
+     - Release 1.6
+     - Release 1.7
+   * - Worst setup at SS, functional, TNS
+     - +26.8 ps (corner average), 0
+     - +24.2 ps (``res_ready`` into a result buffer entry's clock gate), 0
+   * - Worst setup at SS, scan shift, TNS
+     - +734.0 ps, 0
+     - +734.1 ps, 0
+   * - Worst hold at FF, functional and scan shift
+     - +6.6 ps
+     - +8.7 ps
+   * - ``tex_clk`` insertion delay at SS (project's check)
+     - 303.1 ps
+     - 290.0 ps
+   * - Port-register skew, clock-pin slew
+     - 15.2 ps, 28.9 ps
+     - 16.2 ps, 26.1 ps
+   * - SLVT share of cells
+     - 6.0%
+     - 9.1%
+   * - Standard cells (spares)
+     - 56,958 (1,008)
+     - 58,300 (900)
+   * - Cell area
+     - 9,028.1 um2
+     - 9,103.6 um2
+   * - Signal wire length, vias
+     - 520,034 um, 646,349
+     - 514,046 um, 659,798
+   * - Global route overflow, router and DRC violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Workload power at TT (of it SRAMs)
+     - 64.81 mW (56.96)
+     - 52.67 mW (44.93)
+   * - Static IR drop, VDD and VSS
+     - 1.28% and 1.27%
+     - 1.17% and 1.05%
+   * - SRAM macros
+     - 12 (4 tag, 8 data)
+     - 8 (4 tag, 4 data)
+
+Release 1.6's figures are those of sign-off run 11 again. The SRAM power of both is an estimate:
+the command notes that a macro's power is only what its typical-only Liberty view and
+``power.macro_mw`` state. Release 1.7 has four macros fewer, and its SRAM power fell by 12.0 mW
+although the estimate at full rate is the same 20.8 mW. The cause was not examined further.
+
+What failed or went unchecked: release 1.7 was not judged in the same ``make signoff`` as releases
+1.0 to 1.5, only on its build; the DRC windows as above; and no release run
+(``signoff run ... --release``) of release 1.7 was made, so its record check has no rows before
+this run's.

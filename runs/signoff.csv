@@ -29,6 +29,21 @@ cube_gather_1200,setup_slack_ns,0.01828
 cube_gather_1200,synth_cells,50784
 cube_gather_1200,timed_endpoints,47072
 cube_gather_1200,wire_length_um,529012
+cube_gather_data128,bench_hit_latency_cycles,21
+cube_gather_data128,bench_peak_gathers_per_kcycle,1000
+cube_gather_data128,cell_area_um2,9103.65
+cube_gather_data128,core_area_um2,29981.1
+cube_gather_data128,die_area_um2,31539.5
+cube_gather_data128,excepted_endpoints,312
+cube_gather_data128,exceptions,14
+cube_gather_data128,hold_slack_ns,0.008684
+cube_gather_data128,max_delays_ns,0.937
+cube_gather_data128,period_ns,0.937
+cube_gather_data128,power_mw,52.6652
+cube_gather_data128,setup_slack_ns,0.024242
+cube_gather_data128,synth_cells,49782
+cube_gather_data128,timed_endpoints,46992
+cube_gather_data128,wire_length_um,514046
 cube_gather_eco1,bench_hit_latency_cycles,21
 cube_gather_eco1,bench_peak_gathers_per_kcycle,1000
 cube_gather_eco1,cell_area_um2,9041.29

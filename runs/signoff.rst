@@ -456,6 +456,46 @@ figures within 2%::
 the release bars of release 1.4 in 33 minutes (``SIGNOFF PASS cube_gather_eco4: 30 passed``, record
 17 of 17), the first release run of release 1.4 that nothing open stopped.
 
+Twelfth whole run (commit 91d9fce)
+----------------------------------
+
+The first run of all eight releases, with release 1.7 (one 256x128 data SRAM per bank).
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of 91d9fce with an empty build
+folder gave the verdicts of releases 1.0 to 1.5 in 125 minutes, with CI beside it for 20 minutes::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco2: 29 passed; ...
+    SIGNOFF PASS cube_gather_eco3: 29 passed; ...
+    SIGNOFF PASS cube_gather_eco4: 29 passed; ...
+    SIGNOFF PASS cube_gather_1200: 29 passed; ...
+    signoff: release 1.0 signed off
+    ...
+    signoff: release 1.5 signed off
+    signoff: release 1.6 failed, its layout or an earlier one did not finish
+    signoff: release 1.7 failed, its layout or an earlier one did not finish
+    signoff: whole run took 125 min
+
+Release 1.6's layout stopped at its first step: ``FileNotFoundError: [Errno 2] No such file or
+directory: 'build/eco6/design.json'``. The step that writes release 1.6's own design description
+(new in commit f86353e) did not make its folder, which the working build already had. Commit
+efb10f9 makes it. On the same build, with that commit, the layouts of releases 1.6 and 1.7 took 4
+minutes, and ``make judge-1.6 judge-1.7 -o layout-1.6 -o layout-1.7 SIGNOFF_FLAGS=--record
+THREADS=4`` judged both side by side behind the memory gate in 37 minutes::
+
+    SIGNOFF PASS cube_gather_eco6: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_data128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    ready-judge: release 1.6 signed off
+    data128-judge: release 1.7 signed off
+
+Every project check of every release passed. All eight releases are signed off on one build, but not
+in one ``make signoff``: the whole run of releases 1.0 to 1.7 is still to be made. The judgements
+peaked at 14.9 to 18.2 GB, and ``make signoff-memory-update`` wrote the peaks into the table.
+Releases 1.0 to 1.6 read the figures of the eleventh run. Release 1.7's rows in ``runs/signoff.csv``
+are new: setup +24.24 ps at SS, hold +8.68 ps at FF, 52.67 mW, 9,103.65 um2 of cells and 514,046 um
+of signal wire. Its final DEF equals the working build's run D3 byte for byte, so the run record of
+release 1.7 holds for it.
+
 Hand-off constraints by corner
 ------------------------------
 
