@@ -235,7 +235,9 @@ Its sign-off configuration is ``signoff/cube_gather_data128.toml``, with its lim
 ``signoff/cube_gather_data128.limits.toml``, and its constraints are
 ``constraints/cube_gather_data128_*.sdc`` (release 1.6's, with the wider macro under the SRAM
 derate). Its frozen table holds the ports, pin shapes, pin order and outline to release 1.0's final
-layout. The run record is Release 1.7, one 256x128 data SRAM per bank.
+layout. Its judgement on the build of sign-off run 12 signed it off with every project check
+passing, and its release run on that build passed with the record check (17 of 17 figures). The run
+record is Release 1.7, one 256x128 data SRAM per bank.
 
 Figures by release
 ------------------

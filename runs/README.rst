@@ -525,6 +525,15 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514 / 7,462 / 7,457
+   * - Release 1.7
+     - commit efb10f9, build of sign-off 12
+     - sign-off of release 1.7 with --release, SIGNOFF PASS, record 17 of 17
+     - +24.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 7,457
 
 The records in this folder:
 

@@ -272,7 +272,13 @@ the command notes that a macro's power is only what its typical-only Liberty vie
 ``power.macro_mw`` state. Release 1.7 has four macros fewer, and its SRAM power fell by 12.0 mW
 although the estimate at full rate is the same 20.8 mW. The cause was not examined further.
 
+``signoff run signoff/cube_gather_data128.toml --release --out build/signoff/data128_release`` on
+the same build then passed the release bars in 29 minutes, with the record check against this
+run's rows::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather_data128: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What failed or went unchecked: release 1.7 was not judged in the same ``make signoff`` as releases
-1.0 to 1.5, only on its build; the DRC windows as above; and no release run
-(``signoff run ... --release``) of release 1.7 was made, so its record check has no rows before
-this run's.
+1.0 to 1.5, only on its build, and the DRC windows as above.

@@ -496,6 +496,10 @@ are new: setup +24.24 ps at SS, hold +8.68 ps at FF, 52.67 mW, 9,103.65 um2 of c
 of signal wire. Its final DEF equals the working build's run D3 byte for byte, so the run record of
 release 1.7 holds for it.
 
+``signoff run signoff/cube_gather_data128.toml --release --out build/signoff/data128_release`` on
+the same build then passed the release bars of release 1.7 in 29 minutes (``SIGNOFF PASS
+cube_gather_data128: 30 passed``, record 17 of 17), with CI beside it.
+
 Hand-off constraints by corner
 ------------------------------
 
