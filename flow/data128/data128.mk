@@ -181,3 +181,14 @@ data128-paths:
 	  python3 scripts/timing_triage.py $(DATA_PATHS)/$${mode}_$$check > $(DATA_PATHS)/$${mode}_$$check.txt || exit 1; \
 	  grep -h '^timing_triage:' $(DATA_PATHS)/$${mode}_$$check.log $(DATA_PATHS)/$${mode}_$$check.txt; \
 	done
+
+# Probe of the gaps between the stacked tag SRAMs with the platform's KLayout deck (design review,
+# row DV-03), since the sign-off's DRC draws only a fifth of the die's windows. It reports the
+# markers that touch each gap; with PROBE_INJECT=--inject it first draws a narrow M2 line there.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PROBE_INJECT ?=
+.PHONY: data128-tag-gap-probe
+data128-tag-gap-probe:
+	$(KLAYOUT_PYTHON) flow/data128/tag_gap_probe.py --def $(DATA_SPARE_RESULTS)/6_final.def \
+	  --gds $(DATA_SPARE_RESULTS)/6_final.gds --lef $(DATA_FLOW_BUILD)/platform/asap7/lef/fakeram7_256x32.lef \
+	  --deck $(DATA_FLOW_BUILD)/platform/asap7/drc/asap7.lydrc --work $(DATA_BUILD)/tag_gap_probe $(PROBE_INJECT)
