@@ -43,6 +43,27 @@ if { !$found } {
   exit 1
 }
 
+# List the cells between the clock port and a sink, walking back through each cell's clock input
+proc clock_stages { sink_name } {
+  set stages {}
+  set pin [get_pins $sink_name]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { [llength $driver] == 0 } { break }
+    set inst [get_cells -of_objects $driver]
+    lappend stages "[get_full_name $inst] ([get_property $inst ref_name])"
+    set inputs [get_pins -of_objects $inst -filter "direction==input"]
+    set clock_inputs [lmap input $inputs { expr { [get_property $input lib_pin_name] in {A CLK} ? $input : [continue] } }]
+    if { [llength $clock_inputs] != 1 } { break }
+    set pin [lindex $clock_inputs 0]
+  }
+  return [lreverse $stages]
+}
+foreach {which pin} [list earliest $early_pin latest $late_pin] {
+  set stages [clock_stages $pin]
+  puts "clock_insertion: $which sink behind [llength $stages] cells: [join $stages {, }]"
+}
+
 # Judge the latest arrival against the cap
 puts "clock_insertion: $clock earliest $early ps at $early_pin, latest $late ps at $late_pin, spread [format %.1f [expr { $late - $early }]] ps"
 if { $late > $limit } {
