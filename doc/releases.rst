@@ -235,8 +235,8 @@ Its sign-off configuration is ``signoff/cube_gather_data128.toml``, with its lim
 ``signoff/cube_gather_data128.limits.toml``, and its constraints are
 ``constraints/cube_gather_data128_*.sdc`` (release 1.6's, with the wider macro under the SRAM
 derate). Its frozen table holds the ports, pin shapes, pin order and outline to release 1.0's final
-layout. Its judgement on the build of sign-off run 12 signed it off with every project check
-passing, and its release run on that build passed with the record check (17 of 17 figures). The run
+layout. Sign-off run 13, one ``make signoff`` of releases 1.0 to 1.7, signed it off with every
+project check passing, and its release run on that build passed with the record check. The run
 record is Release 1.7, one 256x128 data SRAM per bank.
 
 Figures by release
@@ -244,9 +244,8 @@ Figures by release
 
 Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4 and 1.6, at 937 ps,
 +18.3 ps in release 1.5, at 833 ps, and +24.2 ps in release 1.7, at 937 ps. Each column gives its
-release as read in the sign-off run named, and sign-off runs 9 to 12 gave the same figures for
-releases 1.0 to 1.4 (runs 11 and 12 for 1.6). Release 1.7 was judged on the build of run 12 after
-the run stopped at release 1.6's layout. SRAM figures rest on typical-only views and are estimates.
+release as read in the sign-off run named, and sign-off runs 9 to 13 gave the same figures for
+releases 1.0 to 1.4 (runs 11 to 13 for 1.6, runs 12 and 13 for 1.7). SRAM figures rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +268,7 @@ the run stopped at release 1.6's layout. SRAM figures rest on typical-only views
      - 9 (55048fa)
      - 10 (ccf7cae)
      - 11 (6ec36d7)
-     - 12 (91d9fce)
+     - 13 (d2a74a6)
    * - Scan shift setup at SS (ps)
      - +733.9
      - +733.871
@@ -388,7 +387,7 @@ the register-port unit testbench at 833 ps. Last it lays out release 1.6 on rele
 judges it with the checks of release 1.4 and the paths from ``fill_addr_ready`` before and after.
 After it release 1.7 is laid out from its RTL and judged with the project checks of release 1.5
 (floorplan check of its own plan, eight macros in the views check) and its spare check. This is the
-sequence of sign-off run 12.
+sequence of sign-off runs 12 and 13.
 
 The layouts run in turn, and the judgements run side by side as their layouts come out, up to
 ``SIGNOFF_JOBS`` (3) jobs at once, each release's checks in their own folders. The run fails if any
@@ -401,7 +400,8 @@ took 126 minutes with ``THREADS=4`` for six releases. Its judgements peaked at 1
 later runs admit two at a time on the 47 GB machine. Sign-off run 11 took 162 minutes for seven
 releases and gave every verdict. Sign-off run 12 judged releases 1.0 to 1.5 in 125 minutes and
 stopped at release 1.6's layout, and releases 1.6 and 1.7 were then judged on its build in 37
-minutes (run record Sign-off, twelfth run).
+minutes. Sign-off run 13 took 155 minutes for all eight releases and gave every verdict (run record
+Sign-off, thirteenth run).
 
 The configurations of releases 1.1 to 1.4 include the same locked limits and feed points as release
 1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's

@@ -30,7 +30,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -277,3 +277,107 @@
+@@ -277,3 +277,110 @@
         into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
       - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
         the patched RTL
@@ -85,8 +85,10 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +       from the upper tag's, under the 0.072 um spacing that wide M4 wires need.
 +     - minor
 +     - The two tags of a column stand one 0.432 um grid step apart.
-+     - DRC of the derivative at sign-off, which passed on the 69 of 345 windows that the command
-+       drew; the floorplan check holds the step
++     - The floorplan check holds the step. The sign-off's DRC passed, but its 69 of 345 windows
++       miss both gaps, so ``make data128-tag-gap-probe`` runs the platform's deck on a clip of the
++       final GDS around each gap: only the stock via markers touch them, and the LEF's M4 stripes
++       stand 0.480 um apart (run record Release 1.7, one 256x128 data SRAM per bank)
 +   * - DV-04
 +     - The plan took the tag columns to lie about as far apart as release 1.0's tag pairs, whose
 +       tag words were 78 to 111 um apart. The upper tags' registered words start 67 to 84 um from
@@ -114,7 +116,8 @@ diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 +     - minor
 +     - None in the tree. About 15 ps more insertion delay is expected, near 318 ps against the
 +       350 ps limit.
-+     - The project's insertion delay check at SS on the derivative: 290.0 ps
++     - The project's insertion delay check at SS on the derivative: 290.0 ps, 13 ps under release
++       1.0's, since the tree reaches the latest data SRAM through 7 buffers against 8
 +   * - DV-07
 +     - The plan gave strips 29 um wide and the tag columns' pin edges 52 um apart. The macro sizes
 +       give strips of about 32.3 um and pin edges 49.9 um apart.

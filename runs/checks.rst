@@ -24,6 +24,11 @@ input and what the check printed. The sign-off command's own checks are not list
        the tags``; ``FAIL fill pins: ... first fill_addr[10] at (87.32, 140.36)``, exit 1 each.
        Release 1.0's placement gives the same output under ``--plan rows`` as before the plan was
        added
+   * - Tag gap probe, release 1.7 (a probe that lists markers, not a pass or fail check)
+     - release 1.7's final GDS (D3) with a 10 nm wide M2 line drawn across each tag gap
+       (``make data128-tag-gap-probe PROBE_INJECT=--inject``)
+     - ``gap 0: 1262 markers in the clip, touching the gap: M2.W.1 1, V4.M5.AUX.2 8, V5.M6.AUX.2
+       2`` and the same with M2.W.1 in gap 1; without the line no M2.W.1 is listed
    * - Flow stops in the placement hooks
      - SDC naming a missing port; SDC without cfg_clk; an SRAM moved onto its neighbour; a cell's
        VDD pin disconnected

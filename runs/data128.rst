@@ -190,41 +190,59 @@ The insertion delay came out 13 ps under release 1.0's 303.1 ps, where the plan 
 15 ps more (design review, row DV-06). The latest sink is a data SRAM's clock pin, as in release
 1.0, and the data SRAMs' clock pins lie at the north edge 51 to 62 um off the centre line, about
 200 um from the root by Manhattan distance. The plan scaled release 1.0's delay with that distance,
-which the built tree does not follow. Why the tree came out shorter was not examined further.
+which the built tree does not follow. The insertion-delay check now lists the cells on the way to
+the earliest and the latest sink (commit 443db8f, read on D3 and on release 1.0's final layout of
+the working build): the built tree reaches bank 0's data SRAM through 7 BUFx12 cells, the last
+being the buffer that hangs the SRAM's clock pin on the register tree, against 8 in release 1.0.
+The tree builder balanced the register tree with one level fewer on that branch, and one buffer
+stage is worth about 25 to 35 ps at SS, of which the longer wires to the north row take back part.
+The earliest sink, a register behind a stage clock gate, is behind 8 cells against 7.
 
 Sign-off
 --------
 
-Sign-off run 12 (``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of commit
-91d9fce) judged releases 1.0 to 1.5 and then stopped at release 1.6's layout, whose design
-description's folder a clean build did not have (fixed in commit efb10f9). On the same build, after
-that fix, the layouts of releases 1.6 and 1.7 were built and both judged side by side with the run's
-own judgement targets (``make judge-1.6 judge-1.7 -o layout-1.6 -o layout-1.7
-SIGNOFF_FLAGS=--record``) in 37 minutes:
+Sign-off run 13 (``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of commit
+d2a74a6 with an empty build folder) laid out and judged releases 1.0 to 1.7 in one run of 155
+minutes (run record Sign-off, thirteenth run). Release 1.7's verdict:
 
 .. code-block:: text
 
    SIGNOFF PASS cube_gather_data128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    data128-judge: release 1.7 signed off
+   signoff: release 1.7 signed off
 
-The final DEF of that build equals the working build's D3 byte for byte. Every project check passed,
-the spare check with the same figures as D3. The testbench passes on the RTL, the synthesized and
-the final netlist (every run from four start states, the replace run included), with 99.7% of lines
-and 99.5% of branches covered and 28 of 30 mutants (19 of 20 control) caught. The survivors are
-numbers 13, 28 and 92 of the derivative's draw: the same three mutations as release 1.6's 13, 27
-and 92 (a clock gate's scan enable inverted, a rounding carry's exponent bit stuck at 1, and a
-fetch flag stuck at 1 in the miss decision's slot match), since the draw counts the changed bank
-and wrapper. The run record Surviving mutants gives their proofs and arguments. The rtl check
-proves 11,191 of 11,261 registers' next states and leaves 70 compare points of the reciprocal's
-error digits to random cycles, as in every release. The DRC deck ran on 69 of the 345 windows that
-the command draws, so whether the two tag gaps of design review row DV-03 lay in a drawn window is
-not known. The floorplan check holds their 0.432 um step.
+Sign-off run 12 (commit 91d9fce) had stopped at release 1.6's layout, whose design description's
+folder a clean build did not have (fixed in commit efb10f9), and releases 1.6 and 1.7 were then
+judged on its build with the same verdicts and figures.
+
+The final DEF of run 13 equals the working build's D3 byte for byte. Every project check passed, the
+spare check with the same figures as D3. The testbench passes on the RTL, the synthesized and the
+final netlist (every run from four start states, the replace run included), with 99.7% of lines and
+99.5% of branches covered and 28 of 30 mutants (19 of 20 control) caught. The survivors are numbers
+13, 28 and 92 of the derivative's draw: the same three mutations as release 1.6's 13, 27 and 92 (a
+clock gate's scan enable inverted, a rounding carry's exponent bit stuck at 1, and a fetch flag
+stuck at 1 in the miss decision's slot match), since the draw counts the changed bank and wrapper.
+The run record Surviving mutants gives their proofs and arguments. The rtl check proves 11,191 of
+11,261 registers' next states and leaves 70 compare points of the reciprocal's error digits to
+random cycles, as in every release. The DRC deck of the sign-off command ran on 69 of the 345
+windows of 10 um, a fifth, as its help says for a die of this size. Runs 12 and 13 drew the same 69
+windows, and none of them covers either tag gap of design review row DV-03 (x 78.624 to 86.984 and
+137.376 to 145.736 um, y 95.808 to 96.240 um; the nearest drawn windows end at x 88.34 and 136.24
+um). The floorplan check holds the gaps' 0.432 um step. In their stead the probe of ``make
+data128-tag-gap-probe`` (commit b47528c) clipped run 13's final GDS 4 um around each gap, ran the
+platform's KLayout deck on each clip and listed the markers that touch the gap: only V4.M5.AUX.2 and
+V5.M6.AUX.2 (8 and 2 in the west gap, 14 and 6 in the east), the two via rules that the sign-off's
+run of the kit's deck marks 10,066 and 9,050 times in its 69 windows and passes as a stock block's
+markers. On the working build's D3, with a 10 nm wide M2 line drawn across each gap
+(``PROBE_INJECT=--inject``), it listed an M2.W.1 marker in each as well. The kit ships no GDS for
+its SRAMs, so their M4 supply stripes, the concern of DV-03, are not drawn in the GDS at all: by the
+LEF they stand 0.480 um apart across each gap, against the 0.072 um that wide M4 needs.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Figure (sign-off run 12)
+   * - Figure (sign-off runs 12 and 13)
      - Release 1.6
      - Release 1.7
    * - Worst setup at SS, functional, TNS
@@ -267,10 +285,16 @@ not known. The floorplan check holds their 0.432 um step.
      - 12 (4 tag, 8 data)
      - 8 (4 tag, 4 data)
 
-Release 1.6's figures are those of sign-off run 11 again. The SRAM power of both is an estimate:
-the command notes that a macro's power is only what its typical-only Liberty view and
-``power.macro_mw`` state. Release 1.7 has four macros fewer, and its SRAM power fell by 12.0 mW
-although the estimate at full rate is the same 20.8 mW. The cause was not examined further.
+Release 1.6's figures are those of sign-off run 11 again, and run 13 gave the same figures for both
+releases. The SRAM power of both is an estimate: the
+command notes that a macro's power is only what its typical-only Liberty view and ``power.macro_mw``
+state. Release 1.7 has four macros fewer, and its SRAM power fell by 12.0 mW although the estimate
+at full rate is the same 20.8 mW. The command's per-instance power list (``power/instances.tsv`` of
+both judgements, read on the working build) explains it: every SRAM shows 3.006 to 3.030 mW there
+whatever its master: 2.875 mW of clock-pin energy (1.345 pJ on each clock edge in all three masters'
+views, at 1.067 GHz) and 0.129 mW of leakage, and the SRAM figure is that sum plus the 20.8 mW
+estimate: 12 x 3.0 + 20.8 = 56.9 mW and 8 x 3.0 + 20.8 = 44.9 mW. The views' clock energy does not
+grow with the word, so four macros fewer read 12.0 mW less.
 
 ``signoff run signoff/cube_gather_data128.toml --release --out build/signoff/data128_release`` on
 the same build then passed the release bars in 29 minutes, with the record check against this
@@ -280,5 +304,5 @@ run's rows::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cube_gather_data128: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-What failed or went unchecked: release 1.7 was not judged in the same ``make signoff`` as releases
-1.0 to 1.5, only on its build, and the DRC windows as above.
+What went unchecked: the sign-off's DRC does not draw the tag gaps, for which the probe above
+stands in.
