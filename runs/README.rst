@@ -534,6 +534,24 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,457
+   * - Sign-off 13
+     - commit d2a74a6
+     - whole sign-off with --record and the memory gate, all eight verdicts in 155 minutes
+     - +26.8 (1.0 to 1.4, 1.6) / +18.3 (1.5) / +24.2 (1.7)
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6 / +6.6 / +9.0 / +6.6 / +8.7
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514 / 7,462 / 7,457
+   * - Release 1.7, second release run
+     - commit d2a74a6, build of sign-off 13
+     - sign-off of release 1.7 with --release, SIGNOFF PASS, record 17 of 17
+     - +24.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 7,457
 
 The records in this folder:
 

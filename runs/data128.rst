@@ -297,8 +297,8 @@ estimate: 12 x 3.0 + 20.8 = 56.9 mW and 8 x 3.0 + 20.8 = 44.9 mW. The views' clo
 grow with the word, so four macros fewer read 12.0 mW less.
 
 ``signoff run signoff/cube_gather_data128.toml --release --out build/signoff/data128_release`` on
-the same build then passed the release bars in 29 minutes, with the record check against this
-run's rows::
+the build of run 13 then passed the release bars in 14 minutes (29 minutes on run 12's build), with
+the record check against the run's rows::
 
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s

@@ -500,6 +500,45 @@ release 1.7 holds for it.
 the same build then passed the release bars of release 1.7 in 29 minutes (``SIGNOFF PASS
 cube_gather_data128: 30 passed``, record 17 of 17), with CI beside it.
 
+Thirteenth whole run (commit d2a74a6)
+-------------------------------------
+
+The first ``make signoff`` that gave the verdicts of all eight releases in one run.
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of d2a74a6 with an empty build
+folder took 155 minutes, with nothing else running::
+
+    SIGNOFF PASS cube_gather: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco3: 29 passed; ...
+    SIGNOFF PASS cube_gather_eco2: 29 passed; ...
+    SIGNOFF PASS cube_gather_eco4: 29 passed; ...
+    SIGNOFF PASS cube_gather_1200: 29 passed; ...
+    SIGNOFF PASS cube_gather_data128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco6: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    data128-judge: release 1.7 signed off
+    ready-judge: release 1.6 signed off
+    signoff: release 1.0 signed off
+    ...
+    signoff: release 1.7 signed off
+    signoff: whole run took 155 min
+
+Every project check of every release passed (``signoff-base``, ``eco-checks``, ``recovery-checks``,
+``spare-checks``, ``metal-checks``, ``grade-checks``, ``ready-checks`` and ``data128-checks`` each
+printed that all its checks passed). The judgements took 30 to 45 minutes each, two at a time
+behind the memory gate, and peaked at 15.9 to 18.0 GB; releases 1.2, 1.4 and 1.6 each waited 35 to
+40 minutes for room. ``make signoff-memory-update`` wrote the peaks into the table. The run renewed
+``runs/signoff.csv`` with the same rows as runs 11 and 12 (the file is unchanged), and the final DEFs
+of releases 1.0 and 1.7 equal those of the working build byte for byte, so the run records hold for
+them.
+
+``signoff run signoff/cube_gather_data128.toml --release --out build/signoff/data128_release`` on
+the same build then passed the release bars of release 1.7 in 14 minutes, with the record check
+against the run's rows and CI beside it::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather_data128: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off constraints by corner
 ------------------------------
 
