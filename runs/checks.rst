@@ -34,6 +34,16 @@ input and what the check printed. The sign-off command's own checks are not list
        VDD pin disconnected
      - ``FLW-0910`` (constraints match nothing), ``FLW-0911`` (unconstrained endpoints),
        ``FLW-0913`` (macro faults), ``FLW-0912`` (supply pins without a net)
+   * - Placement gate on one port (global placement hook run on release 1.0's placed database)
+     - the functional SDC without the output delays of req_ready; without the input delays of
+       res_ready; the timer's report replaced by a warning that the hook does not know. The same
+       res_ready SDC through ``make place-global``
+     - before the mend ``global_place: no unconstrained endpoint`` for both SDCs, exit 0. After it
+       ``[ERROR FLW-0911] 2 unconstrained timing endpoints or ports: {req_ready (output port
+       missing set_output_delay)} {req_ready (unconstrained endpoint)}``, ``... 1 ... {res_ready
+       (input ports missing set_input_delay)}`` and ``... {unread line: Warning: There are 3 ports
+       in an unexpected state.}``, exit 1 each. The flow stops in 3_3_place_gp with the res_ready
+       line
    * - Rules report
      - final DEF with a cell against a padded scan flop; an M7 wire on a reserved track (signal and
        VDD); 10 um of M3 on a clock trunk

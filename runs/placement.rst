@@ -78,3 +78,50 @@ floorplan. The overflow sat at the mouth of the channel beside bank 1's data-low
 fill_data crosses the north row to the SRAM pins. The floorplan check passed 47 of 47 at R6, after
 its chain tracer learnt to follow every two-pin cell (a CKINVDCx16 that repair had put on a chain
 had stopped it), and the early sign-off run passed all five checks it makes.
+
+Placement gate at one unconstrained endpoint
+--------------------------------------------
+
+The global placement hook is the flow's gate on the constraints. It read the timer's report of
+unconstrained endpoints with the expression ``There are (\d+) unconstrained endpoints`` and went on
+when that did not match. The timer words the warning by count, ``Warning: There is 1 unconstrained
+endpoint.`` for one, so a netlist with exactly one passed the gate while the hook printed ``no
+unconstrained endpoint``. The gate had been seen to fail only on an SDC without cfg_clk, with
+hundreds of endpoints. A missing input delay passed as well, whatever the count, because the timer
+counts endpoints, and a register that an unconstrained input reaches is still timed from its other
+inputs.
+
+The hook now runs the timer's checks for unconstrained endpoints and for ports without an input or
+output delay, reads every line of the report in either wording, and stops with FLW-0911 on any
+port or endpoint that it lists and on any line that it cannot read. The two reset pins are the only
+exception, because their paths are bounded by ``set_max_delay`` from the pin instead of a delay.
+The views' read-back of the parasitics reads the count-worded ``Found N unannotated drivers`` in
+both wordings too. It had failed safe, since a report that it could not read was already a
+failure.
+
+The hook was run on the placed database of release 1.0 (``3_3_place_gp.odb`` of the flow on this
+commit) with the functional SDC changed by one port. The functional SDCs of releases 1.5, 1.6 and
+1.7, read on the same database, pass it, and the flow with the unchanged SDC reaches global placement with ``global_place: no
+unconstrained endpoint, and every port but the resets has its delays``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - SDC
+     - Hook before
+     - Hook after
+   * - unchanged
+     - goes on
+     - goes on
+   * - req_ready without its output delays (timer: 1 unconstrained endpoint)
+     - goes on, ``no unconstrained endpoint``
+     - stops, ``FLW-0911 2 unconstrained timing endpoints or ports``: req_ready as an output
+       without a delay and as an endpoint
+   * - res_ready without its input delays (timer: no unconstrained endpoint)
+     - goes on, ``no unconstrained endpoint``
+     - stops, ``FLW-0911 1 unconstrained timing endpoints or ports``: res_ready; ``make
+       place-global`` with this SDC stops in 3_3_place_gp
+
+The mend changes no netlist, constraint or layout. The whole sign-off run on the mended commit is
+recorded in the run record Sign-off.

@@ -1,13 +1,33 @@
 # Global placement checks
 set block [ord::get_db_block]
 
-# Fail on unconstrained endpoints
-with_output_to_variable setup_messages { check_setup -unconstrained_endpoints }
-if { [regexp {There are (\d+) unconstrained endpoints} $setup_messages -> count] } {
-  check_setup -verbose -unconstrained_endpoints
-  utl::error FLW 911 "$count unconstrained timing endpoints"
+# Fail on unconstrained endpoints and on ports without a delay
+# The timer words each warning by count ("There is 1 unconstrained endpoint.", "There are 2 ..."),
+# so every warning line is read, and a line or name that is not understood is a fault too. The
+# reset pins have no input delay, because their paths are bounded by set_max_delay from the pin.
+with_output_to_variable setup_messages {
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints
 }
-puts "global_place: no unconstrained endpoint"
+set exempt {tex_rst_n cfg_rst_n}
+set faults {}
+set kind ""
+foreach line [split $setup_messages "\n"] {
+  if { [string trim $line] eq "" } { continue }
+  if { [regexp {^Warning: There (?:is|are) (\d+) (input ports? missing set_input_delay|output ports? missing set_output_delay|unconstrained endpoints?)\.$} $line -> count kind] } {
+    continue
+  }
+  if { $kind ne "" && [regexp {^  (\S+)$} $line -> name] } {
+    if { [string match "input port*" $kind] && [lsearch -exact $exempt $name] >= 0 } { continue }
+    lappend faults "$name ($kind)"
+    continue
+  }
+  lappend faults "unread line: $line"
+}
+if { [llength $faults] > 0 } {
+  puts $setup_messages
+  utl::error FLW 911 "[llength $faults] unconstrained timing endpoints or ports: [lrange $faults 0 9]"
+}
+puts "global_place: no unconstrained endpoint, and every port but the resets has its delays"
 
 # Fail on a supply pin without a net
 set floating 0

@@ -30,13 +30,13 @@ link_design cube_gather
 # only an unannotated driver with a load counts as a miss.
 read_spef $spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers?\.} $annotation -> unannotated]} {
   puts "views_check: FAIL no annotation report for [file tail $spef]"
   exit 1
 }
 set dangling 0
 set missed {}
-foreach name [lrange [split [string trim [lindex [regexp -inline {unannotated drivers\.\n(.*?)\nFound} $annotation] 1]] \n] 0 end] {
+foreach name [lrange [split [string trim [lindex [regexp -inline {unannotated drivers?\.\n(.*?)\nFound} $annotation] 1]] \n] 0 end] {
   set name [string trim $name]
   if {$name eq ""} continue
   set driver [get_pins -quiet $name]
