@@ -135,11 +135,12 @@ requirements, the specification and the change alone, before the patch was writt
        data change as they are captured. With three tex_clk edges in a cfg_clk period the held
        words are captured while they may change.
      - serious
-     - tex_rst_n is held low for at least 20 ns (the model passes from 12 cycles), and tex_clk
-       must give at least five rising edges in every cfg_clk period (the model passes from four).
+     - tex_rst_n is held low for at least 20 ns and four cfg_clk periods (the model passes from 12
+       cycles), and tex_clk must give at least five rising edges in every cfg_clk period (the
+       model passes from four).
      - Register-port protocol model (mutant with a 10-cycle reset fails, runs at 3 to 6 edges per
        cfg_clk period); testbench run ``reset_min`` at the minimum lengths. A synchronizer that
-       resolves late is not driven in simulation
+       resolves late is not driven in simulation, and no run has a cfg_clk slower than 5.0 ns
    * - DR-17
      - Descriptors 0 and 2 share a base with face sizes 2 and 4, so one block is on face +Y of one
        (bank 1) and on face +X of the other (bank 2). Both miss while the first fill is
@@ -162,12 +163,14 @@ requirements, the specification and the change alone, before the patch was writt
        the pin and the first edge
    * - DR-19
      - In back-to-back traffic a conflict quad queued behind a corner or conflict quad waits one
-       edge in the input skid buffer and returns 23 cycles after its transfer.
+       edge in the input skid buffer and returns 23 cycles after its transfer. A plain hit that
+       transfers 1 to 12 cycles after a corner quad, with gaps or without, returns in 22.
      - minor
-     - None in the RTL. This is contention, and the bound of 22 cycles is stated for a request
-       that finds the input empty.
+     - None in the RTL. This is contention. The second slot of a corner or conflict quad holds
+       the front end at the 12th edge after its transfer, and the bound of 22 cycles is stated for
+       a request that meets no stall of the front end between its transfer and its issue.
      - Testbench runs ``corners`` and ``split`` (each corner and seam quad timed alone against its
-       bound)
+       bound). No run times a hit that follows a corner or conflict quad after a gap
    * - DR-20
      - R32F corner quad, texels 0.5 each, depth_ref a NaN, function ALWAYS. The interface's NaN
        rule (false except NOTEQUAL) gives 0.0 at all four positions, the function table gives 1.0,

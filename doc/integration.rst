@@ -268,9 +268,9 @@ What differs from the 1.067 GHz views:
   grade's Liberty models.
 - ``cfg_clk`` stays at 5.0 ns, so a ``cfg_clk`` period holds 5, 6 or 7 ``tex_clk`` edges. The
   register port needs at least five.
-- The minimum ``tex_rst_n`` pulse stays 20 ns, which is 24.0 periods of 833 ps, so hold it for 25
-  whole periods when you count it in ``tex_clk`` cycles. The 22 periods that served at 937 ps are
-  only 18.3 ns here.
+- The minimum ``tex_rst_n`` pulse stays 20 ns and four ``cfg_clk`` periods. 20 ns is 24.0 periods
+  of 833 ps, so hold it for 25 whole periods when you count it in ``tex_clk`` cycles. The 22
+  periods that served at 937 ps are only 18.3 ns here.
 - The workload draws 73.3 mW at TT (63.9 mW on the SRAMs, an estimate with 2.25 and 1.35 mW per data
   and tag SRAM), and the static drop from the assumed M8 feed points is 1.43% on VDD. The feed
   points are the same as the 1.067 GHz design's.
@@ -661,7 +661,9 @@ Clocks
    * - cfg_clk
      - 5.0 ns
      - 200 MHz, asynchronous to tex_clk, mean arrival at the port registers 142.9 ps at SS.
-       tex_clk must give at least five rising edges in every cfg_clk period.
+       tex_clk must give at least five rising edges in every cfg_clk period. cfg_clk can be
+       slower, uneven or paused as long as every period holds five tex_clk edges and both clocks
+       run while a reset is low.
 
 In scan shift both clocks run at 10 ns. The block's paths between the two clocks pass through its
 own synchronizers, and you need no timing between them outside the block.
@@ -827,20 +829,21 @@ block. Both clocks must run while either reset is low. req_ready, res_valid, fil
 fill_data_ready fall as soon as tex_rst_n falls. Each reset must stay low for at least its minimum
 length, as given in the specification, section Minimum lengths:
 
-==========================  ====================
+==========================  ===================================================
 Reset                       Minimum low time
-==========================  ====================
-tex_rst_n                   20 ns
-cfg_rst_n                   5 ns
-both at power-on            20 ns, together
-==========================  ====================
+==========================  ===================================================
+tex_rst_n                   20 ns, and at least four cfg_clk periods
+cfg_rst_n                   5 ns, and at least one cfg_clk period
+both at power-on            20 ns, and at least four cfg_clk periods, together
+==========================  ===================================================
 
 tex_rst_n belongs to the texture processor's reset domain. The request source, the result sink and
 the L1 fill port must be reset with it, because the block drops every request and every outstanding
 miss and expects no fill for an address sent before the reset. After tex_rst_n rises the block
 clears its cache tags for 256 cycles, and req_ready rises at the 260th tex_clk edge, counting the
-edge that first samples tex_rst_n high as the first. The descriptors are cleared too, so the register master must
-write them again before the first request that needs them.
+edge that first samples tex_rst_n high as the first, or later while a DESC_FORMAT write or an
+invalidation is served. The descriptors are cleared too, so the register master must write them
+again before the first request that needs them.
 
 cfg_rst_n resets only the cfg_clk side of the register port and can be asserted on its own at any
 time. The requests in flight are not affected. The register master belongs to the cfg_rst_n domain.

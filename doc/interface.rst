@@ -254,12 +254,16 @@ driven at the rising edge of cfg_clk.
    previous one has fully left the tex_clk side.
 
 One access runs at a time. The unit takes an access at the first edge that samples reg_req high once
-the previous access has left and the domain is out of reset. A read, a DESC_BASE write and every
-write that has no effect are acknowledged at the third cfg_clk edge after that, or at the fourth
-when a synchronizer resolves late. A DESC_FORMAT write takes longer by the time that the unit needs
-to empty its request input, and a CONTROL invalidation by the time for every accepted request and
-fill to finish plus 256 tex_clk cycles. Both can wait on res_ready when the unit is full. reg_ack
-rises only while reg_req is high, and reg_ack and reg_rdata change only at a rising edge of cfg_clk.
+the previous access has left and the cfg_clk domain is out of reset, and the tex_clk side serves it
+once it has left its own reset. A read, a DESC_BASE write and every write that has no effect are
+acknowledged at the third cfg_clk edge after the take, or at the fourth when a synchronizer resolves
+late. A DESC_FORMAT write takes longer than a read by two tex_clk cycles and the time that the unit
+needs to empty its request input. With the input empty it is acknowledged at the third or fourth
+cfg_clk edge after the take at the specified clocks, or at the fifth when a synchronizer resolves
+late. A CONTROL invalidation takes longer than a read by the time for every accepted request and
+fill to finish plus 256 tex_clk cycles. Both can wait on res_ready and on fill returns when the unit
+is full, so never hold fills back for a register access. reg_ack rises only while reg_req is high,
+and reg_ack and reg_rdata change only at a rising edge of cfg_clk.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +323,9 @@ Descriptors and invalidation
 A request uses the descriptor in force at its transfer. From the start of a DESC_FORMAT write's
 commit until reg_ack rises, req_ready is low and no request transfers. Every request that transfers
 before reg_ack rises uses the old descriptor, every request that transfers after it the new one,
-and no request ever sees half of a descriptor. req_ready returns a few tex_clk cycles after reg_ack
-rises, once the tex_clk side has seen the handshake's request fall.
+and no request ever sees half of a descriptor. req_ready returns at the fifth tex_clk edge after
+reg_ack rises, or at the sixth when a synchronizer resolves late, once the tex_clk side has seen the
+handshake's request fall.
 
 An invalidation lowers req_ready, lets every accepted request finish and every outstanding fill
 return, clears the cache in 256 tex_clk cycles and then acknowledges. It does not wait for results
@@ -386,18 +391,20 @@ Ordering and shared resources
    * - DESC_BASE writes to two descriptors before a DESC_FORMAT write
      - The last staged base is committed, to the descriptor that the DESC_FORMAT write names.
 
-The peak rate is one gather per cycle. A corner quad costs one extra cycle, and each bank conflict
-(two blocks of one quad in one bank, possible only across a seam) one more. Hits keep the full rate
-while at most PARKED_DEPTH minus 3 misses are parked (1 in this build). With PARKED_DEPTH minus 2,
-PARKED_DEPTH minus 1 or PARKED_DEPTH parked (2, 3 or 4 in this build) the rate falls to two thirds,
-one third and none of the peak until a parked request completes.
+The peak rate is one gather per cycle. A corner quad costs one extra cycle, and a bank conflict (two
+blocks of one quad in one bank, possible only across a seam) one more, however many of the quad's
+banks hold two of its blocks. Hits keep the full rate while at most PARKED_DEPTH minus 3 misses are
+parked (1 in this build). With PARKED_DEPTH minus 2, PARKED_DEPTH minus 1 or PARKED_DEPTH parked (2,
+3 or 4 in this build) the rate falls to two thirds, one third and none of the peak until a parked
+request completes.
 
 The hit latency is the count of tex_clk edges from the request transfer edge to the result transfer
-edge, with res_ready high. It is 21 for a plain or corner quad and 22 with a bank conflict, for a
-request that does not queue behind another. In back-to-back traffic each earlier quad that takes an
-extra cycle (corner or conflict) adds one to the requests behind it until the first cycle without a
-transfer. With res_ready low the latency has no bound. The unit goes on taking requests until every
-result-buffer entry is reserved and its request input is full, and then lowers req_ready.
+edge, with res_ready high. It is 21 for a plain or corner quad and 22 with a bank conflict for a
+request that no earlier request or fill holds up. Each corner or conflict quad adds one to every
+request that transfers in the 12 cycles after it, and to the requests that follow those back to
+back. With res_ready low the latency has no bound, and an idle unit takes PARKED_DEPTH + 25
+requests (29 in this build), for the result credits, the issue skid buffer, the eleven front end
+stages and the two-entry input skid buffer, and then lowers req_ready.
 
 Resets
 ------
@@ -418,14 +425,15 @@ the register master with cfg_rst_n.
      - 0 from the fall of tex_rst_n. After the release it stays 0 during the tag clear and rises
        at the 260th tex_clk edge, counting the edge that first samples tex_rst_n high as the
        first (one edge later when the synchronizer resolves late), so the first request can
-       transfer at the 261st.
+       transfer at the 261st. It rises later while a DESC_FORMAT write or an invalidation is
+       served.
    * - res_valid, fill_addr_valid, fill_data_ready
      - 0 from the fall of tex_rst_n, and 0 after the release until new requests produce results
        and misses
    * - reg_ack
      - 0 from the first cfg_clk edge in reset
    * - reg_rdata
-     - not reset, holds the last word read
+     - not reset, holds the last word read, which can be that of a read cut by cfg_rst_n
 
 The four tex_clk outputs above are gated by the block's synchronized reset, which asserts as soon
 as tex_rst_n falls, so no tex_clk port offers or accepts a transfer from the fall of the pin, the
@@ -441,8 +449,8 @@ tex_rst_n alone
 tex_rst_n drops every request in the unit, its results and its misses, clears every descriptor and
 the cache tags, and leaves the register port's cfg_clk side alone. A register access that is in
 progress when it is asserted, or that you start while it is low, is served after the release, and
-served a second time if the tex_clk side had already carried it out before the reset. What you see
-depends on when reg_ack rises.
+served a second time if the tex_clk side had already carried it out before the reset. Its
+acknowledge time is not bounded, and what you see depends on when reg_ack rises.
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +474,13 @@ cfg_rst_n alone
 ~~~~~~~~~~~~~~~
 
 cfg_rst_n ends the access in progress, and reg_ack falls. An access that the tex_clk side has
-already taken is still carried out there (a write takes effect, an invalidation runs to the end)
-but is never acknowledged. An interrupted descriptor write leaves the descriptor wholly old or
-wholly new, and you cannot tell which, so repeat it after the reset. An access that you still hold
-after the reset is served again. The first access after the reset starts once the tex_clk side has
-finished the interrupted one. cfg_rst_n does not touch the descriptors, the cache or the requests
-and results in flight.
+already taken is still carried out there (a write takes effect, an invalidation runs to the end) but
+is never acknowledged. An interrupted descriptor write leaves the descriptor wholly old or wholly
+new, and you cannot tell which, so repeat it after the reset. An access that you still hold after
+the reset is served again. Requests transfer between the two services of a held DESC_FORMAT write,
+and until the repeated write is acknowledged they can use either whole descriptor. The first access
+after the reset starts once the tex_clk side has finished the interrupted one. cfg_rst_n does not
+touch the descriptors, the cache or the requests and results in flight.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -484,15 +493,16 @@ Minimum lengths
      - Minimum low time
      - Condition
    * - tex_rst_n
-     - 20 ns
+     - 20 ns, and at least four cfg_clk periods
      - cfg_clk and tex_clk running
    * - cfg_rst_n
-     - 5 ns
+     - 5 ns, and at least one cfg_clk period
      - cfg_clk and tex_clk running
    * - both, at power-on
-     - 20 ns, together
+     - 20 ns, and at least four cfg_clk periods, together
      - both clocks running
 
 The derivation is in the specification, section Resets. The register port is correct only while
-tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do
-with 5.3 edges.
+tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do with
+5.3 edges. cfg_clk can be slower than 5.0 ns, uneven or paused, as long as every period holds at
+least five tex_clk edges and both clocks run while a reset is low.

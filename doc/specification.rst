@@ -12,11 +12,11 @@ texel is their average.
 The unit runs on ``tex_clk`` at 1.067 GHz (937 ps) at the SS corner (0.63 V, 100 C) and takes one
 request a cycle. A corner quad takes one extra issue slot, and a bank conflict one more. A request
 that hits in the cache returns its result 21 cycles after the request transfer, or 22 with a bank
-conflict, against the specification's bound of 22. A request that misses waits in the parked-request
-queue (``PARKED_DEPTH`` entries, 4 in this build, 4 to 16 accepted) while hits behind it go on.
-Results can therefore leave out of request order, and each carries the request's tag. A register
-port on its own clock (``cfg_clk``, 200 MHz, asynchronous to ``tex_clk``) loads 16 texture
-descriptors and invalidates the cache.
+conflict, when no earlier request or fill holds it up, against the specification's bound of 22. A
+request that misses waits in the parked-request queue (``PARKED_DEPTH`` entries, 4 in this build, 4
+to 16 accepted) while hits behind it go on. Results can therefore leave out of request order, and
+each carries the request's tag. A register port on its own clock (``cfg_clk``, 200 MHz, asynchronous
+to ``tex_clk``) loads 16 texture descriptors and invalidates the cache.
 
 The unit is one flat level in ASAP7 with 12 SRAM macros, four banks of one 256x32 tag SRAM and two
 256x64 data SRAMs. The RTL is frozen. Without the reset gating of four ports, which came last, it
@@ -124,15 +124,18 @@ at e22. The hit latency is the number of edges from e0 to the result transfer.
 
 The front end (cycles 1 to 11) holds as a whole on the registered ``fe_stall`` from the cache. The
 cache pipeline from issue to the result buffer never stops, and ``res_ready`` reaches only the
-result buffer and its credit counter. A request that waits in the input skid buffer reaches cycle
-11 one edge later for each stalled edge and for each request ahead of it. A quad that takes a second
-slot (a conflict read or a corner gap) holds the front end for one edge, and once a stall has put a
-request into the skid buffer, back-to-back traffic keeps one request there until the first cycle
-without a transfer. Until then every request takes one edge more, 22 for a plain hit and 23 for a
-conflict quad. This is contention, and the figures of 21 and 22 hold for a request that finds the
-skid buffer empty (design review, row DR-19). The corners and split runs of the testbench time each
-corner quad and seam quad that way against its bound. The workload run measured a hit latency of 21
-cycles and 1,000 results in 1,000 cycles of back-to-back hits.
+result buffer and its credit counter. A request that waits in the input skid buffer reaches cycle 11
+one edge later for each stalled edge and for each request ahead of it. The second slot of a corner
+or conflict quad (the corner gap or the conflict read) holds the whole front end for one edge, at
+the 12th edge after the quad's transfer. Every request that transferred in the 12 cycles after the
+quad, whatever the gaps between them, therefore takes one edge more, 22 for a plain hit and 23 for a
+conflict quad, and once a stall has put a request into the skid buffer, back-to-back traffic keeps
+one request there until the first cycle without a transfer. This is contention. The figures of 21
+and 22 hold for a request that meets no stall of the front end between its transfer and its issue,
+which is not the same as finding the skid buffer empty (design review, row DR-19). The corners and
+split runs of the testbench time each corner quad and seam quad that way against its bound. The
+workload run measured a hit latency of 21 cycles and 1,000 results in 1,000 cycles of back-to-back
+hits.
 
 Front end
 ---------
@@ -804,9 +807,7 @@ acknowledge, and loads ``reg_rdata`` at that edge for a read. The two guards kee
 acknowledge of an interrupted access from completing the next one (design review, row DR-06).
 
 The acknowledge times seen at the port are given in the interface specification, section Registers.
-The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises. The control unit
-testbench measured six ``cfg_clk`` edges from the start of an access to ``reg_ack`` for a read and
-for a DESC_FORMAT write, and 59 to 73 for an invalidation under traffic.
+The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises.
 
 Descriptor commit
 ~~~~~~~~~~~~~~~~~
@@ -891,30 +892,32 @@ pipeline, and the ``tex_clk`` traffic loses nothing (run reset_traffic).
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The minimum low times are 20 ns for ``tex_rst_n`` and 5 ns for ``cfg_rst_n``, with
-T\ :sub:`tex` = 0.937 ns and T\ :sub:`cfg` = 5.0 ns. They follow from the handshake between the
-clocks, because every register of a domain is cleared by its second edge in reset and no pipeline
-needs longer.
+The minimum low times are 20 ns and four ``cfg_clk`` periods for ``tex_rst_n``, and 5 ns and one
+``cfg_clk`` period for ``cfg_rst_n``, whichever is longer. At the specified clocks
+(T\ :sub:`tex` = 0.937 ns, T\ :sub:`cfg` = 5.0 ns) they are 20 ns and 5 ns. They follow from the
+handshake between the clocks, because every register of a domain is cleared by its second edge in
+reset and no pipeline needs longer.
 
 The ``tex_clk`` side raises busy at its first or second edge in reset (2 T\ :sub:`tex`) and leaves
 reset two edges after the pin rises. Within those bounds two things must happen. The busy level must
 reach the ``cfg_clk`` side, which then freezes its held words and forwards nothing, before the
-``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a late
-synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still take
-up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
-reloaded. Both need 3 T\ :sub:`cfg` = 15 ns, and four ``cfg_clk`` periods (20 ns, 22 ``tex_clk``
-periods) are specified for margin. The register-port model passes from 12 ``tex_clk`` cycles of
-reset and fails at 10 (design review, row DR-16), and the control unit testbench fails at 8 ns and
-passes at 12 ns.
+``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a
+late synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still
+take up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
+reloaded. Both need 3 T\ :sub:`cfg`, 15 ns at the specified ``cfg_clk``, and four ``cfg_clk``
+periods, and no less than 20 ns (22 ``tex_clk`` periods), are specified for margin. With a slower
+``cfg_clk`` a fixed 20 ns is too short, because the late acknowledge takes up to three of its
+periods. The register-port model passes from 12 ``tex_clk`` cycles of reset and fails at 10 (design
+review, row DR-16), and the control unit testbench fails at 8 ns and passes at 12 ns.
 
 For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
 until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that
 the ``tex_clk`` side needs to see it fall. One ``cfg_clk`` period makes sure that an edge samples the
 pin low. The register-port model passes with any ``cfg_rst_n`` of two edges.
 
-At power-on, both pins are held low together for 20 ns with both clocks running, which also covers
-the time for the handshake levels to reach each other's synchronizers. The reset_min run holds both
-resets at these lengths, alone and together, in traffic.
+At power-on, both pins are held low together for 20 ns and four ``cfg_clk`` periods with both clocks
+running, which also covers the time for the handshake levels to reach each other's synchronizers.
+The reset_min run holds both resets at these lengths, alone and together, in traffic.
 
 Clocks, crossings, clock gates and scan
 ---------------------------------------
@@ -933,8 +936,10 @@ SRAM clock arrivals rest on typical-only views and are estimates.
 
 The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
 level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
-specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported. The
-register-port model fails with three edges and passes with four to six (design review, row DR-16).
+specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported.
+``cfg_clk`` can be slower than 5.0 ns, uneven or paused, as long as every period holds at least five
+``tex_clk`` edges and both clocks run while a reset is low. The register-port model fails with three
+edges and passes with four to six (design review, row DR-16).
 
 Five groups of signals cross between the clocks, and no other signal does. Each level crosses
 through its own two-flop synchronizer, and each multi-bit word is held stable by the handshake and
@@ -1374,7 +1379,8 @@ Sizes and margins
      - Derivation
    * - Hit latency
      - 21 and 22 cycles
-     - 11 front end stages (cycles 1 to 11), issue, SRAM read, registered words, miss decision and
+     - For a request that meets no stall of the front end between its transfer and its issue.
+       11 front end stages (cycles 1 to 11), issue, SRAM read, registered words, miss decision and
        texel select (12 to 16), four output stages (17 to 20) and the result register (21). A
        conflict adds its second read slot. The bound of 22 leaves one cycle for a plain or corner
        quad and none for a conflict, so neither the reciprocal nor the corner average can take

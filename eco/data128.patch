@@ -30,7 +30,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/design_review.rst b/doc/design_review.rst
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -277,3 +277,110 @@
+@@ -280,3 +280,110 @@
         into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
       - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
         the patched RTL
@@ -145,7 +145,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -19,12 +19,13 @@
- descriptors and invalidates the cache.
+ to ``tex_clk``) loads 16 texture descriptors and invalidates the cache.
  
  The unit is one flat level in ASAP7 with 12 SRAM macros, four banks of one 256x32 tag SRAM and two
 -256x64 data SRAMs. The RTL is frozen. Without the reset gating of four ports, which came last, it
@@ -164,7 +164,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Pipeline
  --------
-@@ -341,6 +342,8 @@
+@@ -344,6 +345,8 @@
  0 and 1 in the low one, words 2 and 3 in the high one). The cache holds 4 x 256 blocks of 16 bytes,
  16 KB, direct-mapped in each bank. The bank of a texel comes from the front end. The set is
  block[8:1], the tag is {block[35:9], block[0]}, and the tag word is {3'b000, valid, tag[27:0]}.
@@ -173,7 +173,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The bank interface registers (address, enables and write enables) sit beside the macros and drive
  the SRAM pins directly. The write data come from the fill write register, which the four banks share.
-@@ -956,7 +959,8 @@
+@@ -959,7 +962,8 @@
  buffers in 6 to 9 levels over 11,182 register sinks, with a skew of 20.3 ps and an insertion delay
  of 286.1 ps at SS with the late derate, at bank 1's data-low SRAM (the run records, Clock tree
  and routing). The sign-off command's clock checks on R12 read a port-register skew of 11.9 ps. The
@@ -183,7 +183,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
  level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
-@@ -1038,7 +1042,8 @@
+@@ -1043,7 +1047,8 @@
  activity of the testbench's workload run. The macro figures are estimates, because the SRAM views are
  typical only. In sign-off run 4 the workload's power at TT is 64.9 mW, of which the sign-off command
  puts 57.0 mW on the SRAMs (their typical views' own power together with the 20.8 mW above), so the
@@ -193,7 +193,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  The block's grid has the rails and straps below. The M7 straps are the block's supply pins, and M8
  and M9 are left to the cluster.
-@@ -1157,6 +1162,9 @@
+@@ -1162,6 +1167,9 @@
  Regions and pins
  ~~~~~~~~~~~~~~~~
  
@@ -203,7 +203,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Data flows from west to east. The 12 macros form a north row and a south row of six, flush with the
  core's north and south edges and centred to within 0.07 um. Each row holds three facing pairs. The
  left macro of a pair is mirrored (FN) so that its pins on the left edge face the channel, and the
-@@ -1560,3 +1568,236 @@
+@@ -1566,3 +1574,236 @@
  FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check. With the chains
  stitched along the clock tree, the fourth run reads +26.8 ps of setup at SS, +6.5 ps of hold at FF,
  303.2 ps of insertion and 10.1% SLVT cells, and passed every check.

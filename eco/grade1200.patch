@@ -70,7 +70,7 @@ index 9d37844..2bd0edb 100644
    },
    "goal": {
 diff --git a/doc/design_review.rst b/doc/design_review.rst
-index d6b6be1..db390cd 100644
+index 06c9b3c..adcef89 100644
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
 @@ -10,7 +10,12 @@ DR-20 to DR-24 come from a review of the release 1.1 change (depth compare at a
@@ -87,7 +87,7 @@ index d6b6be1..db390cd 100644
  
  .. list-table::
     :header-rows: 1
-@@ -277,3 +282,81 @@ format mix, descriptor rewrite and reset through them.
+@@ -280,3 +285,81 @@ format mix, descriptor rewrite and reset through them.
         into RGBA8 with red and blue exchanged at its first stage, so later stages never see it.
       - Testbench run ``corners`` (BGRA8 corner quads), equivalence of the release 1.4 layout with
         the patched RTL
@@ -170,7 +170,7 @@ index d6b6be1..db390cd 100644
 +       measured invalidation time names its clock, and the grade has a section of its own.
 +     - IR drop in the grade's sign-off
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 094bb8e..da9fc68 100644
+index c30f42e..0e5387f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -23,7 +23,7 @@ Ports
@@ -182,17 +182,20 @@ index 094bb8e..da9fc68 100644
     * - tex_rst_n
       - in
       - 1
-@@ -540,5 +540,6 @@ Minimum lengths
+@@ -549,6 +549,7 @@ Minimum lengths
       - both clocks running
  
  The derivation is in the specification, section Resets. The register port is correct only while
--tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do
--with 5.3 edges.
+-tex_clk gives at least five rising edges in every cfg_clk period, which the specified clocks do with
+-5.3 edges. cfg_clk can be slower than 5.0 ns, uneven or paused, as long as every period holds at
+-least five tex_clk edges and both clocks run while a reset is low.
+\ No newline at end of file
 +tex_clk gives at least five rising edges in every cfg_clk period. The specified clocks give
 +5.0 / 0.833 = 6.0 edges. The two clocks come from separate sources, so with their tolerances a
-+cfg_clk period holds 5, 6 or 7 edges.
++cfg_clk period holds 5, 6 or 7 edges. cfg_clk can be slower than 5.0 ns, uneven or paused, as long
++as every period holds at least five tex_clk edges and both clocks run while a reset is low.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b61b148..47c762c 100644
+index 1c6234c..9fa308f 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -9,8 +9,11 @@ returns four FP32 results in gather order, each the selected component of a texe
@@ -207,54 +210,55 @@ index b61b148..47c762c 100644
 +place in the cluster floorplan (section 1.2 GHz grade). Figures of runs named R12 and earlier, and
 +of the sign-off runs of releases 1.0 to 1.4, are those of the 1.067 GHz design. A corner quad takes one extra issue slot, and a bank conflict one more. A request
  that hits in the cache returns its result 21 cycles after the request transfer, or 22 with a bank
- conflict, against the specification's bound of 22. A request that misses waits in the parked-request
- queue (``PARKED_DEPTH`` entries, 4 in this build, 4 to 16 accepted) while hits behind it go on.
-@@ -833,7 +836,9 @@ acknowledge of an interrupted access from completing the next one (design review
+ conflict, when no earlier request or fill holds it up, against the specification's bound of 22. A
+ request that misses waits in the parked-request queue (``PARKED_DEPTH`` entries, 4 in this build, 4
+@@ -834,7 +837,9 @@ acknowledge, and loads ``reg_rdata`` at that edge for a read. The two guards kee
+ acknowledge of an interrupted access from completing the next one (design review, row DR-06).
+ 
  The acknowledge times seen at the port are given in the interface specification, section Registers.
- The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises. The control unit
- testbench measured six ``cfg_clk`` edges from the start of an access to ``reg_ack`` for a read and
--for a DESC_FORMAT write, and 59 to 73 for an invalidation under traffic.
-+for a DESC_FORMAT write, and 59 to 73 for an invalidation under traffic, with ``tex_clk`` at 937 ps.
-+At 833 ps the 256-cycle tag clear takes 213 ns instead of 240 ns, so an invalidation takes no
-+longer.
+-The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises.
++The next access starts about three ``cfg_clk`` edges after ``reg_ack`` rises. At 833 ps the
++256-cycle tag clear takes 213 ns instead of 240 ns, so an invalidation takes no longer than at
++937 ps.
  
  Descriptor commit
  ~~~~~~~~~~~~~~~~~
-@@ -919,7 +924,7 @@ Minimum lengths
- ~~~~~~~~~~~~~~~
+@@ -921,7 +926,7 @@ Minimum lengths
  
- The minimum low times are 20 ns for ``tex_rst_n`` and 5 ns for ``cfg_rst_n``, with
--T\ :sub:`tex` = 0.937 ns and T\ :sub:`cfg` = 5.0 ns. They follow from the handshake between the
-+T\ :sub:`tex` = 0.833 ns and T\ :sub:`cfg` = 5.0 ns. They follow from the handshake between the
- clocks, because every register of a domain is cleared by its second edge in reset and no pipeline
- needs longer.
+ The minimum low times are 20 ns and four ``cfg_clk`` periods for ``tex_rst_n``, and 5 ns and one
+ ``cfg_clk`` period for ``cfg_rst_n``, whichever is longer. At the specified clocks
+-(T\ :sub:`tex` = 0.937 ns, T\ :sub:`cfg` = 5.0 ns) they are 20 ns and 5 ns. They follow from the
++(T\ :sub:`tex` = 0.833 ns, T\ :sub:`cfg` = 5.0 ns) they are 20 ns and 5 ns. They follow from the
+ handshake between the clocks, because every register of a domain is cleared by its second edge in
+ reset and no pipeline needs longer.
  
-@@ -929,10 +934,14 @@ reach the ``cfg_clk`` side, which then freezes its held words and forwards nothi
- ``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a late
- synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still take
- up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
--reloaded. Both need 3 T\ :sub:`cfg` = 15 ns, and four ``cfg_clk`` periods (20 ns, 22 ``tex_clk``
--periods) are specified for margin. The register-port model passes from 12 ``tex_clk`` cycles of
--reset and fails at 10 (design review, row DR-16), and the control unit testbench fails at 8 ns and
--passes at 12 ns.
-+reloaded. Both need 3 T\ :sub:`cfg` = 15 ns. The ``tex_clk`` terms cancel, because busy rises at
-+most two periods after the pin falls and the recovering side acts at least two periods after it
-+rises, so 15 ns is needed at 833 ps as at 937 ps. Four ``cfg_clk`` periods (20 ns) are specified
-+for margin. At 833 ps that is 20 / 0.833 = 24.0 ``tex_clk`` periods, and 25 whole periods cover
-+it. With 6 or 7 ``tex_clk`` edges in a ``cfg_clk`` period the register-port model fails at 12
-+``tex_clk`` cycles of reset and passes from 13, which is 10.8 ns (design review, row DR-31). The
-+control unit testbench fails at 8 ns and passes at 12 ns at 937 ps. At 833 ps (make
-+grade-control-bench) it fails at 10 ns and passes from 10.8 ns, as the model does.
+@@ -931,11 +936,16 @@ reach the ``cfg_clk`` side, which then freezes its held words and forwards nothi
+ ``tex_clk`` side in recovery captures a pending request. That takes up to 3 T\ :sub:`cfg` with a
+ late synchronizer. An acknowledge raised just before the reset, which the ``cfg_clk`` side can still
+ take up to 3 T\ :sub:`cfg` later, must be taken before the access is served again and its read data
+-reloaded. Both need 3 T\ :sub:`cfg`, 15 ns at the specified ``cfg_clk``, and four ``cfg_clk``
+-periods, and no less than 20 ns (22 ``tex_clk`` periods), are specified for margin. With a slower
+-``cfg_clk`` a fixed 20 ns is too short, because the late acknowledge takes up to three of its
+-periods. The register-port model passes from 12 ``tex_clk`` cycles of reset and fails at 10 (design
+-review, row DR-16), and the control unit testbench fails at 8 ns and passes at 12 ns.
++reloaded. Both need 3 T\ :sub:`cfg`, 15 ns at the specified ``cfg_clk``. The ``tex_clk`` terms
++cancel, because busy rises at most two periods after the pin falls and the recovering side acts at
++least two periods after it rises, so 15 ns is needed at 833 ps as at 937 ps. Four ``cfg_clk``
++periods, and no less than 20 ns, are specified for margin. With a slower ``cfg_clk`` a fixed 20 ns
++is too short, because the late acknowledge takes up to three of its periods. At 833 ps 20 ns is
++20 / 0.833 = 24.0 ``tex_clk`` periods, and 25 whole periods cover it. With 6 or 7 ``tex_clk`` edges
++in a ``cfg_clk`` period the register-port model fails at 12 ``tex_clk`` cycles of reset and passes
++from 13, which is 10.8 ns (design review, row DR-31). The control unit testbench fails at 8 ns and
++passes at 12 ns at 937 ps. At 833 ps (make grade-control-bench) it fails at 10 ns and passes from
++10.8 ns, as the model does.
  
  For ``cfg_rst_n``, the request level falls at the first ``cfg_clk`` edge in reset and stays low
  until the synchronizer releases, at least 2 T\ :sub:`cfg`, far more than the 3 T\ :sub:`tex` that
-@@ -940,13 +949,20 @@ the ``tex_clk`` side needs to see it fall. One ``cfg_clk`` period makes sure tha
- pin low. The register-port model passes with any ``cfg_rst_n`` of two edges.
+@@ -944,12 +954,19 @@ pin low. The register-port model passes with any ``cfg_rst_n`` of two edges.
  
- At power-on, both pins are held low together for 20 ns with both clocks running, which also covers
--the time for the handshake levels to reach each other's synchronizers. The reset_min run holds both
--resets at these lengths, alone and together, in traffic.
-+the time for the handshake levels to reach each other's synchronizers.
+ At power-on, both pins are held low together for 20 ns and four ``cfg_clk`` periods with both clocks
+ running, which also covers the time for the handshake levels to reach each other's synchronizers.
+-The reset_min run holds both resets at these lengths, alone and together, in traffic.
 +
 +Only the reset_min run holds exactly these lengths, timed in nanoseconds, for both resets alone and
 +together, in traffic. Every other ``tex_rst_n`` pulse of the testbench is counted in ``tex_clk``
@@ -272,21 +276,24 @@ index b61b148..47c762c 100644
  flops on ``cfg_clk`` (5.0 ns, asynchronous). The ``tex_clk`` tree has its root at the middle of the
  south edge and its trunk on M5 and M6 only, to the middle of the die, and its insertion delay must
  not exceed 350 ps at SS. The tree is built of BUFx12 with a skew target of 30 ps. The SRAM clock
-@@ -960,8 +976,11 @@ SRAM clock arrivals rest on typical-only views and are estimates.
+@@ -963,10 +980,12 @@ SRAM clock arrivals rest on typical-only views and are estimates.
  
  The crossing needs at least five rising ``tex_clk`` edges in every ``cfg_clk`` period, so that every
  level on the ``cfg_clk`` side lasts long enough for the ``tex_clk`` synchronizer to pass it. The
--specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported. The
--register-port model fails with three edges and passes with four to six (design review, row DR-16).
+-specified clocks give 5.3. A faster ``cfg_clk`` or a slower ``tex_clk`` is not supported.
+-``cfg_clk`` can be slower than 5.0 ns, uneven or paused, as long as every period holds at least five
+-``tex_clk`` edges and both clocks run while a reset is low. The register-port model fails with three
+-edges and passes with four to six (design review, row DR-16).
 +specified clocks give 5.0 / 0.833 = 6.0. The two clocks come from separate sources, so with their
 +tolerances a ``cfg_clk`` period holds 5, 6 or 7 edges. A ratio below 5.0, a sixth below the
-+specified one, is not supported. The register-port model fails with three edges
-+and passes with four to six (design review, row DR-16), and it passes with 5, 6 or 7 (design
-+review, rows DR-31 and DR-34).
++specified one, is not supported. ``cfg_clk`` can be slower than 5.0 ns, uneven or paused, as long as
++every period holds at least five ``tex_clk`` edges and both clocks run while a reset is low. The
++register-port model fails with three edges and passes with four to six (design review, row DR-16),
++and it passes with 5, 6 or 7 (design review, rows DR-31 and DR-34).
  
  Five groups of signals cross between the clocks, and no other signal does. Each level crosses
  through its own two-flop synchronizer, and each multi-bit word is held stable by the handshake and
-@@ -991,14 +1010,15 @@ captured by a register whose clock gate is enabled by a synchronized level.
+@@ -996,14 +1015,15 @@ captured by a register whose clock gate is enabled by a synchronized level.
       - word, captured when the synchronized acknowledge is first high for a read
  
  The held words leave at the same ``cfg_clk`` edge as the request and are captured at least two
@@ -310,7 +317,7 @@ index b61b148..47c762c 100644
  
  Each clock gate is an ICG cell behind the project's clock-gate wrapper, whose enable is ORed with
  the domain's reset and whose test enable is ``scan_en``. The front end has one gate per stage, the
-@@ -1033,12 +1053,14 @@ the shift paths rests on the flow's hold repair and on the shift mode in sign-of
+@@ -1038,12 +1058,14 @@ the shift paths rests on the flow's hold repair and on the shift mode in sign-of
  Power
  -----
  
@@ -331,7 +338,7 @@ index b61b148..47c762c 100644
  
  The block's grid has the rails and straps below. The M7 straps are the block's supply pins, and M8
  and M9 are left to the cluster.
-@@ -1084,8 +1106,9 @@ static drop must stay within 3% per rail. This 3% is the block's share of the dr
+@@ -1089,8 +1111,9 @@ static drop must stay within 3% per rail. This 3% is the block's share of the dr
  straps down to the cells, so the cluster's own drop above M8 adds to it and must be budgeted by the
  cluster. The M8 straps are taken to lie with the first VDD strap 3.2 um and the first VSS strap
  9.6 um above the die's lower edge, which the cluster's grid must confirm. Fed at those 231 VDD and
@@ -343,7 +350,7 @@ index b61b148..47c762c 100644
  
  Manufacturability rules
  -----------------------
-@@ -1205,13 +1228,15 @@ Two Murphi models check the protocol of the register port and of the cache pipel
+@@ -1210,13 +1233,15 @@ Two Murphi models check the protocol of the register port and of the cache pipel
  smallest sizes at which requests collide. Both step their clocks edge by edge, and each register of
  the protocol is a variable of the model. Each checks ownership, data, order and deadlock (from every
  reachable state, all transfers or requests can still complete). ``make model`` builds and runs both,
@@ -362,7 +369,7 @@ index b61b148..47c762c 100644
  Cache pipeline     1,500,686    16,744,349  161 s     pass
  =================  ===========  ==========  ========  ======
  
-@@ -1219,21 +1244,44 @@ Register-port model
+@@ -1224,21 +1249,44 @@ Register-port model
  ~~~~~~~~~~~~~~~~~~~
  
  The model holds the ``cfg_clk`` side, the ``tex_clk`` side and a master that runs the four-phase
@@ -414,7 +421,7 @@ index b61b148..47c762c 100644
  
  The model found two faults and two conditions, each now in the design (design review, rows DR-14 to
  DR-16):
-@@ -1243,10 +1291,13 @@ DR-16):
+@@ -1248,10 +1296,13 @@ DR-16):
  * With that fix alone, the held words could change while the recovering ``tex_clk`` side captured
    them, after a ``cfg_rst_n`` that followed the ``tex_rst_n``. The held-word gate now waits for the
    synchronized busy and acknowledge to be low.
@@ -432,7 +439,7 @@ index b61b148..47c762c 100644
  
  It also confirmed the design review's rows DR-06 and DR-07. The busy guard on forwarding alone
  closes DR-06, and the model passes without the stayed-high guard, which is kept as a second guard.
-@@ -1317,13 +1368,14 @@ the fill source is reset with ``tex_rst_n``, and a missing block is matched by i
+@@ -1322,13 +1373,14 @@ the fill source is reset with ``tex_rst_n``, and a missing block is matched by i
  never by its bank (design review, row DR-17).
  
  ``make model-mutants`` removes one rule at a time from a copy of a model and requires that model to
@@ -449,7 +456,7 @@ index b61b148..47c762c 100644
  Busy guard on forwarding                    register port    words captured that no transfer presented
  No reset on the read data                   register port    read data changes as it is captured
  Tag clear after reset                       cache pipeline   hit returned the data of another block
-@@ -1515,24 +1567,44 @@ buffer, the parked queue and the fill list follow from the credit loop and ``PAR
+@@ -1521,24 +1573,44 @@ buffer, the parked queue and the fill list follow from the credit loop and ``PAR
  and the descriptor table and the projection pipeline from the specified fields and stages. Synthesis
  gives 49,149 cells, and the clock tree, timing repair, hold repair and port buffers add 7,811.
  
@@ -500,7 +507,7 @@ index b61b148..47c762c 100644
  The valid and ready outputs of the four ``tex_clk`` interfaces also pass one AND gate with the
  synchronized reset on their way to the pin.
  
-@@ -1548,3 +1620,135 @@ frozen RTL (the run records, Sign-off, third run) reads +34.7 ps of setup at SS,
+@@ -1566,3 +1638,135 @@ frozen RTL (the run records, Sign-off, third run) reads +34.7 ps of setup at SS,
  FF, 304.6 ps of tex_clk insertion and 8.8% SLVT cells, and passed every check. With the chains
  stitched along the clock tree, the fourth run reads +26.8 ps of setup at SS, +6.5 ps of hold at FF,
  303.2 ps of insertion and 10.1% SLVT cells, and passed every check.
