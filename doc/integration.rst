@@ -390,8 +390,9 @@ What you see change:
      - 1.28% / 1.27%
      - 1.17% / 1.05%
 
-Both releases' figures come from sign-off run 12, and sign-off run 13 gave the same (run record
-Release 1.7, one 256x128 data SRAM per bank). Release 1.7's worst setup path is ``res_ready`` into a result buffer entry's clock gate.
+Both releases' figures come from sign-off run 12, and sign-off runs 13 and 14 gave the same (run
+record Release 1.7, one 256x128 data SRAM per bank). Release 1.7's worst setup path is ``res_ready``
+into a result buffer entry's clock gate.
 
 Hand-off views
 --------------

@@ -235,8 +235,8 @@ Its sign-off configuration is ``signoff/cube_gather_data128.toml``, with its lim
 ``signoff/cube_gather_data128.limits.toml``, and its constraints are
 ``constraints/cube_gather_data128_*.sdc`` (release 1.6's, with the wider macro under the SRAM
 derate). Its frozen table holds the ports, pin shapes, pin order and outline to release 1.0's final
-layout. Sign-off run 13, one ``make signoff`` of releases 1.0 to 1.7, signed it off with every
-project check passing, and its release run on that build passed with the record check. The run
+layout. Sign-off runs 13 and 14, each one ``make signoff`` of releases 1.0 to 1.7, signed it off with
+every project check passing, and its release run on each build passed with the record check. The run
 record is Release 1.7, one 256x128 data SRAM per bank.
 
 Figures by release
@@ -244,8 +244,8 @@ Figures by release
 
 Setup at SS in the functional mode is +26.8 ps in releases 1.0 to 1.4 and 1.6, at 937 ps,
 +18.3 ps in release 1.5, at 833 ps, and +24.2 ps in release 1.7, at 937 ps. Each column gives its
-release as read in the sign-off run named, and sign-off runs 9 to 13 gave the same figures for
-releases 1.0 to 1.4 (runs 11 to 13 for 1.6, runs 12 and 13 for 1.7). SRAM figures rest on typical-only views and are estimates.
+release as read in the sign-off run named, and sign-off runs 9 to 14 gave the same figures for
+releases 1.0 to 1.4 (runs 11 to 14 for 1.6, runs 12 to 14 for 1.7). SRAM figures rest on typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +401,8 @@ later runs admit two at a time on the 47 GB machine. Sign-off run 11 took 162 mi
 releases and gave every verdict. Sign-off run 12 judged releases 1.0 to 1.5 in 125 minutes and
 stopped at release 1.6's layout, and releases 1.6 and 1.7 were then judged on its build in 37
 minutes. Sign-off run 13 took 155 minutes for all eight releases and gave every verdict (run record
-Sign-off, thirteenth run).
+Sign-off, thirteenth run), and sign-off run 14 took 159 minutes with CI beside it and gave the same
+(run record Sign-off, fourteenth run).
 
 The configurations of releases 1.1 to 1.4 include the same locked limits and feed points as release
 1.0, list the removed cells, and hold the ports, pins, outline, clock tree and every start cell's

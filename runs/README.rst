@@ -552,6 +552,25 @@ records beside this table give the paths, the causes and the fixes.
      - 0
      - 0
      - 7,457
+   * - Sign-off 14
+     - commit b49bd9c
+     - whole sign-off with --record after the placement gate's mend, all eight verdicts in 159
+       minutes, figures as in sign-off 13
+     - +26.8 (1.0 to 1.4, 1.6) / +18.3 (1.5) / +24.2 (1.7)
+     - 0
+     - +6.5 / +6.7 / +6.6 / +6.6 / +6.6 / +9.0 / +6.6 / +8.7
+     - 0
+     - 0
+     - 7,387 / 7,428 / 7,428 / 7,428 / 7,462 / 7,514 / 7,462 / 7,457
+   * - Release 1.7, third release run
+     - commit b49bd9c, build of sign-off 14
+     - sign-off of release 1.7 with --release, SIGNOFF PASS, record 17 of 17
+     - +24.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 7,457
 
 The records in this folder:
 

@@ -539,6 +539,47 @@ against the run's rows and CI beside it::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cube_gather_data128: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Fourteenth whole run (commit b49bd9c)
+-------------------------------------
+
+The run on the commit that mends the placement gate (run record Placement, Placement gate at one
+unconstrained endpoint). ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on a clean checkout of
+b49bd9c with an empty build folder took 159 minutes, with two CI runs beside it for about 41 of them::
+
+    SIGNOFF PASS cube_gather: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_eco2: 28 passed; ...
+    SIGNOFF PASS cube_gather_eco3: 28 passed; ...
+    SIGNOFF PASS cube_gather_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cube_gather_1200: 29 passed; ...
+    SIGNOFF PASS cube_gather_eco6: 29 passed; ...
+    SIGNOFF PASS cube_gather_data128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: release 1.0 signed off
+    ...
+    signoff: release 1.7 signed off
+    signoff: whole run took 159 min
+
+The checkout's folder had no lock beside it when releases 1.0 to 1.3 were judged, so their lock
+check had nothing to compare. ``signoff run ... --only lock`` on the same checkout, with the lock
+beside it and an output folder of its own, then passed for all four (``PASS lock 3 of 3 items`` for
+release 1.0, 2 of 2 for the others), and releases 1.4 to 1.7 compared it within the run.
+
+Every project check of every release passed, as in run 13. The placement gate printed ``no
+unconstrained endpoint, and every port but the resets has its delays`` in the flows of releases
+1.0, 1.5 and 1.7. The judgements peaked at 15.4 to 20.9 GB (release 1.3 highest), and ``make
+signoff-memory-update`` wrote the peaks into the table. The mend changes no netlist, constraint or
+layout, and the figures did not move: the run renewed ``runs/signoff.csv`` with the same rows as
+runs 11 to 13 (the file is unchanged), with setup +26.8 ps at SS in releases 1.0 to 1.4 and 1.6,
++18.3 ps in release 1.5 and +24.2 ps in release 1.7, hold +6.5 to +9.0 ps at FF, 56,960 cells and
+64.90 mW in release 1.0, and 58,300 cells and 52.67 mW in release 1.7.
+
+``signoff run signoff/cube_gather_data128.toml --release --out build/signoff/data128_release`` on
+the same build then passed the release bars of release 1.7 in 17 minutes::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cube_gather_data128: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off constraints by corner
 ------------------------------
 
