@@ -399,12 +399,17 @@ parked (1 in this build). With PARKED_DEPTH minus 2, PARKED_DEPTH minus 1 or PAR
 request completes.
 
 The hit latency is the count of tex_clk edges from the request transfer edge to the result transfer
-edge, with res_ready high. It is 21 for a plain or corner quad and 22 with a bank conflict for a
-request that no earlier request or fill holds up. Each corner or conflict quad adds one to every
-request that transfers in the 12 cycles after it, and to the requests that follow those back to
-back. With res_ready low the latency has no bound, and an idle unit takes PARKED_DEPTH + 25
-requests (29 in this build), for the result credits, the issue skid buffer, the eleven front end
-stages and the two-entry input skid buffer, and then lowers req_ready.
+edge, with res_ready high. In hit traffic at the full rate with no fill returning, it follows from
+the edges at which each request enters the front end and issues to the cache. A request enters at
+the first edge that is not a hold, no earlier than its transfer edge and later than the entry of the
+request before it. The edge after the issue of a corner or conflict quad is a hold, at which no
+request enters the front end or moves on in it. A request issues at the 11th edge after its entry
+that is not a hold, and its result transfers 10 edges after its issue, or 11 with a bank conflict. A
+request that meets no hold therefore takes 21 cycles, or 22 with a bank conflict, and a corner or
+conflict quad that meets no hold itself holds the front end at the 12th edge after its transfer.
+With res_ready low the latency has no bound, and an idle unit takes PARKED_DEPTH + 25 requests (29
+in this build), for the result credits, the issue skid buffer, the eleven front end stages and the
+two-entry input skid buffer, and then lowers req_ready.
 
 Resets
 ------

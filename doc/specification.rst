@@ -126,16 +126,16 @@ The front end (cycles 1 to 11) holds as a whole on the registered ``fe_stall`` f
 cache pipeline from issue to the result buffer never stops, and ``res_ready`` reaches only the
 result buffer and its credit counter. A request that waits in the input skid buffer reaches cycle 11
 one edge later for each stalled edge and for each request ahead of it. The second slot of a corner
-or conflict quad (the corner gap or the conflict read) holds the whole front end for one edge, at
-the 12th edge after the quad's transfer. Every request that transferred in the 12 cycles after the
-quad, whatever the gaps between them, therefore takes one edge more, 22 for a plain hit and 23 for a
-conflict quad, and once a stall has put a request into the skid buffer, back-to-back traffic keeps
-one request there until the first cycle without a transfer. This is contention. The figures of 21
-and 22 hold for a request that meets no stall of the front end between its transfer and its issue,
-which is not the same as finding the skid buffer empty (design review, row DR-19). The corners and
-split runs of the testbench time each corner quad and seam quad that way against its bound. The
-workload run measured a hit latency of 21 cycles and 1,000 results in 1,000 cycles of back-to-back
-hits.
+or conflict quad (the corner gap or the conflict read) holds the whole front end for one edge, the
+edge after the quad's issue. That edge is the 12th after the quad's transfer only when the quad met
+no hold itself. Every request that transferred after the quad, up to the held edge, takes one edge
+more for it, 22 for a plain hit and 23 for a conflict quad that meets no other hold. The interface
+specification, section Ordering and shared resources, gives the edges of each request in a stream of
+hits. This is contention. The figures of 21 and 22 hold for a request that meets no stall of the
+front end between its transfer and its issue, which is not the same as finding the skid buffer empty
+(design review, row DR-19). The corners and split runs of the testbench time each corner quad and
+seam quad that way against its bound. The workload run measured a hit latency of 21 cycles and 1,000
+results in 1,000 cycles of back-to-back hits.
 
 Front end
 ---------

@@ -182,7 +182,7 @@ index c30f42e..0e5387f 100644
     * - tex_rst_n
       - in
       - 1
-@@ -549,6 +549,7 @@ Minimum lengths
+@@ -554,6 +554,7 @@ Minimum lengths
       - both clocks running
  
  The derivation is in the specification, section Resets. The register port is correct only while
